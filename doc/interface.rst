@@ -310,7 +310,7 @@ Addresses not listed read 0, ignore writes, and respond OKAY.
    * - 0x000
      - CTRL
      - W
-     - [0] START. Reads 0.
+     - [0] START, written with ``csr_wstrb[0]``. Reads 0.
    * - 0x004
      - STATUS
      - R
@@ -382,6 +382,8 @@ Requests that meet
    * - START while the core is in reset, armed or busy
      - SLVERR, no effect
    * - START in the cycles before the core has reported busy for an earlier START
+     - SLVERR, no effect
+   * - START while a HEAD or TAIL read waits for its data
      - SLVERR, no effect
    * - A START not yet taken by the core when the core reset begins
      - Cleared by the reset

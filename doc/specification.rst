@@ -1,0 +1,406 @@
+Tile binner specification
+=========================
+
+The tile binner sorts each visible primitive of a stereo, layered frame into per-bin lists in
+L2. It is one flat block, ``tile_binner``, on ASAP7 with the metal stack cut to M1 to M7, at
+1.0 GHz. It holds about 50,000 placed cells and ten ``fakeregfile_128x64`` macros of 128 words
+of 64 bits, each with one read port and one write port with a bit mask. Everything seen at the
+ports and in the registers is specified in the interface document (Tile binner interface). This
+document gives the design behind it, its floorplan and clocking, and the sizes and margins that
+follow from them.
+
+The request and acknowledge scheme between the bin walker and the list banks follows the
+knockout concentrator (A survey of ATM switch architectures, section 4.1.1) and the two-phase
+path setup with backpressure (Design and performance analysis of input-output buffering
+delta-based ATM switch with backpressure mechanism, section 2.2). A concentrator grants at most
+two of its inputs in each cycle, a refused input is held rather than dropped, and the refusal is
+sent back as a registered hold that stops the source one cycle later.
+
+Data flow
+---------
+
+A descriptor is accepted by the intake, coded, walked over the bin grid, routed by the crossbar
+to the queue of the bank that owns each bin, carried to that bank's landing buffer, appended to
+the bin's partial block in the bank macro, and drained to the block writer when the block is
+full. The block writer assigns each block its place in the bin's list and writes it to L2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Stage
+     - Unit
+     - Work in that cycle
+   * - 0
+     - intake
+     - Handshake on the port. The descriptor goes into a two-entry skid, so ``desc_ready`` comes
+       from a flip-flop.
+   * - 1
+     - entry coder
+     - Layer mask to range code or escape, pixel boxes to bin ranges, coincidence test
+   * - 2
+     - bin walker
+     - One 4 x 2 window of each view onto 16 lanes, each with its entry, bank and bin within bank
+   * - 3
+     - crossbar
+     - Each bank's concentrator grants up to two lanes against its queue's free space, and the
+       granted entries are written into the queue
+   * - 4
+     - bank link
+     - The queue head crosses the core into the bank's two-entry landing buffer
+   * - 5
+     - list bank, append 1
+     - Bin state read, slot, word and mask chosen, hazards against pending drains checked
+   * - 6
+     - list bank, append 2
+     - Macro write pins driven from flip-flops, the macro writes at the end of the cycle
+
+An entry is written 6 cycles after its descriptor is accepted, and each later window of the
+same primitive adds one cycle. The path has no further stage, so that every entry of a primitive
+of up to four windows is written within 9 cycles.
+
+Bins and banks
+--------------
+
+The grid has 16 x 16 bins. Bin (x, y) belongs to bank x[1:0] + 4 y[0] and is bin {y[3:1],
+x[3:2]} of that bank. Any 4 x 2 window then reaches each bank at most once, so one view sends at
+most one entry to a bank in each cycle and two views, or an ESCAPE and its entry, at most two.
+Each bank holds 32 bins.
+
+A bin's first block of a frame starts at slot (y[3:1] + 2 x[3:2]) mod 8. Bins swept in the same
+order, by rows or by columns, then complete their blocks in eight phases. Without the stagger, a
+sweep of the whole grid at eight entries a primitive completes the blocks of all 256 bins within
+the same 32 cycles, which neither the bank read ports nor the L2 port can absorb. The term
+2 x[3:2] makes the start slots of the four bins in a row of a bank differ, and the term y[3:1]
+those of the eight bins in a column, so both sweep orders are spread.
+
+Units
+-----
+
+Intake
+   A two-entry skid on the free-running clock. It accepts only while a frame is armed, and
+   closes in the cycle after it accepts the descriptor that carries ``desc_last``.
+
+Entry coder
+   Finds the first and last set bit of the mask and tests it for contiguity, converts both boxes
+   to bin ranges, and tests whether the ranges coincide. A zero mask, an invisible view and an
+   inverted box yield no entries.
+
+Bin walker
+   Issues one window a cycle for each view, both views in the same cycle, in raster order from
+   each view's lowest bin. With a scattered mask a window carries an ESCAPE and an entry for each
+   bin, so only one view's window is issued a cycle. The walker holds the coder while a primitive
+   needs more windows. After the frame's last primitive it issues a flush window that carries an
+   END to every bank.
+
+Crossbar
+   Sixteen lanes in, eight banks out, two queue write ports a bank. Each bank's concentrator
+   grants requests in lane order up to the queue's free space at the start of the cycle. Refused
+   lanes wait in a one-window skid register and set a registered hold bit. The hold bit is the
+   crossbar's ready: the walker's window is taken only in a cycle in which the bit is clear, and
+   while it is set only the skid is granted. A window is never taken while older lanes wait, so
+   one skid window is enough, and no entry overtakes an older one for the same bank.
+
+Bank queue
+   ``QUEUE_DEPTH`` entries of 37 bits (entry and bin within bank), two writes and one read a
+   cycle, placed with the crossbar. ``QUEUE_DEPTH`` is the sizing parameter, allowed from 4 to
+   16.
+
+Landing buffer
+   Two entries at the bank, on the front clock. Its ready is registered. The queue head crosses
+   the core in one cycle, and the ready returns in one cycle, so a freed slot is refilled after
+   two cycles and two entries keep a burst into one bin at one entry a cycle. Each register that
+   placement adds on the link, in either direction, needs one more entry.
+
+List bank
+   Per bin it keeps the next slot (0 to 7), the block in chunk (0 to 31), whether the bin has
+   entries in the frame, and whether its partial block is the first block. Bin b's partial block
+   is words 4b to 4b + 3 of the macro, entry n in half n mod 2 of word n / 2. Each append is one
+   masked write. The append that completes a block starts its drain in the same cycle, which
+   reads the four words and sends them as 64-bit words to the block writer. Two drains may be in
+   flight. The read port serves the lowest word that a drain still needs, the older drain first
+   on a tie, which is the order in which the bins will write the words again. The first read is
+   issued in the cycle of the last append. An append never writes a word that a pending drain of
+   its bin has not read. It stalls instead. The drain path replaces the slots of a first block
+   below its start slot by PAD, and the unused slots of a final block by END, because the macro
+   holds stale words. Drain n of a bank goes into assembly buffer n mod 2.
+
+Block writer
+   Sixteen 256-bit assembly buffers, two a bank, at the east edge. A round-robin arbiter between
+   the eight banks takes each bank's buffers in the order in which their drains started, so the
+   blocks of one bin leave in order. For each block the tail macro is read, modified and written
+   back, the head macro is written on a bin's first block, and a chunk is allocated for a first
+   block or for the LINK of a chunk's last block. The allocator counts up from 1 to
+   ``LIST_LIMIT`` and waits there. The AXI4 write master presents each block as one AW and one W
+   beat from flip-flops. ``l2_awready`` and ``l2_wready`` drive the load enables of their channel's
+   output register in the same cycle, so a beat is presented once and the next one can follow in
+   the next cycle. Up to 64 writes are outstanding. After every bank has flushed, the writer
+   writes the head table from the head macro and waits for the last response.
+
+Control
+   An AXI4-Lite slave on ``ctl_clk`` with the registers of the interface document, and the frame
+   control on the free-running core clock. START, LIST_LIMIT updates and pointer-window requests
+   cross from the control domain as levels. Events cross to the control domain as pulses of
+   exactly two ``clk`` cycles, which exactly one ``ctl_clk`` edge samples, so no event is lost and
+   none is seen twice. A reset of one domain alone clears that side's pulse or level and so raises
+   no event.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 48
+
+   * - Instances
+     - Macro
+     - Word
+     - Use
+   * - 8
+     - ``fakeregfile_128x64``
+     - 64 bits
+     - List bank: 32 bins x 4 words of partial block
+   * - 1
+     - ``fakeregfile_128x64``
+     - 64 bits
+     - Head pointers, 256 x 32 bits, two a word
+   * - 1
+     - ``fakeregfile_128x64``
+     - 64 bits
+     - Tail pointers, 256 x 32 bits, two a word
+
+All ten sit behind the wrapper ``bank_ram``. The project's own simulation model of
+``fakeregfile_128x64`` has the LEF's pins, registered read data and a masked write. Both clocks of
+each macro are the clock of its unit. The read data leaves 218 ps after the clock in the
+typical-only view, derated by 10% to 240 ps. Every macro input has a setup and a hold requirement
+of 50 ps. A read and a write of the same word are never issued in one cycle, which the model
+asserts. The macros are not reset: every word read is qualified by state that is reset (the
+bank's next slot, the writer's started bit for each bin).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - Core and all macros
+   * - ``ctl_clk``
+     - ``ctl_clk``
+     - 2.0 ns
+     - Control, ``clk`` divided by two outside the block, rising with every other ``clk`` edge
+   * - shift
+     - ``clk``, ``ctl_clk``
+     - 10.0 ns
+     - Both driven by the tester at 100 MHz
+
+The two functional clocks are related and timed together. A path between them has one ``clk``
+period, which is the worst alignment of the two edges. The control domain's AXI4-Lite ports are
+timed against ``ctl_clk``.
+
+``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Each passes through a two-flop
+synchronizer behind the wrapper ``reset_sync``, and the logic behind it is reset synchronously,
+since no ASAP7 scan flip-flop has an asynchronous reset. The synchronized core reset forces
+every clock-gate enable of the core to 1, because logic behind a closed gate would keep its
+state through the reset. The minimum lengths follow: four ``clk`` cycles for ``rst_n`` and three
+``ctl_clk`` cycles for ``ctl_rst_n``, as derived in the interface document.
+
+The modes are ``func`` and ``shift``. The scan ports are ``scan_en``, ``scan_mode``,
+``scan_in[15:0]`` and ``scan_out[15:0]``. There are 16 chains, split by clock domain, and none ends
+on a synchronizer's first stage. ``scan_mode`` drives the test enable of every clock gate and holds
+both synchronized resets inactive.
+
+Clock gating
+------------
+
+Clock gating is the power plan. The binner waits through most of each frame while the bins
+render, so its idle clock power must be small, and the gates sit at the root of the ``clk`` tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Gate
+     - Units behind it
+     - Enable, one cycle ahead
+   * - ``u_gate_front``
+     - coder, walker, crossbar, queues, landing buffers
+     - a descriptor accepted or waiting, or any of these units busy
+   * - ``g_gate[k].u_gate``
+     - list bank k and its macro
+     - landing buffer k holds or receives an entry, or the bank is busy
+   * - ``u_gate_writer``
+     - block writer, head and tail macros
+     - a bank drain in flight, the writer busy, or a pointer-window request
+
+Only the intake, the enable flip-flops, the frame control and the control domain run free. Each
+enable is registered one cycle ahead of the first clocked event that it allows, so a gate opens
+for the edge at which its first input arrives. Signals that cross into a gated unit are either
+levels held until taken or come with such a look-ahead. Every gate closes once its units are idle,
+and at idle every gate is closed.
+
+Floorplan
+---------
+
+The core is a rectangle 1.6 times as wide as it is tall, sized so that the synthesized standard
+cells and the macros fill 46% of it. The outline is fixed at RTL freeze. The data flows from west
+to east.
+
+* The intake, coder and walker occupy the west fifth, the control logic its south-west corner,
+  and the crossbar with the eight queues the band east of them. The eight concentrators are
+  placed as one group beside the queues.
+* The bank macros stand in four columns across the middle of the core, banks 0 to 3 flush with
+  the north edge and banks 4 to 7 flush with the south edge, so that banks k and k + 4 share a
+  column. Each is placed R0 with its pins to the west, facing its landing buffer and append logic
+  in the middle band between the two rows.
+* The block writer fills the east strip. The head macro is flush with the north edge and the tail
+  macro flush with the south edge, set back from the east edge to leave a channel for the L2 pins,
+  with their pins facing the block writer.
+* Each bank sends a 64-bit drain link to the block writer, so about 600 wires rather than 2,048
+  converge on the east strip. The links run east on M4 in the middle band and on M6 over the
+  macros, since M5 and M7 are vertical.
+* Each macro has a halo of 2 um, and 4 um on its pin side for the hold buffers of its inputs.
+* Pins: intake on M4 and M6 along the middle of the west edge, L2 on M4 and M6 along the east
+  edge, control, scan, clocks and resets on M5 along the south edge outside the macro columns.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply
+pins, where the chip's grid connects. The straps on M6 and M7 take at most 20% of those layers'
+tracks, since the drain links and the L2 port share them. The macros' supply pins on M4 are joined
+by M5 straps over each macro. The technology is the kit's with M8, M9, V7, V8 and the pad layer
+removed, generated by a script at build time.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Derivation
+   * - Macro area
+     - 10 x 8.36 um x 33.6 um = 2,809 um2
+   * - Core outline
+     - (synthesized cell area + macro area) / 0.46, width = 1.6 x height. At the planned size this
+       is about 180 um x 112 um. The floorplan run records the exact figures.
+   * - Middle band
+     - 112 um - 2 x 33.6 um = 45 um between the two macro rows, for landing buffers, append and
+       drain logic and the drain links on M4
+   * - Pins
+     - 131 intake pins on the west edge and 304 L2 pins on the east edge, each over about 100 um
+       on two layers, so under 2 pins a micrometre on each layer. 145 control, scan, clock and
+       reset pins on the south edge between the macro columns.
+   * - Setup budget
+     - 1,000 ps less 30 ps of setup uncertainty and 5% derate leaves about 900 ps, of which a scan
+       flip-flop costs about 60 ps
+   * - Macro read path
+     - Starts 240 ps after the clock (218 ps with 10% derate)
+   * - Port budgets
+     - 350 ps outside on the intake leaves 650 ps inside. 550 ps outside on L2 leaves 450 ps for
+       the ready to reach the output registers' load enables. 800 ps outside on the control port
+       leaves 1,200 ps of the 2,000 ps ``ctl_clk`` period.
+   * - Landing buffer
+     - Two entries: one cycle across, one cycle for the registered ready
+   * - Outstanding writes
+     - 64: a response 48 cycles after its data at one block a cycle needs 48, and the output
+       registers and the writer's pipeline hold a few more
+   * - L2 rate at eight entries a primitive
+     - A chunk of 256 slots carries 255 entries and the LINK, so eight entries a cycle need
+       8 x 32 / 255 = 1.004 blocks a cycle, which bounds the rate at about 996 primitives per
+       1,000 cycles before the first blocks' PAD slots are counted
+   * - Hold on macro inputs
+     - 1,440 inputs with 50 ps of hold each, about one delay cell an input, placed in the 4 um halo
+       on the pin side
+
+.. list-table:: Cell budget (estimates)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Flip-flops
+     - Cells
+   * - intake
+     - 260
+     - 700
+   * - entry coder
+     - 150
+     - 1,200
+   * - bin walker
+     - 900
+     - 5,000
+   * - crossbar with skid
+     - 700
+     - 8,000
+   * - bank queues (depth 8)
+     - 2,400
+     - 9,000
+   * - list banks with landing buffers
+     - 3,200
+     - 11,500
+   * - block writer
+     - 5,000
+     - 12,000
+   * - control
+     - 500
+     - 2,000
+   * - synthesized
+     - about 12,900
+     - about 49,400
+
+A queue entry of depth adds about 8 x 37 flip-flops and their ports, about 1,100 cells, so
+``QUEUE_DEPTH`` is set from the first synthesis to bring the placed cells nearest 50,000. The
+choice and the counts by unit are recorded in the run records.
+
+Timing is closed at SS, 0.63 V, 100 C for setup and at FF for hold. LVT is used first, which
+gives the flip-flops and the clock tree, SLVT on at most 35% of the cells, and RVT where slack
+allows.
+
+Verification
+------------
+
+The specification and a cycle-based reference model come first. The testbench is self-checking
+against the model and is written from the specification by someone other than the RTL's author.
+It reads every L2 write, every list and every register. The crossbar's request and acknowledge
+with its skid, and the bank's append and drain with the tail read-modify-write, are model-checked
+in Murphi (Tile binner protocol models).
+
+.. list-table:: Test plan
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - What is checked
+   * - Workload: one to eight entries a primitive at random window positions, at most one a bank
+     - Lists against the model, rate of 990 primitives per 1,000 cycles, activity for power
+   * - Eight entries a primitive at random positions, and grid sweeps in row and column order
+     - Rate of 990 each
+   * - Burst into one bin, two bins of one bank completing together
+     - One entry a cycle, no stall
+   * - Scattered masks across a LINK
+     - The reader follows the LINK before the ESCAPE
+   * - Coinciding and differing views, zero mask
+     - Entry kinds, order, counts
+   * - L2 backpressure during multi-window primitives that fill every queue
+     - Protocol monitor, nothing lost, order kept
+   * - Two blocks of one bin in both buffers of its bank while L2 stalls
+     - Blocks of one bin leave in order
+   * - Error responses, overflow and release, overflow at the end of a frame
+     - STATUS, interrupts, lists, final block at block 31
+   * - Two frames, a bin used only in the first
+     - Head table and head window all ones for the bin in the second
+   * - START while a frame runs and while the core is in reset
+     - SLVERR, no effect
+   * - Each reset alone in mid-traffic, both at minimum length from a random start, a reset after
+       an odd number of events
+     - Defined state afterwards, no false event
+   * - Control access in the first cycle after each reset, events at both phases of ``ctl_clk``
+     - Each interrupt bit set exactly once
+   * - Latency of every entry
+     - At most 9 cycles for primitives of up to four windows without waiting
