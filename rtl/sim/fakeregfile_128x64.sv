@@ -15,7 +15,7 @@ module fakeregfile_128x64 (
   // read data holds while ren_in is low
   always_ff @(posedge rclk) begin
     // a read and a write of one word in one cycle are never issued
-    assert (!(ren_in && wen_in && raddr_in == waddr_in));
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in));
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end

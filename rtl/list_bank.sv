@@ -1,0 +1,428 @@
+module list_bank
+  import binner_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic bank_on,
+
+  // landing buffer head
+  input  logic in_valid,
+  input  queue_entry_t in_data,
+  output logic in_pop,
+
+  // drain link to the block writer
+  input  logic [1:0] buffer_free,
+  output logic drain_valid,
+  output logic drain_buffer,
+  output logic [1:0] drain_word,
+  output logic [WORD_WIDTH-1:0] drain_data,
+  output logic [BIN_WIDTH-1:0] drain_bin,
+  output logic drain_first,
+  output logic drain_link,
+  output logic drain_busy,
+
+  // frame control
+  output logic append,
+  input  logic frame_clear,
+  output logic flushed,
+  output logic busy
+);
+
+  // bin state, where an empty bin holds its start slot as its fill
+  logic [BINS_PER_BANK-1:0][2:0] bin_fill;
+  logic [BINS_PER_BANK-1:0][4:0] bin_block;
+  logic [BINS_PER_BANK-1:0] bin_first;
+
+  // flush sequencer
+  logic flush_scan;
+  logic flush_wait;
+  logic [BIN_WIDTH-1:0] flush_bin;
+
+  // pending drains
+  logic [1:0] pending_valid;
+  logic [1:0][BIN_WIDTH-1:0] pending_bin;
+  logic [1:0][1:0] pending_word;
+  logic [1:0] pending_buffer;
+  logic [1:0] pending_first;
+  logic [1:0] pending_link;
+  logic [1:0] pending_final;
+  logic [1:0][2:0] pending_fill;
+  logic pending_younger;
+  logic next_buffer;
+
+  // assembly buffer tracking
+  logic [1:0] buffer_taken;
+  logic [1:0] buffer_seen_busy;
+  logic [1:0] buffer_ready;
+
+  // read stage
+  logic read_valid;
+  logic [BIN_WIDTH-1:0] read_bin;
+  logic [1:0] read_word;
+  logic read_buffer;
+  logic read_first;
+  logic read_link;
+  logic read_final;
+  logic [2:0] read_fill;
+
+  // fetch stage, aligned with the macro read data
+  logic fetch_valid;
+  logic [BIN_WIDTH-1:0] fetch_bin;
+  logic [1:0] fetch_word;
+  logic fetch_buffer;
+  logic fetch_first;
+  logic fetch_link;
+  logic [1:0] fetch_keep;
+  logic [1:0] fetch_pad;
+  logic [WORD_WIDTH-1:0] fetch_data;
+
+  // write stage
+  logic write_valid;
+  logic [BIN_WIDTH-1:0] write_bin;
+  logic [1:0] write_word;
+  logic [ENTRY_WIDTH-1:0] write_entry;
+  logic write_low;
+  logic write_high;
+
+  // bin state read
+  logic [BIN_WIDTH-1:0] select_bin;
+  logic [2:0] select_fill;
+  logic [4:0] select_block;
+  logic select_first;
+  logic [2:0] select_start;
+  logic select_has;
+  logic [1:0] select_word;
+  logic complete;
+  logic complete_link;
+
+  assign select_bin = flush_scan ? flush_bin : in_data.bin;
+  assign select_fill = bin_fill[select_bin];
+  assign select_block = bin_block[select_bin];
+  assign select_first = bin_first[select_bin];
+  assign select_start = start_slot(select_bin);
+  assign select_has = !(select_first && select_fill == select_start);
+  assign select_word = select_fill[2:1];
+  assign complete_link = select_fill == 3'd6 && select_block == 5'd31;
+  assign complete = select_fill == 3'd7 || complete_link;
+
+  // unread word hazard
+  logic [1:0] conflict;
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      conflict[d] = pending_valid[d] && pending_bin[d] == in_data.bin && select_word >= pending_word[d];
+    end
+  end
+
+  // drain start condition
+  logic can_start;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_ready[b] = buffer_free[b] && (!buffer_taken[b] || buffer_seen_busy[b]);
+    end
+  end
+
+  assign can_start = !(&pending_valid) && buffer_ready[next_buffer];
+
+  // append decision
+  logic in_ready;
+  logic is_end;
+  logic take_end;
+  logic take_entry;
+  logic flush_start;
+  logic flush_advance;
+  logic drain_start;
+  logic state_write;
+
+  assign in_ready = in_valid && bank_on && !flush_scan && !flush_wait && !rst;
+  assign is_end = in_data.entry[31:28] == 4'b0000;
+  assign take_end = in_ready && is_end;
+  assign take_entry = in_ready && !is_end && !(|conflict) && (!complete || can_start);
+  assign in_pop = take_end || take_entry;
+
+  assign flush_start = flush_scan && select_has && can_start;
+  assign flush_advance = flush_scan && (!select_has || can_start);
+  assign drain_start = (take_entry && complete) || flush_start;
+  assign state_write = take_entry || flush_start;
+
+  // next bin state
+  logic [2:0] next_fill;
+  logic [4:0] next_block;
+  logic next_first;
+
+  always_comb begin
+    if (flush_scan) begin
+      next_fill = select_start;
+      next_block = 5'd0;
+      next_first = 1'b1;
+    end else if (complete) begin
+      next_fill = 3'd0;
+      next_block = select_block + 5'd1;
+      next_first = 1'b0;
+    end else begin
+      next_fill = select_fill + 3'd1;
+      next_block = select_block;
+      next_first = select_first;
+    end
+
+    if (!state_write) begin
+      next_fill = select_fill;
+      next_block = select_block;
+      next_first = select_first;
+    end
+  end
+
+  // The selected bin reloads every cycle, with its own state when nothing is taken, so the
+  // late take decision drives nine shared bits rather than the enables of all bins.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BINS_PER_BANK; i++) begin
+      if (rst) begin
+        bin_fill[i] <= start_slot(BIN_WIDTH'(i));
+        bin_block[i] <= 5'd0;
+        bin_first[i] <= 1'b1;
+      end else if (select_bin == BIN_WIDTH'(i)) begin
+        bin_fill[i] <= next_fill;
+        bin_block[i] <= next_block;
+        bin_first[i] <= next_first;
+      end
+    end
+  end
+
+  // write stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= take_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bin <= in_data.bin;
+    write_word <= select_word;
+    write_entry <= in_data.entry;
+    write_low <= !select_fill[0];
+    write_high <= select_fill[0];
+  end
+
+  assign append = write_valid;
+
+  // read port schedule
+  logic start_index;
+  logic pick_index;
+
+  assign start_index = pending_valid[0];
+
+  always_comb begin
+    if (&pending_valid) begin
+      if (pending_word[1] == pending_word[0]) begin
+        pick_index = !pending_younger;
+      end else begin
+        pick_index = pending_word[1] < pending_word[0];
+      end
+    end else begin
+      pick_index = pending_valid[1];
+    end
+  end
+
+  // a new drain reads word 0 at once, so it always wins the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 2'b00;
+      pending_younger <= 1'b0;
+      next_buffer <= 1'b0;
+      read_valid <= 1'b0;
+    end else if (drain_start) begin
+      pending_valid[start_index] <= 1'b1;
+      pending_younger <= start_index;
+      next_buffer <= !next_buffer;
+      read_valid <= 1'b1;
+    end else if (|pending_valid) begin
+      if (pending_word[pick_index] == 2'd3) begin
+        pending_valid[pick_index] <= 1'b0;
+      end
+      read_valid <= 1'b1;
+    end else begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      pending_bin[start_index] <= select_bin;
+      pending_word[start_index] <= 2'd1;
+      pending_buffer[start_index] <= next_buffer;
+      pending_first[start_index] <= select_first;
+      pending_link[start_index] <= complete_link && !flush_scan;
+      pending_final[start_index] <= flush_scan;
+      pending_fill[start_index] <= select_fill;
+    end else if (|pending_valid) begin
+      pending_word[pick_index] <= pending_word[pick_index] + 2'd1;
+    end
+  end
+
+  // the read tag is reset so that the macro address and the drain tag are known after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bin <= '0;
+      read_word <= 2'd0;
+      read_buffer <= 1'b0;
+      read_first <= 1'b0;
+      read_link <= 1'b0;
+      read_final <= 1'b0;
+      read_fill <= 3'd0;
+    end else if (drain_start) begin
+      read_bin <= select_bin;
+      read_word <= 2'd0;
+      read_buffer <= next_buffer;
+      read_first <= select_first;
+      read_link <= complete_link && !flush_scan;
+      read_final <= flush_scan;
+      read_fill <= select_fill;
+    end else if (|pending_valid) begin
+      read_bin <= pending_bin[pick_index];
+      read_word <= pending_word[pick_index];
+      read_buffer <= pending_buffer[pick_index];
+      read_first <= pending_first[pick_index];
+      read_link <= pending_link[pick_index];
+      read_final <= pending_final[pick_index];
+      read_fill <= pending_fill[pick_index];
+    end
+  end
+
+  // macro
+  logic [WORD_WIDTH-1:0] write_data;
+  logic [WORD_WIDTH-1:0] write_mask;
+
+  assign write_data = {write_entry, write_entry};
+  assign write_mask = {{ENTRY_WIDTH{write_high}}, {ENTRY_WIDTH{write_low}}};
+
+  bank_ram u_ram (
+    .clk         (clk),
+    .read_enable (read_valid),
+    .read_addr   ({read_bin, read_word}),
+    .read_data   (fetch_data),
+    .write_enable(write_valid),
+    .write_addr  ({write_bin, write_word}),
+    .write_data  (write_data),
+    .write_mask  (write_mask)
+  );
+
+  // slot replacement codes, one cycle ahead of the read data
+  logic [1:0] slot_pad;
+  logic [1:0] slot_end;
+  logic [2:0] read_start;
+
+  assign read_start = start_slot(read_bin);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      slot_pad[h] = read_first && {read_word, h[0]} < read_start;
+      slot_end[h] = read_final && {read_word, h[0]} >= read_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_valid;
+    end
+  end
+
+  // the read stage and the macro output hold between reads, so these need no load enable
+  always_ff @(posedge clk) begin
+    fetch_bin <= read_bin;
+    fetch_word <= read_word;
+    fetch_buffer <= read_buffer;
+    fetch_first <= read_first;
+    fetch_link <= read_link;
+    fetch_pad <= slot_pad;
+    fetch_keep <= ~slot_pad & ~slot_end;
+  end
+
+  // drain output
+  logic [WORD_WIDTH-1:0] slot_data;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      slot_data[32*h+:32] = (fetch_data[32*h+:32] & {32{fetch_keep[h]}}) | (ENTRY_PAD & {32{fetch_pad[h]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_valid <= 1'b0;
+    end else begin
+      drain_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_buffer <= fetch_buffer;
+    drain_word <= fetch_word;
+    drain_data <= slot_data;
+    drain_bin <= fetch_bin;
+    drain_first <= fetch_first;
+    drain_link <= fetch_link;
+  end
+
+  assign drain_busy = (|pending_valid) || read_valid || fetch_valid || drain_valid;
+
+  // The writer may lower buffer_free as late as the cycle after the first word of a drain
+  // arrives, so a started buffer counts as taken until its level has been seen low and then high.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst) begin
+        buffer_taken[b] <= 1'b0;
+        buffer_seen_busy[b] <= 1'b0;
+      end else if (drain_start && next_buffer == b[0]) begin
+        buffer_taken[b] <= 1'b1;
+        buffer_seen_busy[b] <= 1'b0;
+      end else if (buffer_taken[b] && !buffer_seen_busy[b] && !buffer_free[b]) begin
+        buffer_seen_busy[b] <= 1'b1;
+      end else if (buffer_taken[b] && buffer_seen_busy[b] && buffer_free[b]) begin
+        buffer_taken[b] <= 1'b0;
+      end
+    end
+  end
+
+  // end of frame flush
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_scan <= 1'b0;
+      flush_wait <= 1'b0;
+      flush_bin <= '0;
+      flushed <= 1'b0;
+    end else begin
+      if (take_end) begin
+        flush_scan <= 1'b1;
+        flush_bin <= '0;
+      end
+
+      if (flush_advance) begin
+        flush_bin <= flush_bin + 1'b1;
+        if (flush_bin == BIN_WIDTH'(BINS_PER_BANK - 1)) begin
+          flush_scan <= 1'b0;
+          flush_wait <= 1'b1;
+        end
+      end
+
+      if (flush_wait && !drain_busy) begin
+        flush_wait <= 1'b0;
+        flushed <= 1'b1;
+      end
+
+      if (frame_clear) begin
+        flushed <= 1'b0;
+      end
+    end
+  end
+
+  // clock enable demand
+  assign busy = in_valid || write_valid || drain_busy || flush_scan || flush_wait || (|(buffer_taken & ~buffer_seen_busy));
+
+endmodule
