@@ -1,0 +1,837 @@
+const
+  -- The liveness check is too slow for the whole model, so it runs with the
+  -- partner left out.
+  partner_traffic: 1;
+  check_liveness: 0;
+
+  -- 1 forwards only the pointer that the reading block needs and 2 reads the
+  -- tail word while it is being written. Both are expected to fail.
+  tail_forwarding: 0;
+
+  bins: 2;
+  partner: bins;
+  chunk_blocks: 2;
+  tag_limit: 31;
+
+  stale: -1;
+  entry_pad: -2;
+  entry_end: -3;
+  entry_link: -4;
+
+  head_end: bins;
+  head_none: bins + 1;
+
+  tail_stale: 0;
+  tail_other: 1;
+  tail_values: 2 + (bins + 1) * (chunk_blocks + 1);
+
+type
+  bin_t: 0 .. bins - 1;
+  any_bin_t: 0 .. bins;
+  slot_t: 0 .. 7;
+  word_t: 0 .. 3;
+  tag_t: 0 .. tag_limit;
+  value_t: entry_link .. tag_limit;
+  block_t: 0 .. chunk_blocks - 1;
+  drain_t: 0 .. 1;
+  buffer_t: 0 .. 1;
+  tail_t: 0 .. tail_values - 1;
+  tail_word_t: 0 .. bins - 1;
+  half_t: 0 .. 1;
+
+  bin_state_t: record
+    fill: slot_t;
+    block: block_t;
+    has: boolean;
+    first: boolean;
+  end;
+
+  append_t: record
+    valid: boolean;
+    bin: bin_t;
+    slot: slot_t;
+    tag: tag_t;
+  end;
+
+  -- block and final are carried for the checks only
+  drain_slot_t: record
+    valid: boolean;
+    bin: bin_t;
+    next: word_t;
+    buffer: buffer_t;
+    first: boolean;
+    link: boolean;
+    final: boolean;
+    fill: slot_t;
+    block: block_t;
+  end;
+
+  read_t: record
+    valid: boolean;
+    bin: bin_t;
+    word: word_t;
+    buffer: buffer_t;
+    first: boolean;
+    link: boolean;
+    final: boolean;
+    fill: slot_t;
+    block: block_t;
+  end;
+
+  drain_word_t: record
+    valid: boolean;
+    bin: bin_t;
+    word: word_t;
+    buffer: buffer_t;
+    low: value_t;
+    high: value_t;
+    first: boolean;
+    link: boolean;
+    final: boolean;
+    block: block_t;
+  end;
+
+  buffer_state_t: enum { buffer_idle, buffer_filling, buffer_complete, buffer_sending };
+  owner_t: enum { owner_none, owner_bank, owner_writer };
+
+  assembly_t: record
+    state: buffer_state_t;
+    words: 0 .. 4;
+    slot: array [slot_t] of value_t;
+    bin: bin_t;
+    first: boolean;
+    link: boolean;
+    final: boolean;
+    block: block_t;
+  end;
+
+  -- source 0 and 1 are the bank's buffers, 2 the partner
+  writer_stage_t: record
+    valid: boolean;
+    source: 0 .. 2;
+    bin: any_bin_t;
+    first: boolean;
+    link: boolean;
+    block: block_t;
+  end;
+
+  tail_write_t: record
+    valid: boolean;
+    word: tail_word_t;
+    data: array [half_t] of tail_t;
+  end;
+
+var
+  -- list bank
+  head: 0 .. head_none;
+  ended: boolean;
+  flushed: boolean;
+  bin_state: array [bin_t] of bin_state_t;
+  macro: array [bin_t] of array [slot_t] of value_t;
+  append: append_t;
+  drain: array [drain_t] of drain_slot_t;
+  older: drain_t;
+  next_buffer: buffer_t;
+  read: read_t;
+  read_data: drain_word_t;
+  drain_out: drain_word_t;
+
+  -- block writer
+  buffer_free: array [buffer_t] of boolean;
+  assembly: array [buffer_t] of assembly_t;
+  send_buffer: buffer_t;
+  stage1: writer_stage_t;
+  stage2: writer_stage_t;
+  stage2_tail: array [half_t] of tail_t;
+  stage3: tail_write_t;
+  tail: array [tail_word_t] of array [half_t] of tail_t;
+  started: array [any_bin_t] of boolean;
+
+  -- Partner bank and the checks. Tags are sequence numbers per bin relative
+  -- to the oldest entry that has not been written to L2.
+  partner_pending: boolean;
+  partner_started: boolean;
+  partner_block: block_t;
+  issued: array [bin_t] of tag_t;
+  owner: array [buffer_t] of owner_t;
+
+-- Bin i of the model is bin within bank bin_number(i) of bank 0. The partner
+-- is the same bin within bank of bank 1, whose tail pointer shares a word
+-- with model bin 0.
+function bin_number(i: bin_t): 0 .. 31;
+begin
+  switch i
+    case 0: return 0;
+    case 1: return 7;
+  else
+    return 3;
+  end;
+end;
+
+function start_slot(i: bin_t): slot_t;
+var
+  number: 0 .. 31;
+begin
+  number := bin_number(i);
+  return (number / 4 + 2 * (number % 4)) % 8;
+end;
+
+function tail_word(g: any_bin_t): tail_word_t;
+begin
+  if g = partner then
+    return 0;
+  end;
+  return g;
+end;
+
+function tail_half(g: any_bin_t): half_t;
+begin
+  if g = partner then
+    return 1;
+  end;
+  return 0;
+end;
+
+function tail_value(g: any_bin_t; block: 0 .. chunk_blocks): tail_t;
+begin
+  return 2 + g * (chunk_blocks + 1) + block;
+end;
+
+procedure clear_append(var value: append_t);
+begin
+  value.valid := false;
+  undefine value.bin;
+  undefine value.slot;
+  undefine value.tag;
+end;
+
+procedure clear_drain(var value: drain_slot_t);
+begin
+  undefine value;
+  value.valid := false;
+end;
+
+procedure clear_read(var value: read_t);
+begin
+  undefine value;
+  value.valid := false;
+end;
+
+procedure clear_drain_word(var value: drain_word_t);
+begin
+  undefine value;
+  value.valid := false;
+end;
+
+procedure clear_stage(var value: writer_stage_t);
+begin
+  undefine value;
+  value.valid := false;
+end;
+
+procedure clear_tail_write(var value: tail_write_t);
+begin
+  undefine value;
+  value.valid := false;
+end;
+
+procedure clear_assembly(var value: assembly_t);
+begin
+  undefine value;
+  value.state := buffer_idle;
+  value.words := 0;
+end;
+
+procedure clear_bin(i: bin_t);
+begin
+  bin_state[i].fill := start_slot(i);
+  bin_state[i].block := 0;
+  bin_state[i].has := false;
+  bin_state[i].first := true;
+end;
+
+procedure reset_frame();
+begin
+  head := head_none;
+  ended := false;
+  flushed := false;
+  for i: bin_t do
+    clear_bin(i);
+    issued[i] := 0;
+    for n: slot_t do
+      macro[i][n] := stale;
+    end;
+  end;
+  clear_append(append);
+  for d: drain_t do
+    clear_drain(drain[d]);
+  end;
+  older := 0;
+  next_buffer := 0;
+  clear_read(read);
+  clear_drain_word(read_data);
+  clear_drain_word(drain_out);
+  for b: buffer_t do
+    buffer_free[b] := true;
+    clear_assembly(assembly[b]);
+    owner[b] := owner_none;
+  end;
+  send_buffer := 0;
+  clear_stage(stage1);
+  clear_stage(stage2);
+  undefine stage2_tail;
+  clear_tail_write(stage3);
+  for w: tail_word_t do
+    tail[w][0] := tail_stale;
+    if w = 0 then
+      tail[w][1] := tail_stale;
+    else
+      tail[w][1] := tail_other;
+    end;
+  end;
+  for g: any_bin_t do
+    started[g] := false;
+  end;
+  partner_pending := false;
+  partner_started := false;
+  partner_block := 0;
+end;
+
+-- stage 5 decisions
+
+function hazard(i: bin_t; word: word_t): boolean;
+begin
+  for d: drain_t do
+    if drain[d].valid & drain[d].bin = i & drain[d].next <= word then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function completes(i: bin_t): boolean;
+begin
+  return bin_state[i].fill = 7 | (bin_state[i].fill = 6 & bin_state[i].block = chunk_blocks - 1);
+end;
+
+function drain_can_start(): boolean;
+begin
+  return (!drain[0].valid | !drain[1].valid) & buffer_free[next_buffer];
+end;
+
+function free_drain(): drain_t;
+begin
+  if !drain[0].valid then
+    return 0;
+  end;
+  return 1;
+end;
+
+function entry_taken(): boolean;
+var
+  i: bin_t;
+begin
+  if ended | head >= head_end then
+    return false;
+  end;
+  i := head;
+  if hazard(i, bin_state[i].fill / 2) then
+    return false;
+  end;
+  return !completes(i) | drain_can_start();
+end;
+
+function head_leaves(): boolean;
+begin
+  if head = head_none then
+    return true;
+  end;
+  if head = head_end then
+    return !ended;
+  end;
+  return entry_taken();
+end;
+
+function frame_done(): boolean;
+begin
+  return flushed & !partner_pending & !stage1.valid & !stage2.valid & !stage3.valid
+    & assembly[0].state = buffer_idle & assembly[1].state = buffer_idle;
+end;
+
+-- The partner completes a block only while a block of model bin 0 is in
+-- the writer, which is where the two share a tail word.
+function bin_zero_in_writer(): boolean;
+begin
+  for b: buffer_t do
+    if assembly[b].state = buffer_complete & assembly[b].bin = 0 then
+      return true;
+    end;
+  end;
+  return (stage1.valid & stage1.bin = 0) | (stage2.valid & stage2.bin = 0);
+end;
+
+procedure start_drain(d: drain_t; i: bin_t; final: boolean);
+begin
+  assert "drain claims a buffer that is not free" owner[next_buffer] = owner_none;
+  owner[next_buffer] := owner_bank;
+  if drain[1 - d].valid then
+    older := 1 - d;
+  else
+    older := d;
+  end;
+  drain[d].valid := true;
+  drain[d].bin := i;
+  drain[d].next := 1;
+  drain[d].buffer := next_buffer;
+  drain[d].first := bin_state[i].first;
+  drain[d].link := !final & bin_state[i].block = chunk_blocks - 1;
+  drain[d].final := final;
+  drain[d].block := bin_state[i].block;
+  if final then
+    drain[d].fill := bin_state[i].fill;
+  else
+    undefine drain[d].fill;
+  end;
+  read.valid := true;
+  read.bin := i;
+  read.word := 0;
+  read.buffer := next_buffer;
+  read.first := drain[d].first;
+  read.link := drain[d].link;
+  read.final := final;
+  read.block := drain[d].block;
+  if final then
+    read.fill := drain[d].fill;
+  else
+    undefine read.fill;
+  end;
+  next_buffer := 1 - next_buffer;
+end;
+
+-- output checks of one block of the bank, returning its number of entries
+function checked_entries(b: buffer_t): 0 .. 8;
+var
+  low: slot_t;
+  count: 0 .. 8;
+  n: 0 .. 8;
+  value: value_t;
+begin
+  low := 0;
+  if assembly[b].first then
+    low := start_slot(assembly[b].bin);
+  end;
+  count := 0;
+  n := 0;
+  while n < 8 do
+    value := assembly[b].slot[n];
+    if n = 7 & assembly[b].link then
+      value := entry_link;
+    end;
+    if n < low then
+      assert "slot below the start slot is not PAD" value = entry_pad;
+    elsif value >= 0 & n = low + count then
+      assert "entry out of order, lost or duplicated" value = count;
+      count := count + 1;
+    elsif n = 7 & assembly[b].link then
+      assert "link block without seven entries" n = low + count;
+    else
+      assert "stale or misplaced slot" value = entry_end & assembly[b].final;
+    end;
+    n := n + 1;
+  end;
+  assert "full block not completely filled" assembly[b].final | assembly[b].link | low + count = 8;
+  assert "link block without seven entries" !assembly[b].link | low + count = 7;
+  return count;
+end;
+
+procedure renumber(i: bin_t; count: 0 .. 8);
+begin
+  assert "entry count" issued[i] >= count;
+  issued[i] := issued[i] - count;
+  for n: slot_t do
+    if macro[i][n] >= 0 then
+      assert "entry left twice" macro[i][n] >= count;
+      macro[i][n] := macro[i][n] - count;
+    end;
+  end;
+  if append.valid & append.bin = i then
+    assert "entry left twice" append.tag >= count;
+    append.tag := append.tag - count;
+  end;
+  if read_data.valid & read_data.bin = i then
+    if read_data.low >= 0 then
+      read_data.low := read_data.low - count;
+    end;
+    if read_data.high >= 0 then
+      read_data.high := read_data.high - count;
+    end;
+  end;
+  if drain_out.valid & drain_out.bin = i then
+    if drain_out.low >= 0 then
+      drain_out.low := drain_out.low - count;
+    end;
+    if drain_out.high >= 0 then
+      drain_out.high := drain_out.high - count;
+    end;
+  end;
+  for b: buffer_t do
+    if assembly[b].state != buffer_idle & assembly[b].bin = i then
+      for n: slot_t do
+        if n < 2 * assembly[b].words & assembly[b].slot[n] >= 0 then
+          assert "entry left twice" assembly[b].slot[n] >= count;
+          assembly[b].slot[n] := assembly[b].slot[n] - count;
+        end;
+      end;
+    end;
+  end;
+end;
+
+startstate "reset"
+begin
+  reset_frame();
+end;
+
+rule "frame clear"
+  frame_done()
+==>
+begin
+  for i: bin_t do
+    assert "entries never written to L2" issued[i] = 0;
+  end;
+  reset_frame();
+end;
+
+-- One rule firing is one clock cycle. The landing buffer presents an entry,
+-- the END token or nothing, the writer may be held by the L2 port or the
+-- allocator, and the partner bank may complete a block.
+ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
+  rule "cycle"
+    !frame_done()
+    & (arrival = head_none | (head_leaves() & head != head_end & !ended))
+    & (!stall | stage2.valid)
+    & (!raise | (partner_traffic = 1 & !partner_pending & !flushed & bin_zero_in_writer()))
+  ==>
+  var
+    advance: boolean;
+    move: boolean;
+    tail_read: boolean;
+    forwarded: boolean;
+    index: tail_t;
+    new_tail: tail_t;
+    g: any_bin_t;
+    word: tail_word_t;
+    write_valid: boolean;
+    write_word: tail_word_t;
+    write_data: array [half_t] of tail_t;
+    checked: boolean;
+    checked_bin: bin_t;
+    checked_count: 0 .. 8;
+    source: 0 .. 2;
+    take: boolean;
+    i: bin_t;
+    n: slot_t;
+    d: drain_t;
+    pick: boolean;
+    popped: boolean;
+    accept: boolean;
+    flush_step: boolean;
+    fill: 0 .. 8;
+    value: value_t;
+  begin
+    -- stage 5 decides on the registers of the cycle before any of them change
+    accept := head < head_end & entry_taken();
+    flush_step := ended & !flushed & drain_can_start();
+    cover "two drains in flight" drain[0].valid & drain[1].valid;
+    cover "block completion waits for a drain slot or buffer"
+      head < head_end & !ended & completes(head) & !drain_can_start();
+    cover "flush waits for a drain slot or buffer"
+      ended & !flushed & !drain_can_start() & exists j: bin_t do bin_state[j].has end;
+    cover "writer held with a block behind it" stall & stage1.valid;
+
+    -- writer modify stage
+    advance := stage2.valid & !stall;
+    checked := false;
+    write_valid := false;
+    if advance then
+      g := stage2.bin;
+      assert "first flag disagrees with the started bit" stage2.first = !started[g];
+      if stage2.first then
+        index := tail_value(g, 0);
+        started[g] := true;
+      else
+        index := stage2_tail[tail_half(g)];
+      end;
+      assert "block written at the wrong index" index = tail_value(g, stage2.block);
+      if stage2.link then
+        new_tail := tail_value(g, 0);
+      else
+        new_tail := tail_value(g, stage2.block + 1);
+      end;
+      write_valid := true;
+      write_word := tail_word(g);
+      write_data[0] := stage2_tail[0];
+      write_data[1] := stage2_tail[1];
+      write_data[tail_half(g)] := new_tail;
+      if stage2.source < 2 then
+        assert "buffer sent that the writer does not own" owner[stage2.source] = owner_writer;
+        assert "buffer sent twice" assembly[stage2.source].state = buffer_sending;
+        checked := true;
+        checked_bin := assembly[stage2.source].bin;
+        checked_count := checked_entries(stage2.source);
+        cover "link block sent" stage2.link;
+        cover "final block sent" assembly[stage2.source].final;
+        cover "first block sent as a final block" stage2.first & assembly[stage2.source].final;
+        clear_assembly(assembly[stage2.source]);
+        owner[stage2.source] := owner_none;
+      end;
+    end;
+
+    -- writer read stage, with the tail word forwarded from the writes that
+    -- have not reached the macro when the read is sampled. The read is not
+    -- issued while the write stage writes the same word.
+    if stage1.valid then
+      word := tail_word(stage1.bin);
+      tail_read := tail_forwarding = 2 | !(stage3.valid & stage3.word = word);
+      assert "read and write of one tail word in one cycle"
+        !(tail_read & stage3.valid & stage3.word = word);
+    end;
+    move := stage1.valid & (!stage2.valid | advance);
+    if move then
+      cover "tail word forwarded from the write stage" write_valid & write_word = word;
+      cover "tail word forwarded from the write of the cycle before"
+        stage3.valid & stage3.word = word & !(write_valid & write_word = word);
+      cover "tail word forwarded between the two pointers of a word"
+        partner_traffic = 0 | (write_valid & write_word = word & g != stage1.bin);
+      for h: half_t do
+        forwarded := tail_forwarding != 1 | h = tail_half(stage1.bin);
+        if forwarded & write_valid & write_word = word then
+          stage2_tail[h] := write_data[h];
+        elsif forwarded & !tail_read & stage3.valid & stage3.word = word then
+          stage2_tail[h] := stage3.data[h];
+        else
+          stage2_tail[h] := tail[word][h];
+        end;
+      end;
+    end;
+
+    -- writer write stage
+    if stage3.valid then
+      tail[stage3.word][0] := stage3.data[0];
+      tail[stage3.word][1] := stage3.data[1];
+    end;
+    if write_valid then
+      stage3.valid := true;
+      stage3.word := write_word;
+      stage3.data[0] := write_data[0];
+      stage3.data[1] := write_data[1];
+    else
+      clear_tail_write(stage3);
+    end;
+    if move then
+      stage2 := stage1;
+    elsif advance then
+      clear_stage(stage2);
+      undefine stage2_tail;
+    end;
+
+    -- writer arbiter, with the partner first as the worst case of the round
+    -- robin over eight banks
+    if !stage1.valid | move then
+      take := assembly[send_buffer].state = buffer_complete;
+      if partner_pending then
+        stage1.valid := true;
+        stage1.source := 2;
+        stage1.bin := partner;
+        stage1.first := !partner_started;
+        stage1.link := partner_block = chunk_blocks - 1;
+        stage1.block := partner_block;
+        partner_pending := false;
+        partner_started := true;
+        partner_block := (partner_block + 1) % chunk_blocks;
+      elsif take then
+        stage1.valid := true;
+        stage1.source := send_buffer;
+        stage1.bin := assembly[send_buffer].bin;
+        stage1.first := assembly[send_buffer].first;
+        stage1.link := assembly[send_buffer].link;
+        stage1.block := assembly[send_buffer].block;
+        assembly[send_buffer].state := buffer_sending;
+        send_buffer := 1 - send_buffer;
+            else
+        clear_stage(stage1);
+      end;
+    end;
+    if raise then
+      partner_pending := true;
+    end;
+
+    -- writer assembly buffers
+    if drain_out.valid then
+      source := drain_out.buffer;
+      assert "drain word into a buffer the bank does not own" owner[source] = owner_bank;
+      assert "drain word out of order" assembly[source].words = drain_out.word;
+      if drain_out.word = 0 then
+        assert "drain into a busy buffer" assembly[source].state = buffer_idle;
+        assembly[source].state := buffer_filling;
+        assembly[source].bin := drain_out.bin;
+        assembly[source].first := drain_out.first;
+        assembly[source].link := drain_out.link;
+        assembly[source].final := drain_out.final;
+        assembly[source].block := drain_out.block;
+      else
+        assert "drain words of two blocks mixed" assembly[source].bin = drain_out.bin;
+      end;
+      assembly[source].slot[2 * drain_out.word] := drain_out.low;
+      assembly[source].slot[2 * drain_out.word + 1] := drain_out.high;
+      assembly[source].words := assembly[source].words + 1;
+      if assembly[source].words = 4 then
+        assembly[source].state := buffer_complete;
+        owner[source] := owner_writer;
+      end;
+    end;
+    for b: buffer_t do
+      buffer_free[b] := assembly[b].state = buffer_idle;
+    end;
+
+    -- drain path: read sampled at this edge, data registered with slot
+    -- replacement, then sent to the writer. A slot that is passed on
+    -- unreplaced has been consumed and is marked stale. A replaced slot may
+    -- still hold an entry for the other drain of the bin.
+    drain_out := read_data;
+    if read.valid then
+      assert "read and write of one macro word in one cycle"
+        !(append.valid & append.bin = read.bin & append.slot / 2 = read.word);
+      read_data.valid := true;
+      read_data.bin := read.bin;
+      read_data.word := read.word;
+      read_data.buffer := read.buffer;
+      read_data.first := read.first;
+      read_data.link := read.link;
+      read_data.final := read.final;
+      read_data.block := read.block;
+      fill := 8;
+      if read.final then
+        fill := read.fill;
+      end;
+      for half: half_t do
+        n := 2 * read.word + half;
+        value := macro[read.bin][n];
+        if read.first & n < start_slot(read.bin) then
+          value := entry_pad;
+        elsif n >= fill then
+          value := entry_end;
+        else
+          macro[read.bin][n] := stale;
+        end;
+        if half = 0 then
+          read_data.low := value;
+        else
+          read_data.high := value;
+        end;
+      end;
+    else
+      clear_drain_word(read_data);
+    end;
+
+    -- stage 6, one masked write
+    if append.valid then
+      assert "append overwrites an entry that its drain has not read"
+        macro[append.bin][append.slot] = stale;
+      macro[append.bin][append.slot] := append.tag;
+    end;
+
+    -- stage 5
+    clear_append(append);
+    clear_read(read);
+    pick := true;
+    popped := false;
+    if accept then
+      i := head;
+      n := bin_state[i].fill;
+      append.valid := true;
+      append.bin := i;
+      append.slot := n;
+      assert "tag range" issued[i] < tag_limit;
+      append.tag := issued[i];
+      issued[i] := issued[i] + 1;
+      bin_state[i].has := true;
+      if completes(i) then
+        start_drain(free_drain(), i, false);
+        pick := false;
+        bin_state[i].fill := 0;
+        bin_state[i].block := (bin_state[i].block + 1) % chunk_blocks;
+        bin_state[i].first := false;
+      else
+        bin_state[i].fill := n + 1;
+      end;
+      popped := true;
+    elsif head = head_end & !ended then
+      ended := true;
+      popped := true;
+    elsif flush_step then
+      for j: bin_t do
+        if pick & bin_state[j].has then
+          start_drain(free_drain(), j, true);
+          pick := false;
+          clear_bin(j);
+        end;
+      end;
+    end;
+    if popped | head = head_none then
+      head := arrival;
+    end;
+
+    -- read scheduler, lowest next word first and ties to the older drain
+    if pick then
+      if drain[0].valid & drain[1].valid then
+        if drain[0].next < drain[1].next | (drain[0].next = drain[1].next & older = 0) then
+          d := 0;
+        else
+          d := 1;
+        end;
+      elsif drain[1].valid then
+        d := 1;
+      else
+        d := 0;
+      end;
+      if drain[d].valid then
+        read.valid := true;
+        read.bin := drain[d].bin;
+        read.word := drain[d].next;
+        read.buffer := drain[d].buffer;
+        read.first := drain[d].first;
+        read.link := drain[d].link;
+        read.final := drain[d].final;
+        read.block := drain[d].block;
+        if drain[d].final then
+          read.fill := drain[d].fill;
+        end;
+        if drain[d].next = 3 then
+          clear_drain(drain[d]);
+          older := 1 - d;
+        else
+          drain[d].next := drain[d].next + 1;
+        end;
+      end;
+    end;
+
+    if !drain[0].valid | !drain[1].valid then
+      older := 0;
+    end;
+
+    -- end of the frame in this bank
+    flushed := ended & !drain[0].valid & !drain[1].valid & !read.valid & !read_data.valid
+      & !drain_out.valid & !append.valid;
+    for j: bin_t do
+      if bin_state[j].has then
+        flushed := false;
+      end;
+    end;
+
+    if checked then
+      renumber(checked_bin, checked_count);
+    end;
+  end;
+end;
+
+liveness "every frame ends" check_liveness = 0 | frame_done();

@@ -1,0 +1,40 @@
+BUILD ?= build
+MODEL_DIR := $(BUILD)/model
+MODEL_THREADS ?= 2
+
+.PHONY: model model-broken
+
+# $(1) model, $(2) run name, $(3) sed script that sets the run's constants
+define model_verifier
+@mkdir -p $(MODEL_DIR)
+@sed -e '$(3)' model/$(1).m > $(MODEL_DIR)/$(2).m
+@rumur --quiet --threads $(MODEL_THREADS) $(MODEL_DIR)/$(2).m --output $(MODEL_DIR)/$(2).c
+@cc -O2 -mcx16 $(MODEL_DIR)/$(2).c -o $(MODEL_DIR)/$(2) -lpthread
+endef
+
+# the run must end with no error
+define model_pass
+$(call model_verifier,$(1),$(2),$(3))
+@$(MODEL_DIR)/$(2) > $(MODEL_DIR)/$(2).log 2>&1 || { tail -n 40 $(MODEL_DIR)/$(2).log; exit 1; }
+@grep -q 'No error found' $(MODEL_DIR)/$(2).log
+@echo "$(2): $$(grep -E '^[[:space:]]+[0-9]+ states' $(MODEL_DIR)/$(2).log | tr -s ' \t' ' ')"
+endef
+
+# the run must fail with the named error
+define model_fail
+$(call model_verifier,$(1),$(2),$(3))
+@! $(MODEL_DIR)/$(2) > $(MODEL_DIR)/$(2).log 2>&1
+@grep -q '$(4)' $(MODEL_DIR)/$(2).log
+@echo "$(2): fails as expected with '$(4)'"
+endef
+
+model:
+	$(call model_pass,crossbar,crossbar,)
+	$(call model_pass,bank,bank,)
+	$(call model_pass,bank,bank_liveness,s/^  partner_traffic: 1;/  partner_traffic: 0;/; s/^  check_liveness: 0;/  check_liveness: 1;/)
+	@$(MAKE) --no-print-directory model-broken
+
+model-broken:
+	$(call model_fail,crossbar,crossbar_r1,s/^  broken_r1: 0;/  broken_r1: 1;/,skid lane written twice)
+	$(call model_fail,bank,bank_pointer_forwarding,s/^  tail_forwarding: 0;/  tail_forwarding: 1;/,block written at the wrong index)
+	$(call model_fail,bank,bank_tail_read,s/^  tail_forwarding: 0;/  tail_forwarding: 2;/,read and write of one tail word in one cycle)
