@@ -53,7 +53,9 @@
     "top": "tile_binner_tb",
     "files": [
       "tb/binner_model.sv",
+      "tb/binner_stimulus.sv",
       "tb/axi_monitor.sv",
+      "tb/axi_lite_monitor.sv",
       "tb/tile_binner_tb.sv"
     ],
     "inc": [],
@@ -61,7 +63,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full",
+      "+test=sweep",
+      "+test=burst",
+      "+test=views",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=overflow",
+      "+test=frames",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/interface.rst",

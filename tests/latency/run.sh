@@ -1,0 +1,24 @@
+#!/bin/sh
+# The clock gate cell is replaced by a behavioural latch model, since the kit ships no simulation model of it.
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/latency"
+mkdir -p "$build"
+cd "$root"
+
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+cat > "$build/icg_model.v" <<'MODEL'
+module ICGx4_ASAP7_75t_L (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  reg open;
+  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+MODEL
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+  --top-module latency_tb --Mdir "$build/obj" -o latency -j 2 -CFLAGS -O1 -Irtl \
+  "$build/icg_model.v" rtl/sim/fakeregfile_128x64.sv $rtl tb/binner_model.sv tests/latency/latency_tb.sv \
+  > "$build/build.log" 2>&1 || { grep -m5 '%Error' "$build/build.log"; exit 1; }
+
+"$build/obj/latency" +period_ns=1.0 | tee "$build/run.log" | grep -v '^- '
