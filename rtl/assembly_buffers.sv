@@ -1,0 +1,215 @@
+module assembly_buffers
+  import binner_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic frame_clear,
+
+  // word writes, one port a bank
+  input  logic [BANKS-1:0] write_valid,
+  input  logic [BANKS-1:0] write_buffer,
+  input  logic [BANKS-1:0][1:0] write_word,
+  input  logic [BANKS-1:0][WORD_WIDTH-1:0] write_data,
+  input  logic [BANKS-1:0][BIN_WIDTH-1:0] write_bin,
+  input  logic [BANKS-1:0] write_link,
+  output logic [BANKS-1:0][1:0] buffer_free,
+
+  // oldest block of each bank still without a place in its list
+  output logic [BANKS-1:0] pointer_valid,
+  output logic [BANKS-1:0][BIN_WIDTH-1:0] pointer_bin,
+  output logic [BANKS-1:0] pointer_link,
+  output logic [BANKS-1:0] pointer_buffer,
+  input  logic [BANKS-1:0] pointer_grant,
+  input  logic [ENTRY_WIDTH-1:0] link_entry,
+
+  // block index from the pointer pipeline
+  input  logic index_valid,
+  input  logic [3:0] index_id,
+  input  logic [INDEX_WIDTH-1:0] index_value,
+
+  // oldest complete block of each bank with its index
+  output logic [BANKS-1:0] output_valid,
+  output logic [BANKS-1:0] output_buffer,
+  input  logic [15:0] output_select,
+  input  logic output_take,
+  output logic [INDEX_WIDTH-1:0] output_index,
+
+  // block copied out
+  input  logic [15:0] read_select,
+  output logic [BLOCK_WIDTH-1:0] read_data,
+  input  logic release_valid,
+
+  output logic empty
+);
+
+  logic [BANKS-1:0][1:0][3:0][WORD_WIDTH-1:0] data;
+  logic [BANKS-1:0][1:0][INDEX_WIDTH-1:0] index;
+  logic [BANKS-1:0][1:0][BIN_WIDTH-1:0] bin;
+  logic [BANKS-1:0][1:0] link;
+
+  // block state
+  logic [BANKS-1:0][1:0] pointed;
+  logic [BANKS-1:0][1:0] indexed;
+  logic [BANKS-1:0][1:0] complete;
+  logic [BANKS-1:0][1:0] sent;
+  logic [BANKS-1:0] pointer_turn;
+  logic [BANKS-1:0] output_turn;
+
+  // writes
+  logic [BANKS-1:0][1:0] keep;
+  logic [BANKS-1:0][1:0][3:0] word_write;
+  logic [BANKS-1:0][1:0] slot7_write;
+  logic [BANKS-1:0][1:0] link_write;
+  logic [BANKS-1:0][1:0] index_write;
+  logic [BANKS-1:0][1:0] taken;
+  logic [BANKS-1:0][1:0] released;
+  logic [BANKS-1:0][1:0] cleared;
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          word_write[k][b][w] = write_valid[k] && write_buffer[k] == b[0] && write_word[k] == w[1:0];
+        end
+        slot7_write[k][b] = word_write[k][b][3] && !write_link[k];
+        link_write[k][b] = pointer_grant[k] && pointer_turn[k] == b[0] && link[k][b];
+        index_write[k][b] = index_valid && index_id == {k[2:0], b[0]};
+        taken[k][b] = output_take && output_select[2 * k + b];
+        released[k][b] = release_valid && read_select[2 * k + b];
+        keep[k][b] = !(rst || cleared[k][b]);
+      end
+    end
+  end
+
+  // A block holds its buffer from its first word until it is copied out, and it is in its
+  // bank's pointer order and output order from its first word on.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (rst || frame_clear || released[k][b]) begin
+          buffer_free[k][b] <= 1'b1;
+          pointed[k][b] <= 1'b0;
+          indexed[k][b] <= 1'b0;
+          complete[k][b] <= 1'b0;
+          sent[k][b] <= 1'b0;
+        end else begin
+          if (word_write[k][b][0]) begin
+            buffer_free[k][b] <= 1'b0;
+          end
+          if (word_write[k][b][3]) begin
+            complete[k][b] <= 1'b1;
+          end
+          if (pointer_grant[k] && pointer_turn[k] == b[0]) begin
+            pointed[k][b] <= 1'b1;
+          end
+          if (index_write[k][b]) begin
+            indexed[k][b] <= 1'b1;
+          end
+          if (taken[k][b]) begin
+            sent[k][b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Each order passes to the other buffer when its block is served, and a first word into a
+  // bank whose other block is already served in that order takes the turn.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (rst || frame_clear) begin
+        pointer_turn[k] <= 1'b0;
+        output_turn[k] <= 1'b0;
+      end else begin
+        if (pointer_grant[k]) begin
+          pointer_turn[k] <= !pointer_turn[k];
+        end else if (write_valid[k] && write_word[k] == 2'd0
+                     && (buffer_free[k][!write_buffer[k]] || pointed[k][!write_buffer[k]])) begin
+          pointer_turn[k] <= write_buffer[k];
+        end
+        if (|taken[k]) begin
+          output_turn[k] <= !output_turn[k];
+        end else if (write_valid[k] && write_word[k] == 2'd0
+                     && (buffer_free[k][!write_buffer[k]] || sent[k][!write_buffer[k]])) begin
+          output_turn[k] <= write_buffer[k];
+        end
+      end
+    end
+  end
+
+  // next blocks of each bank
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      pointer_buffer[k] = pointer_turn[k];
+      pointer_valid[k] = !buffer_free[k][pointer_turn[k]] && !pointed[k][pointer_turn[k]];
+      pointer_bin[k] = bin[k][pointer_turn[k]];
+      pointer_link[k] = link[k][pointer_turn[k]];
+      output_buffer[k] = output_turn[k];
+      output_valid[k] = complete[k][output_turn[k]] && indexed[k][output_turn[k]] && !sent[k][output_turn[k]];
+    end
+  end
+
+  // A buffer is cleared at reset and in the cycle after its block is copied out, and its words
+  // and index are then ORed in once, so a bit costs one AND-OR gate instead of a hold
+  // multiplexer. The clear waits a cycle to keep the L2 readies off these enables, and no drain
+  // can reach the buffer before then. On a link block the drain leaves slot 7 clear for the LINK,
+  // which goes in at the pointer grant, before or after the drain's last word.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared <= '0;
+    end else begin
+      cleared <= released;
+    end
+  end
+
+  // block data and index
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int w = 0; w < 3; w++) begin
+          data[k][b][w] <= (data[k][b][w] & {WORD_WIDTH{keep[k][b]}})
+                         | (write_data[k] & {WORD_WIDTH{word_write[k][b][w]}});
+        end
+        data[k][b][3][31:0] <= (data[k][b][3][31:0] & {32{keep[k][b]}})
+                             | (write_data[k][31:0] & {32{word_write[k][b][3]}});
+        data[k][b][3][63:32] <= (data[k][b][3][63:32] & {32{keep[k][b]}})
+                              | (write_data[k][63:32] & {32{slot7_write[k][b]}})
+                              | (link_entry & {32{link_write[k][b]}});
+        index[k][b] <= (index[k][b] & {INDEX_WIDTH{keep[k][b]}})
+                     | (index_value & {INDEX_WIDTH{index_write[k][b]}});
+      end
+    end
+  end
+
+  // bin and link flag of each block
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (word_write[k][b][0]) begin
+          bin[k][b] <= write_bin[k];
+          link[k][b] <= write_link[k];
+        end
+      end
+    end
+  end
+
+  // one-hot selections
+  always_comb begin
+    read_data = '0;
+    output_index = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (read_select[2 * k + b]) begin
+          read_data = read_data | data[k][b];
+        end
+        if (output_select[2 * k + b]) begin
+          output_index = output_index | index[k][b];
+        end
+      end
+    end
+  end
+
+  // a clear still to come keeps the writer clocked
+  assign empty = &buffer_free && !(|cleared);
+
+endmodule
