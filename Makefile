@@ -1,22 +1,29 @@
 SHELL := /bin/bash
-BUILD := build
 CONFIG := signoff/tile_binner.toml
-THREADS ?= 8
 
-.PHONY: all bench mutants coverage lock check ci signoff
+.PHONY: all bench mutants coverage latency ci
 
 all: bench
 
--include model/model.mk
--include flow/flow.mk
--include tests/tests.mk
+include model/model.mk
+include flow/flow.mk
 
 # function checks from the sources
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# entry latency, from the project's own latency bench
+latency:
+	sh tests/latency/run.sh
+
+# what every landing runs
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) global-place-check
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early

@@ -47,6 +47,8 @@ module core_control
   logic l2_error_seen;
   logic overflow_seen;
   logic [3:0] append_count;
+  logic accept_seen;
+  logic [BANKS-1:0] append_seen;
   logic [2:0] event_in;
   logic [2:0] event_pulse;
   logic [2:0] event_tail;
@@ -126,10 +128,22 @@ module core_control
   end
 
   // counters
+  // The accept and append pulses are counted a cycle late, so that neither the intake port's
+  // input delay nor the wires from the banks meet the 32-bit adders in one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_seen <= 1'b0;
+      append_seen <= '0;
+    end else begin
+      accept_seen <= intake_accept;
+      append_seen <= bank_append;
+    end
+  end
+
   always_comb begin
     append_count = '0;
     for (int k = 0; k < BANKS; k++) begin
-      append_count = append_count + 4'(bank_append[k]);
+      append_count = append_count + 4'(append_seen[k]);
     end
   end
 
@@ -141,7 +155,7 @@ module core_control
       prim_count <= '0;
       entry_count <= '0;
     end else begin
-      prim_count <= prim_count + 32'(intake_accept);
+      prim_count <= prim_count + 32'(accept_seen);
       entry_count <= entry_count + 32'(append_count);
     end
   end

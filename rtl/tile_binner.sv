@@ -1,7 +1,7 @@
 module tile_binner
   import binner_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic clk,
   input  logic ctl_clk,

@@ -18,3 +18,20 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# stress rates at eight entries a primitive, held to the workload's bar
+[[goal]]
+figure = "bench_full_primitives_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_sweep_raster_primitives_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_sweep_column_primitives_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_all_bank_pairs_primitives_per_kcycle"
+min = 990

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan alone, and a
+second time by working further cases through it. Each finding below gives the failing case, its
+severity, the fix or the reason for none, and the run that covers it. Bench runs are named by
+their plusargs (``test=NAME``), and the Murphi models are described in Tile binner protocol
+models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A primitive needs windows W1 and W2 while every queue is full. W1 is refused into the skid
+       and hold is set at the end of that cycle, but W2 is already presented. Taking W2 as well
+       loses its refused lanes.
+     - serious
+     - The registered hold bit is the crossbar's ready. A window is taken only while it is clear,
+       and while it is set only the skid is granted.
+     - Crossbar model, with the broken variant shown to fail. ``test=backpressure``
+   * - R2
+     - With ``l2_awready`` reaching only a flip-flop, a beat accepted in one cycle is presented
+       again in the next, and the rate halves.
+     - serious
+     - Each ready drives its output register's load enable in the same cycle. ``l2_bvalid`` is
+       registered and ``l2_bready`` is high outside reset.
+     - Protocol monitor in every run. ``test=backpressure``, ``test=workload``
+   * - R3
+     - At power-up a closed gate keeps the block writer unclocked through the synchronous reset,
+       so ``l2_awvalid`` can stay high with a random address.
+     - serious
+     - The synchronized reset forces every gate enable to 1. Minimum reset lengths of 4 ``clk``
+       and 3 ``ctl_clk`` cycles.
+     - ``test=resets`` from random start states, gate-level runs from random starts, the
+       four-state reset check
+   * - R4
+     - A bin used only in the first frame keeps a stale head, which names a chunk that another
+       bin owns in the second frame.
+     - serious
+     - A started bit for each bin, cleared at START. Empty bins read all ones, and the head table
+       holds all ones for them.
+     - ``test=frames``
+   * - R5
+     - A core event one ``clk`` cycle long falls between two ``ctl_clk`` edges and is lost, and a
+       START two ``clk`` cycles long acts twice.
+     - serious
+     - Events cross as pulses of exactly two ``clk`` cycles. START acts on its rising edge in the
+       core.
+     - ``test=events``
+   * - R6
+     - Two bins of one bank complete one cycle apart and the second waits for the read port. A
+       sweep of the grid completes all 256 blocks in 32 cycles.
+     - serious
+     - Two drains in flight a bank with reads interleaved by word, two assembly buffers a bank,
+       and a staggered start slot for each bin's first block.
+     - Bank model. ``test=burst``, ``test=eight``, ``test=sweep``
+   * - R7
+     - Sixteen outstanding writes carry 16 blocks a round trip, half the port's rate when the
+       response comes 30 cycles after the data.
+     - serious
+     - Up to 64 writes outstanding, covering a response 48 cycles after its data.
+     - ``test=workload`` with responses at 48 cycles
+   * - R8
+     - A bin's ESCAPE lands in slot 6 of block 31, the LINK in slot 7 and the entry in the next
+       chunk, so a reader would apply the mask to the LINK.
+     - minor
+     - A reader follows a LINK before it applies a pending ESCAPE, stated in the format.
+     - ``test=burst`` (scattered masks across a LINK)
+   * - R9
+     - A register added on the queue-to-bank link refills a freed slot only after two cycles.
+     - minor
+     - The landing buffer holds two entries, and one more for each added register.
+     - ``test=burst``
+   * - R10
+     - A primitive of four windows reaches its bank at cycle 9, so any added stage breaks the
+       bound.
+     - serious
+     - The path stays at six stages. Later windows wait for the walker, which counts as
+       contention.
+     - Latency bench (``make latency``)
+   * - R11
+     - If the skid and a new window competed, each bank port would select from 32 sources.
+     - minor
+     - With R1 they never compete.
+     - Cell count by unit at the first synthesis
+   * - R12
+     - M5 and M7 are vertical and cannot carry the drain links east.
+     - minor
+     - The links run on M4 in the middle band and on M6 over the macros.
+     - Global-route congestion map
+   * - S1
+     - The block writer's round robin over all sixteen buffers can send block n + 2 of a bin
+       ahead of block n + 1 after an L2 stall, since the search wraps to the bank's first buffer
+       before its second.
+     - serious
+     - Round robin over the eight banks only. Each bank's buffers are used and sent in the order
+       in which their drains started.
+     - ``test=order``
+   * - S2
+     - With events sent as toggles, a reset of one domain alone after an odd number of events
+       makes the copies differ and raises a false event.
+     - serious
+     - Events cross as two-cycle pulses with no stored copy, so a reset raises no event.
+     - ``test=resets``
+   * - S3
+     - With the start slot (bin within bank) mod 8, a sweep down the columns completes four
+       blocks of a bank within seven cycles in each pass, which costs about 7 cycles in 128.
+     - serious
+     - Start slot (y[3:1] + 2 x[3:2]) mod 8, which spreads completions in both orders.
+     - ``test=sweep`` in row and column order
+   * - S4
+     - A final block at block 31 of its chunk with three entries gets END in slot 7 by one rule
+       and a LINK with a new chunk by another, which can stall the frame on a false overflow.
+     - serious
+     - A LINK and its chunk only once block 31 has seven entries. A partial final block there
+       ends with END.
+     - ``test=overflow``
+   * - S5
+     - START while the core is in reset is armed after the reset or lost, and START during a
+       frame restarts the lists under it.
+     - serious
+     - START completes with SLVERR and no effect while the core is in reset, armed or busy, and a
+       core reset clears a START not yet taken.
+     - ``test=frames``, ``test=resets``
+   * - S6
+     - A zero layer mask has no defined entries, and priority encoders code it as layer 0.
+     - minor
+     - A zero mask yields no entries. The descriptor is accepted, counted, and its
+       ``desc_last`` honoured.
+     - ``test=burst``
