@@ -30,6 +30,8 @@ module list_bank
   output logic busy
 );
 
+  localparam int DRAINS = 4;
+
   // bin state, where an empty bin holds its start slot as its fill
   logic [BINS_PER_BANK-1:0][2:0] bin_fill;
   logic [BINS_PER_BANK-1:0][4:0] bin_block;
@@ -40,16 +42,16 @@ module list_bank
   logic flush_wait;
   logic [BIN_WIDTH-1:0] flush_bin;
 
-  // pending drains
-  logic [1:0] pending_valid;
-  logic [1:0][BIN_WIDTH-1:0] pending_bin;
-  logic [1:0][1:0] pending_word;
-  logic [1:0] pending_buffer;
-  logic [1:0] pending_first;
-  logic [1:0] pending_link;
-  logic [1:0] pending_final;
-  logic [1:0][2:0] pending_fill;
-  logic pending_younger;
+  // drain slots, each with the next word it has to read
+  logic [DRAINS-1:0] pending_valid;
+  logic [DRAINS-1:0][BIN_WIDTH-1:0] pending_bin;
+  logic [DRAINS-1:0][1:0] pending_word;
+  logic [DRAINS-1:0] pending_buffer;
+  logic [DRAINS-1:0] pending_first;
+  logic [DRAINS-1:0] pending_link;
+  logic [DRAINS-1:0] pending_final;
+  logic [DRAINS-1:0][2:0] pending_fill;
+  logic [DRAINS-1:0] pending_older [DRAINS];
   logic next_buffer;
 
   // assembly buffer tracking
@@ -107,14 +109,23 @@ module list_bank
   assign complete_link = select_fill == 3'd6 && select_block == 5'd31;
   assign complete = select_fill == 3'd7 || complete_link;
 
-  // unread word hazard
-  logic [1:0] conflict;
+  // The unread words of the incoming bin are found from the landing buffer head alone, so
+  // the late word of the bin state only selects one of four bits.
+  logic [3:0] word_unread;
+  logic conflict;
 
   always_comb begin
-    for (int d = 0; d < 2; d++) begin
-      conflict[d] = pending_valid[d] && pending_bin[d] == in_data.bin && select_word >= pending_word[d];
+    word_unread = '0;
+    for (int d = 0; d < DRAINS; d++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (pending_valid[d] && pending_bin[d] == in_data.bin && pending_word[d] <= 2'(w)) begin
+          word_unread[w] = 1'b1;
+        end
+      end
     end
   end
+
+  assign conflict = word_unread[select_word];
 
   // drain start condition
   logic can_start;
@@ -125,7 +136,7 @@ module list_bank
     end
   end
 
-  assign can_start = !(&pending_valid) && buffer_ready[next_buffer];
+  assign can_start = !(&pending_valid);
 
   // append decision
   logic in_ready;
@@ -140,7 +151,7 @@ module list_bank
   assign in_ready = in_valid && bank_on && !flush_scan && !flush_wait && !rst;
   assign is_end = in_data.entry[31:28] == 4'b0000;
   assign take_end = in_ready && is_end;
-  assign take_entry = in_ready && !is_end && !(|conflict) && (!complete || can_start);
+  assign take_entry = in_ready && !is_end && !conflict && (!complete || can_start);
   assign in_pop = take_end || take_entry;
 
   assign flush_start = flush_scan && select_has && can_start;
@@ -210,57 +221,128 @@ module list_bank
 
   assign append = write_valid;
 
-  // read port schedule
-  logic start_index;
-  logic pick_index;
-
-  assign start_index = pending_valid[0];
+  // drains that may read
+  logic [DRAINS-1:0] pending_unread;
+  logic [DRAINS-1:0] eligible;
 
   always_comb begin
-    if (&pending_valid) begin
-      if (pending_word[1] == pending_word[0]) begin
-        pick_index = !pending_younger;
-      end else begin
-        pick_index = pending_word[1] < pending_word[0];
-      end
-    end else begin
-      pick_index = pending_valid[1];
+    for (int d = 0; d < DRAINS; d++) begin
+      pending_unread[d] = pending_word[d] == 2'd0;
+      eligible[d] = pending_valid[d] && (!pending_unread[d] || buffer_ready[pending_buffer[d]]);
     end
   end
 
-  // a new drain reads word 0 at once, so it always wins the port
+  // lowest next word, ties to the older drain
+  logic [DRAINS-1:0] pick;
+
+  always_comb begin
+    for (int i = 0; i < DRAINS; i++) begin
+      pick[i] = eligible[i];
+      for (int j = 0; j < DRAINS; j++) begin
+        if (j != i && eligible[j]) begin
+          if (pending_word[j] < pending_word[i] || (pending_word[j] == pending_word[i] && pending_older[j][i])) begin
+            pick[i] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A new drain competes with word 0 as the youngest drain, so it reads at once unless an
+  // older drain is also ready for its word 0.
+  logic start_read;
+  logic issue_start;
+  logic [DRAINS-1:0] advance;
+  logic [DRAINS-1:0] free_slot;
+
+  assign start_read = buffer_ready[next_buffer] && !(|(eligible & pending_unread));
+  assign issue_start = drain_start && start_read;
+  assign advance = pick & ~{DRAINS{issue_start}};
+
+  // lowest free slot, one-hot
+  assign free_slot = ~pending_valid & (pending_valid + DRAINS'(1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_valid <= 2'b00;
-      pending_younger <= 1'b0;
+      pending_valid <= '0;
       next_buffer <= 1'b0;
-      read_valid <= 1'b0;
-    end else if (drain_start) begin
-      pending_valid[start_index] <= 1'b1;
-      pending_younger <= start_index;
-      next_buffer <= !next_buffer;
-      read_valid <= 1'b1;
-    end else if (|pending_valid) begin
-      if (pending_word[pick_index] == 2'd3) begin
-        pending_valid[pick_index] <= 1'b0;
-      end
-      read_valid <= 1'b1;
     end else begin
-      read_valid <= 1'b0;
+      for (int d = 0; d < DRAINS; d++) begin
+        if (drain_start && free_slot[d]) begin
+          pending_valid[d] <= 1'b1;
+        end else if (advance[d] && pending_word[d] == 2'd3) begin
+          pending_valid[d] <= 1'b0;
+        end
+      end
+
+      if (drain_start) begin
+        next_buffer <= !next_buffer;
+      end
+    end
+  end
+
+  // The free slot loads the selected bin in every cycle and becomes valid only with a drain
+  // start, which keeps the late start decision off these enables.
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < DRAINS; d++) begin
+      if (free_slot[d]) begin
+        pending_bin[d] <= select_bin;
+        pending_word[d] <= {1'b0, start_read};
+        pending_buffer[d] <= next_buffer;
+        pending_first[d] <= select_first;
+        pending_link[d] <= complete_link && !flush_scan;
+        pending_final[d] <= flush_scan;
+        pending_fill[d] <= select_fill;
+      end else if (advance[d]) begin
+        pending_word[d] <= pending_word[d] + 2'd1;
+      end
+    end
+  end
+
+  // age order, where bit j of row i is set when drain i started before drain j
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DRAINS; i++) begin
+      if (free_slot[i]) begin
+        pending_older[i] <= '0;
+      end else begin
+        pending_older[i] <= pending_older[i] | free_slot;
+      end
+    end
+  end
+
+  // picked drain, one-hot
+  logic [BIN_WIDTH-1:0] pick_bin;
+  logic [1:0] pick_word;
+  logic pick_buffer;
+  logic pick_first;
+  logic pick_link;
+  logic pick_final;
+  logic [2:0] pick_fill;
+
+  always_comb begin
+    pick_bin = '0;
+    pick_word = '0;
+    pick_buffer = 1'b0;
+    pick_first = 1'b0;
+    pick_link = 1'b0;
+    pick_final = 1'b0;
+    pick_fill = '0;
+    for (int d = 0; d < DRAINS; d++) begin
+      pick_bin = pick_bin | (pending_bin[d] & {BIN_WIDTH{pick[d]}});
+      pick_word = pick_word | (pending_word[d] & {2{pick[d]}});
+      pick_buffer = pick_buffer | (pending_buffer[d] & pick[d]);
+      pick_first = pick_first | (pending_first[d] & pick[d]);
+      pick_link = pick_link | (pending_link[d] & pick[d]);
+      pick_final = pick_final | (pending_final[d] & pick[d]);
+      pick_fill = pick_fill | (pending_fill[d] & {3{pick[d]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_start) begin
-      pending_bin[start_index] <= select_bin;
-      pending_word[start_index] <= 2'd1;
-      pending_buffer[start_index] <= next_buffer;
-      pending_first[start_index] <= select_first;
-      pending_link[start_index] <= complete_link && !flush_scan;
-      pending_final[start_index] <= flush_scan;
-      pending_fill[start_index] <= select_fill;
-    end else if (|pending_valid) begin
-      pending_word[pick_index] <= pending_word[pick_index] + 2'd1;
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_start || (|pick);
     end
   end
 
@@ -274,7 +356,7 @@ module list_bank
       read_link <= 1'b0;
       read_final <= 1'b0;
       read_fill <= 3'd0;
-    end else if (drain_start) begin
+    end else if (issue_start) begin
       read_bin <= select_bin;
       read_word <= 2'd0;
       read_buffer <= next_buffer;
@@ -282,14 +364,14 @@ module list_bank
       read_link <= complete_link && !flush_scan;
       read_final <= flush_scan;
       read_fill <= select_fill;
-    end else if (|pending_valid) begin
-      read_bin <= pending_bin[pick_index];
-      read_word <= pending_word[pick_index];
-      read_buffer <= pending_buffer[pick_index];
-      read_first <= pending_first[pick_index];
-      read_link <= pending_link[pick_index];
-      read_final <= pending_final[pick_index];
-      read_fill <= pending_fill[pick_index];
+    end else if (|pick) begin
+      read_bin <= pick_bin;
+      read_word <= pick_word;
+      read_buffer <= pick_buffer;
+      read_first <= pick_first;
+      read_link <= pick_link;
+      read_final <= pick_final;
+      read_fill <= pick_fill;
     end
   end
 
@@ -373,13 +455,27 @@ module list_bank
   assign drain_busy = (|pending_valid) || read_valid || fetch_valid || drain_valid;
 
   // The writer may lower buffer_free as late as the cycle after the first word of a drain
-  // arrives, so a started buffer counts as taken until its level has been seen low and then high.
+  // arrives, so a buffer counts as taken from the read of its word 0 until its level has been
+  // seen low and then high.
+  logic [1:0] buffer_claim;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_claim[b] = issue_start && next_buffer == b[0];
+      for (int d = 0; d < DRAINS; d++) begin
+        if (pick[d] && pending_unread[d] && pending_buffer[d] == b[0]) begin
+          buffer_claim[b] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (rst) begin
         buffer_taken[b] <= 1'b0;
         buffer_seen_busy[b] <= 1'b0;
-      end else if (drain_start && next_buffer == b[0]) begin
+      end else if (buffer_claim[b]) begin
         buffer_taken[b] <= 1'b1;
         buffer_seen_busy[b] <= 1'b0;
       end else if (buffer_taken[b] && !buffer_seen_busy[b] && !buffer_free[b]) begin
