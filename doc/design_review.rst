@@ -57,8 +57,8 @@ models.
      - Two bins of one bank complete one cycle apart and the second waits for the read port. A
        sweep of the grid completes all 256 blocks in 32 cycles.
      - serious
-     - Two drains in flight a bank with reads interleaved by word, two assembly buffers a bank,
-       and a staggered start slot for each bin's first block.
+     - Drains in flight together with reads interleaved by word (four drain slots since S7), two
+       assembly buffers a bank, and a staggered start slot for each bin's first block.
      - Bank model. ``test=burst``, ``test=eight``, ``test=sweep``
    * - R7
      - Sixteen outstanding writes carry 16 blocks a round trip, half the port's rate when the
@@ -134,3 +134,21 @@ models.
      - A zero mask yields no entries. The descriptor is accepted, counted, and its
        ``desc_last`` honoured.
      - ``test=burst``
+   * - S7
+     - With two drains a bank, each started only when the bank's next assembly buffer is free, a
+       third block that completes within a few cycles of two others stalls the whole bank. At one
+       entry a cycle into random bins the bank loses about 9% of its cycles, and the workload
+       reaches 989.8 primitives per 1,000 cycles against 990.
+     - serious
+     - Four drain slots. A completing append needs only a free slot, and its drain reads once its
+       buffer is free, while the unread-word stall protects the bin. The workload rises to 994.7
+       at a queue depth of 4 and both sweeps to 1,000.
+     - ``test=workload``, ``test=sweep``, bank model
+   * - S8
+     - At eight entries a primitive at random positions every bank runs at one entry a cycle and
+       the L2 port at one block a cycle, so a bank whose two assembly buffers are both held stops.
+       Buffers are held about 8.7 cycles from first word to release, and the run reaches 802.1
+       primitives per 1,000 cycles against 990.
+     - serious
+     - Open. A faster buffer turnaround in the block writer or more block storage a bank is needed.
+     - ``test=full`` and the goal bench_full_primitives_per_kcycle

@@ -116,14 +116,18 @@ List bank
    Per bin it keeps the next slot (0 to 7), the block in chunk (0 to 31), whether the bin has
    entries in the frame, and whether its partial block is the first block. Bin b's partial block
    is words 4b to 4b + 3 of the macro, entry n in half n mod 2 of word n / 2. Each append is one
-   masked write. The append that completes a block starts its drain in the same cycle, which
-   reads the four words and sends them as 64-bit words to the block writer. Two drains may be in
-   flight. The read port serves the lowest word that a drain still needs, the older drain first
-   on a tie, which is the order in which the bins will write the words again. The first read is
-   issued in the cycle of the last append. An append never writes a word that a pending drain of
-   its bin has not read. It stalls instead. The drain path replaces the slots of a first block
-   below its start slot by PAD, and the unused slots of a final block by END, because the macro
-   holds stale words. Drain n of a bank goes into assembly buffer n mod 2.
+   masked write. The bank has four drain slots. The append that completes a block, and each final
+   drain of the END flush, takes a free slot in the same cycle and stalls only while all four are
+   in use. Drain n of a bank goes into assembly buffer n mod 2, and a drain may read once its
+   buffer is free, which is when the buffer's free level has been seen low and then high again
+   after the previous drain into it. Each cycle the read port serves the lowest next word among
+   the drains that may read, the older drain on a tie, which is the order in which the bins will
+   write the words again. A read is selected in the cycle at whose end its address register is
+   loaded, so a new drain whose buffer is free reads word 0 in the cycle of the last append. An
+   append to word w of bin b stalls while a pending drain of bin b has not selected its read of
+   word w in an earlier cycle, so a read and a write of one word never share a cycle and nothing
+   unread is overwritten. The drain path replaces the slots of a first block below its start slot
+   by PAD, and the unused slots of a final block by END, because the macro holds stale words.
 
 Block writer
    Sixteen 256-bit assembly buffers, two a bank, at the east edge. A round-robin arbiter between

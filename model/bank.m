@@ -8,6 +8,16 @@ const
   -- tail word while it is being written. Both are expected to fail.
   tail_forwarding: 0;
 
+  -- 0 lets an append write a word that a pending drain of its bin has not
+  -- read, and 0 for buffer_guard lets a drain read while the writer still
+  -- shows the buffer free from its previous block. Both are expected to fail.
+  append_stall: 1;
+  buffer_guard: 1;
+
+  -- With two bins at most four drains are pending, one block drain a bin and
+  -- one final drain a bin, so four slots leave out nothing.
+  drain_slots: 4;
+
   bins: 2;
   partner: bins;
   chunk_blocks: 2;
@@ -33,7 +43,8 @@ type
   tag_t: 0 .. tag_limit;
   value_t: entry_link .. tag_limit;
   block_t: 0 .. chunk_blocks - 1;
-  drain_t: 0 .. 1;
+  drain_t: 0 .. drain_slots - 1;
+  drain_count_t: 0 .. drain_slots;
   buffer_t: 0 .. 1;
   tail_t: 0 .. tail_values - 1;
   tail_word_t: 0 .. bins - 1;
@@ -56,6 +67,7 @@ type
   -- block and final are carried for the checks only
   drain_slot_t: record
     valid: boolean;
+    granted: boolean;
     bin: bin_t;
     next: word_t;
     buffer: buffer_t;
@@ -129,9 +141,12 @@ var
   bin_state: array [bin_t] of bin_state_t;
   macro: array [bin_t] of array [slot_t] of value_t;
   append: append_t;
-  drain: array [drain_t] of drain_slot_t;
-  older: drain_t;
   next_buffer: buffer_t;
+  buffer_taken: array [buffer_t] of boolean;
+  buffer_seen_low: array [buffer_t] of boolean;
+
+  -- pending drains, oldest first
+  drain: array [drain_t] of drain_slot_t;
   read: read_t;
   read_data: drain_word_t;
   drain_out: drain_word_t;
@@ -266,8 +281,11 @@ begin
   for d: drain_t do
     clear_drain(drain[d]);
   end;
-  older := 0;
   next_buffer := 0;
+  for b: buffer_t do
+    buffer_taken[b] := false;
+    buffer_seen_low[b] := false;
+  end;
   clear_read(read);
   clear_drain_word(read_data);
   clear_drain_word(drain_out);
@@ -301,6 +319,9 @@ end;
 
 function hazard(i: bin_t; word: word_t): boolean;
 begin
+  if append_stall = 0 then
+    return false;
+  end;
   for d: drain_t do
     if drain[d].valid & drain[d].bin = i & drain[d].next <= word then
       return true;
@@ -314,17 +335,30 @@ begin
   return bin_state[i].fill = 7 | (bin_state[i].fill = 6 & bin_state[i].block = chunk_blocks - 1);
 end;
 
-function drain_can_start(): boolean;
+function pending(): drain_count_t;
+var
+  count: drain_count_t;
 begin
-  return (!drain[0].valid | !drain[1].valid) & buffer_free[next_buffer];
+  count := 0;
+  for d: drain_t do
+    if drain[d].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
-function free_drain(): drain_t;
+function slot_free(): boolean;
 begin
-  if !drain[0].valid then
-    return 0;
-  end;
-  return 1;
+  return !drain[drain_slots - 1].valid;
+end;
+
+-- The guard holds a buffer from the cycle in which a drain takes it until
+-- buffer_free has been low and then high again, because the level stays
+-- high for a few cycles after the drain's first read.
+function buffer_open(b: buffer_t): boolean;
+begin
+  return buffer_free[b] & (buffer_guard = 0 | !buffer_taken[b] | buffer_seen_low[b]);
 end;
 
 function entry_taken(): boolean;
@@ -338,7 +372,7 @@ begin
   if hazard(i, bin_state[i].fill / 2) then
     return false;
   end;
-  return !completes(i) | drain_can_start();
+  return !completes(i) | slot_free();
 end;
 
 function head_leaves(): boolean;
@@ -370,18 +404,13 @@ begin
   return (stage1.valid & stage1.bin = 0) | (stage2.valid & stage2.bin = 0);
 end;
 
-procedure start_drain(d: drain_t; i: bin_t; final: boolean);
+procedure create_drain(d: drain_t; i: bin_t; final: boolean);
 begin
-  assert "drain claims a buffer that is not free" owner[next_buffer] = owner_none;
-  owner[next_buffer] := owner_bank;
-  if drain[1 - d].valid then
-    older := 1 - d;
-  else
-    older := d;
-  end;
+  assert "drain slot taken" !drain[d].valid;
   drain[d].valid := true;
+  drain[d].granted := false;
   drain[d].bin := i;
-  drain[d].next := 1;
+  drain[d].next := 0;
   drain[d].buffer := next_buffer;
   drain[d].first := bin_state[i].first;
   drain[d].link := !final & bin_state[i].block = chunk_blocks - 1;
@@ -392,20 +421,46 @@ begin
   else
     undefine drain[d].fill;
   end;
+  next_buffer := 1 - next_buffer;
+end;
+
+procedure grant(d: drain_t);
+begin
+  assert "drain claims a buffer that is not free" owner[drain[d].buffer] = owner_none;
+  owner[drain[d].buffer] := owner_bank;
+  drain[d].granted := true;
+end;
+
+procedure remove_drain(d: drain_t);
+begin
+  for k: drain_t do
+    if k >= d & k < drain_slots - 1 then
+      drain[k] := drain[k + 1];
+    end;
+  end;
+  clear_drain(drain[drain_slots - 1]);
+end;
+
+-- loads the read address register with the drain's next word
+procedure issue_read(d: drain_t);
+begin
+  assert "read for a drain without its buffer" drain[d].valid & drain[d].granted;
   read.valid := true;
-  read.bin := i;
-  read.word := 0;
-  read.buffer := next_buffer;
+  read.bin := drain[d].bin;
+  read.word := drain[d].next;
+  read.buffer := drain[d].buffer;
   read.first := drain[d].first;
   read.link := drain[d].link;
-  read.final := final;
+  read.final := drain[d].final;
   read.block := drain[d].block;
-  if final then
+  if drain[d].final then
     read.fill := drain[d].fill;
-  else
-    undefine read.fill;
   end;
-  next_buffer := 1 - next_buffer;
+  if drain[d].next = 3 then
+    remove_drain(d);
+  else
+    drain[d].next := drain[d].next + 1;
+  end;
 end;
 
 -- output checks of one block of the bank, returning its number of entries
@@ -535,17 +590,23 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
     popped: boolean;
     accept: boolean;
     flush_step: boolean;
+    created: boolean;
+    found: boolean;
+    readers: drain_count_t;
+    free_in: array [buffer_t] of boolean;
+    open: array [buffer_t] of boolean;
+    granted_now: array [buffer_t] of boolean;
     fill: 0 .. 8;
     value: value_t;
   begin
     -- stage 5 decides on the registers of the cycle before any of them change
     accept := head < head_end & entry_taken();
-    flush_step := ended & !flushed & drain_can_start();
-    cover "two drains in flight" drain[0].valid & drain[1].valid;
-    cover "block completion waits for a drain slot or buffer"
-      head < head_end & !ended & completes(head) & !drain_can_start();
-    cover "flush waits for a drain slot or buffer"
-      ended & !flushed & !drain_can_start() & exists j: bin_t do bin_state[j].has end;
+    flush_step := ended & !flushed & slot_free();
+    for b: buffer_t do
+      free_in[b] := buffer_free[b];
+      open[b] := buffer_open(b);
+      granted_now[b] := false;
+    end;
     cover "writer held with a block behind it" stall & stage1.valid;
 
     -- writer modify stage
@@ -693,6 +754,15 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       buffer_free[b] := assembly[b].state = buffer_idle;
     end;
 
+    -- Stage 6, one masked write. It is checked ahead of the read of the same
+    -- cycle, so a write over a word that is read in that cycle counts as an
+    -- overwrite.
+    if append.valid then
+      assert "append overwrites an entry that its drain has not read"
+        macro[append.bin][append.slot] = stale;
+      macro[append.bin][append.slot] := append.tag;
+    end;
+
     -- drain path: read sampled at this edge, data registered with slot
     -- replacement, then sent to the writer. A slot that is passed on
     -- unreplaced has been consumed and is marked stale. A replaced slot may
@@ -733,18 +803,40 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       clear_drain_word(read_data);
     end;
 
-    -- stage 6, one masked write
-    if append.valid then
-      assert "append overwrites an entry that its drain has not read"
-        macro[append.bin][append.slot] = stale;
-      macro[append.bin][append.slot] := append.tag;
-    end;
-
     -- stage 5
     clear_append(append);
     clear_read(read);
     pick := true;
     popped := false;
+    created := false;
+
+    -- With two bins a completing append finds every slot taken only when
+    -- there is one slot, and the flush only when there are fewer than four.
+    -- A cover that a size cannot reach is made true for that size.
+    if head < head_end & !ended & !accept then
+      cover "append stall" hazard(head, bin_state[head].fill / 2);
+      cover "entry waits behind a drain that waits for its buffer"
+        exists k: drain_t do drain[k].valid & !drain[k].granted & drain[k].bin = head end;
+      cover "block completion waits for a drain slot"
+        drain_slots > 1
+        | (completes(head) & !slot_free() & !hazard(head, bin_state[head].fill / 2));
+    end;
+    if ended & !flushed & !flush_step then
+      cover "flush waits for a drain slot"
+        drain_slots > 3 | exists j: bin_t do bin_state[j].has end;
+    end;
+
+    -- a waiting drain takes its buffer in the cycle in which it is free
+    for k: drain_t do
+      if drain[k].valid & !drain[k].granted then
+        if open[drain[k].buffer] & !granted_now[drain[k].buffer] then
+          grant(k);
+          granted_now[drain[k].buffer] := true;
+          cover "waiting drain takes its buffer" true;
+        end;
+      end;
+    end;
+
     if accept then
       i := head;
       n := bin_state[i].fill;
@@ -756,8 +848,8 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       issued[i] := issued[i] + 1;
       bin_state[i].has := true;
       if completes(i) then
-        start_drain(free_drain(), i, false);
-        pick := false;
+        create_drain(pending(), i, false);
+        created := true;
         bin_state[i].fill := 0;
         bin_state[i].block := (bin_state[i].block + 1) % chunk_blocks;
         bin_state[i].first := false;
@@ -770,9 +862,9 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       popped := true;
     elsif flush_step then
       for j: bin_t do
-        if pick & bin_state[j].has then
-          start_drain(free_drain(), j, true);
-          pick := false;
+        if !created & bin_state[j].has then
+          create_drain(pending(), j, true);
+          created := true;
           clear_bin(j);
         end;
       end;
@@ -781,47 +873,63 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       head := arrival;
     end;
 
-    -- read scheduler, lowest next word first and ties to the older drain
-    if pick then
-      if drain[0].valid & drain[1].valid then
-        if drain[0].next < drain[1].next | (drain[0].next = drain[1].next & older = 0) then
-          d := 0;
-        else
-          d := 1;
-        end;
-      elsif drain[1].valid then
-        d := 1;
+    -- a new drain whose buffer is free reads word 0 in its own cycle
+    if created then
+      d := pending() - 1;
+      cover "all drain slots taken" !slot_free();
+      cover "two drains of one bin pending"
+        drain_slots = 1 | exists k: drain_t do k < d & drain[k].bin = drain[d].bin end;
+      if open[drain[d].buffer] & !granted_now[drain[d].buffer] then
+        grant(d);
+        granted_now[drain[d].buffer] := true;
+        issue_read(d);
+        pick := false;
       else
-        d := 0;
-      end;
-      if drain[d].valid then
-        read.valid := true;
-        read.bin := drain[d].bin;
-        read.word := drain[d].next;
-        read.buffer := drain[d].buffer;
-        read.first := drain[d].first;
-        read.link := drain[d].link;
-        read.final := drain[d].final;
-        read.block := drain[d].block;
-        if drain[d].final then
-          read.fill := drain[d].fill;
-        end;
-        if drain[d].next = 3 then
-          clear_drain(drain[d]);
-          older := 1 - d;
-        else
-          drain[d].next := drain[d].next + 1;
-        end;
+        cover "new drain waits for its buffer" true;
+        cover "guard holds a buffer that the writer shows free"
+          drain_slots = 1
+          | (free_in[drain[d].buffer] & buffer_taken[drain[d].buffer]
+            & !buffer_seen_low[drain[d].buffer]);
       end;
     end;
 
-    if !drain[0].valid | !drain[1].valid then
-      older := 0;
+    -- buffer guards
+    for b: buffer_t do
+      if granted_now[b] then
+        buffer_taken[b] := true;
+        buffer_seen_low[b] := false;
+      elsif open[b] then
+        buffer_taken[b] := false;
+        buffer_seen_low[b] := false;
+      elsif buffer_taken[b] & !free_in[b] then
+        buffer_seen_low[b] := true;
+      end;
+    end;
+
+    -- read scheduler, lowest next word first and ties to the older drain
+    if pick then
+      found := false;
+      readers := 0;
+      for k: drain_t do
+        if drain[k].valid & drain[k].granted then
+          readers := readers + 1;
+          if !found then
+            d := k;
+            found := true;
+          elsif drain[k].next < drain[d].next then
+            d := k;
+          end;
+        end;
+      end;
+      if found then
+        cover "two drains read in turn" drain_slots = 1 | readers > 1;
+        issue_read(d);
+      end;
     end;
 
     -- end of the frame in this bank
-    flushed := ended & !drain[0].valid & !drain[1].valid & !read.valid & !read_data.valid
-      & !drain_out.valid & !append.valid;
+    flushed := ended & pending() = 0 & !read.valid & !read_data.valid & !drain_out.valid
+      & !append.valid;
     for j: bin_t do
       if bin_state[j].has then
         flushed := false;

@@ -4,11 +4,12 @@ MODEL_THREADS ?= 2
 
 .PHONY: model model-broken
 
-# $(1) model, $(2) run name, $(3) sed script that sets the run's constants
+# $(1) model, $(2) run name, $(3) sed script that sets the run's constants.
+# Unpacked states take more memory and cut the bank run by about a fifth.
 define model_verifier
 @mkdir -p $(MODEL_DIR)
 @sed -e '$(3)' model/$(1).m > $(MODEL_DIR)/$(2).m
-@rumur --quiet --threads $(MODEL_THREADS) $(MODEL_DIR)/$(2).m --output $(MODEL_DIR)/$(2).c
+@rumur --quiet --threads $(MODEL_THREADS) --pack-state off $(MODEL_DIR)/$(2).m --output $(MODEL_DIR)/$(2).c
 @cc -O2 -mcx16 $(MODEL_DIR)/$(2).c -o $(MODEL_DIR)/$(2) -lpthread
 endef
 
@@ -32,9 +33,12 @@ model:
 	$(call model_pass,crossbar,crossbar,)
 	$(call model_pass,bank,bank,)
 	$(call model_pass,bank,bank_liveness,s/^  partner_traffic: 1;/  partner_traffic: 0;/; s/^  check_liveness: 0;/  check_liveness: 1;/)
+	$(call model_pass,bank,bank_one_slot,s/^  drain_slots: 4;/  drain_slots: 1;/; s/^  partner_traffic: 1;/  partner_traffic: 0;/; s/^  check_liveness: 0;/  check_liveness: 1;/)
 	@$(MAKE) --no-print-directory model-broken
 
 model-broken:
 	$(call model_fail,crossbar,crossbar_r1,s/^  broken_r1: 0;/  broken_r1: 1;/,skid lane written twice)
 	$(call model_fail,bank,bank_pointer_forwarding,s/^  tail_forwarding: 0;/  tail_forwarding: 1;/,block written at the wrong index)
 	$(call model_fail,bank,bank_tail_read,s/^  tail_forwarding: 0;/  tail_forwarding: 2;/,read and write of one tail word in one cycle)
+	$(call model_fail,bank,bank_append_stall,s/^  append_stall: 1;/  append_stall: 0;/,append overwrites an entry that its drain has not read)
+	$(call model_fail,bank,bank_buffer_guard,s/^  buffer_guard: 1;/  buffer_guard: 0;/,drain claims a buffer that is not free)
