@@ -34,10 +34,11 @@ module assembly_buffers
   input  logic output_take,
   output logic [INDEX_WIDTH-1:0] output_index,
 
-  // block copied out
+  // block copied out, and its buffer released a cycle later
   input  logic [15:0] read_select,
   output logic [BLOCK_WIDTH-1:0] read_data,
   input  logic release_valid,
+  input  logic [15:0] release_select,
 
   output logic empty
 );
@@ -48,6 +49,7 @@ module assembly_buffers
   logic [BANKS-1:0][1:0] link;
 
   // block state
+  logic [BANKS-1:0][1:0] free;
   logic [BANKS-1:0][1:0] pointed;
   logic [BANKS-1:0][1:0] indexed;
   logic [BANKS-1:0][1:0] complete;
@@ -63,7 +65,6 @@ module assembly_buffers
   logic [BANKS-1:0][1:0] index_write;
   logic [BANKS-1:0][1:0] taken;
   logic [BANKS-1:0][1:0] released;
-  logic [BANKS-1:0][1:0] cleared;
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
@@ -75,8 +76,8 @@ module assembly_buffers
         link_write[k][b] = pointer_grant[k] && pointer_turn[k] == b[0] && link[k][b];
         index_write[k][b] = index_valid && index_id == {k[2:0], b[0]};
         taken[k][b] = output_take && output_select[2 * k + b];
-        released[k][b] = release_valid && read_select[2 * k + b];
-        keep[k][b] = !(rst || cleared[k][b]);
+        released[k][b] = release_valid && release_select[2 * k + b];
+        keep[k][b] = !(rst || released[k][b]);
       end
     end
   end
@@ -87,14 +88,14 @@ module assembly_buffers
     for (int k = 0; k < BANKS; k++) begin
       for (int b = 0; b < 2; b++) begin
         if (rst || frame_clear || released[k][b]) begin
-          buffer_free[k][b] <= 1'b1;
+          free[k][b] <= 1'b1;
           pointed[k][b] <= 1'b0;
           indexed[k][b] <= 1'b0;
           complete[k][b] <= 1'b0;
           sent[k][b] <= 1'b0;
         end else begin
           if (word_write[k][b][0]) begin
-            buffer_free[k][b] <= 1'b0;
+            free[k][b] <= 1'b0;
           end
           if (word_write[k][b][3]) begin
             complete[k][b] <= 1'b1;
@@ -124,13 +125,13 @@ module assembly_buffers
         if (pointer_grant[k]) begin
           pointer_turn[k] <= !pointer_turn[k];
         end else if (write_valid[k] && write_word[k] == 2'd0
-                     && (buffer_free[k][!write_buffer[k]] || pointed[k][!write_buffer[k]])) begin
+                     && (free[k][!write_buffer[k]] || pointed[k][!write_buffer[k]])) begin
           pointer_turn[k] <= write_buffer[k];
         end
         if (|taken[k]) begin
           output_turn[k] <= !output_turn[k];
         end else if (write_valid[k] && write_word[k] == 2'd0
-                     && (buffer_free[k][!write_buffer[k]] || sent[k][!write_buffer[k]])) begin
+                     && (free[k][!write_buffer[k]] || sent[k][!write_buffer[k]])) begin
           output_turn[k] <= write_buffer[k];
         end
       end
@@ -141,7 +142,7 @@ module assembly_buffers
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       pointer_buffer[k] = pointer_turn[k];
-      pointer_valid[k] = !buffer_free[k][pointer_turn[k]] && !pointed[k][pointer_turn[k]];
+      pointer_valid[k] = !free[k][pointer_turn[k]] && !pointed[k][pointer_turn[k]];
       pointer_bin[k] = bin[k][pointer_turn[k]];
       pointer_link[k] = link[k][pointer_turn[k]];
       output_buffer[k] = output_turn[k];
@@ -149,20 +150,11 @@ module assembly_buffers
     end
   end
 
-  // A buffer is cleared at reset and in the cycle after its block is copied out, and its words
-  // and index are then ORed in once, so a bit costs one AND-OR gate instead of a hold
-  // multiplexer. The clear waits a cycle to keep the L2 readies off these enables, and no drain
-  // can reach the buffer before then. On a link block the drain leaves slot 7 clear for the LINK,
-  // which goes in at the pointer grant, before or after the drain's last word.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cleared <= '0;
-    end else begin
-      cleared <= released;
-    end
-  end
-
-  // block data and index
+  // A buffer is cleared at reset and at its release, and its words and index are then ORed in
+  // once, so a bit costs one AND-OR gate instead of a hold multiplexer. The release comes from
+  // flops a cycle after the block was copied out, and no drain reaches the buffer before the
+  // bank has seen it free. On a link block the drain leaves slot 7 clear for the LINK, which
+  // goes in at the pointer grant, before or after the drain's last word.
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
       for (int b = 0; b < 2; b++) begin
@@ -209,7 +201,11 @@ module assembly_buffers
     end
   end
 
-  // a clear still to come keeps the writer clocked
-  assign empty = &buffer_free && !(|cleared);
+  // The banks see a buffer free from its release on, a cycle before its state is cleared, so
+  // that the registered release costs them no cycle. Their first word reaches the buffer two
+  // cycles after they see it free at the earliest.
+  assign buffer_free = free | released;
+
+  assign empty = &free;
 
 endmodule

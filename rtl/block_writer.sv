@@ -83,6 +83,7 @@ module block_writer
   logic [15:0] read_select;
   logic [BLOCK_WIDTH-1:0] read_data;
   logic release_valid;
+  logic [15:0] release_select;
   logic master_idle;
   logic master_busy;
 
@@ -162,6 +163,7 @@ module block_writer
     .read_select   (read_select),
     .read_data     (read_data),
     .release_valid (release_valid),
+    .release_select(release_select),
     .empty         (buffers_empty)
   );
 
@@ -200,29 +202,30 @@ module block_writer
   );
 
   l2_master u_master (
-    .clk          (clk),
-    .rst          (rst),
-    .list_base    (list_base[ADDR_WIDTH-1:5]),
-    .output_valid (output_valid),
-    .output_buffer(output_buffer),
-    .output_select(output_select),
-    .output_take  (output_take),
-    .output_index (output_index),
-    .read_select  (read_select),
-    .read_data    (read_data),
-    .release_valid(release_valid),
-    .l2_awvalid   (l2_awvalid),
-    .l2_awready   (l2_awready),
-    .l2_awaddr    (l2_awaddr),
-    .l2_wvalid    (l2_wvalid),
-    .l2_wready    (l2_wready),
-    .l2_wdata     (l2_wdata),
-    .l2_bvalid    (l2_bvalid),
-    .l2_bready    (l2_bready),
-    .l2_bresp     (l2_bresp),
-    .l2_error     (l2_error),
-    .idle         (master_idle),
-    .busy         (master_busy)
+    .clk           (clk),
+    .rst           (rst),
+    .list_base     (list_base[ADDR_WIDTH-1:5]),
+    .output_valid  (output_valid),
+    .output_buffer (output_buffer),
+    .output_select (output_select),
+    .output_take   (output_take),
+    .output_index  (output_index),
+    .read_select   (read_select),
+    .read_data     (read_data),
+    .release_valid (release_valid),
+    .release_select(release_select),
+    .l2_awvalid    (l2_awvalid),
+    .l2_awready    (l2_awready),
+    .l2_awaddr     (l2_awaddr),
+    .l2_wvalid     (l2_wvalid),
+    .l2_wready     (l2_wready),
+    .l2_wdata      (l2_wdata),
+    .l2_bvalid     (l2_bvalid),
+    .l2_bready     (l2_bready),
+    .l2_bresp      (l2_bresp),
+    .l2_error      (l2_error),
+    .idle          (master_idle),
+    .busy          (master_busy)
   );
 
   assign pipeline_idle = buffers_empty && !pipeline_busy;

@@ -12,10 +12,11 @@ module l2_master
   output logic output_take,
   input  logic [INDEX_WIDTH-1:0] output_index,
 
-  // block copied out of its buffer
+  // block copied out of its buffer, and the buffer released a cycle later
   output logic [15:0] read_select,
   input  logic [BLOCK_WIDTH-1:0] read_data,
   output logic release_valid,
+  output logic [15:0] release_select,
 
   // AXI4 write master
   output logic l2_awvalid,
@@ -33,12 +34,18 @@ module l2_master
   output logic busy
 );
 
-  // next block
+  // block queue
   logic [BANKS-1:0] output_grant;
-  logic next_valid;
-  logic next_keep;
-  logic [INDEX_WIDTH-1:0] next_index;
-  logic [ADDR_WIDTH-1:5] next_address;
+  logic push;
+  logic [1:0] queue_count;
+  logic [1:0] count_kept;
+  logic [1:0] count_popped;
+  logic queue_head;
+  logic queue_tail;
+  logic [1:0][15:0] queue_select;
+  logic [1:0][INDEX_WIDTH-1:0] queue_index;
+  logic [INDEX_WIDTH-1:0] head_index;
+  logic [ADDR_WIDTH-1:5] head_address;
 
   // output registers
   logic address_valid;
@@ -51,15 +58,20 @@ module l2_master
   logic output_load;
   logic address_keep;
   logic data_keep;
+
+  // outstanding writes
+  logic loaded;
   logic [6:0] outstanding;
+  logic outstanding_room;
   logic response;
 
-  // Round robin between the banks' oldest complete blocks. The grant comes from flops, and the
-  // take that the readies decide only loads it.
+  // Round robin between the banks' oldest complete blocks. A block enters the queue while the
+  // queue holds fewer than two, a decision made from flops alone, so the readies reach neither
+  // the arbiter nor the buffers' output order.
   bank_arbiter u_arbiter (
     .clk    (clk),
     .rst    (rst),
-    .advance(output_take),
+    .advance(push),
     .request(output_valid),
     .grant  (output_grant)
   );
@@ -71,34 +83,45 @@ module l2_master
     end
   end
 
-  assign output_take = (|output_valid) && (!next_valid || output_load);
+  assign push = (|output_valid) && !queue_count[1];
+  assign output_take = push;
 
-  // The next and output registers are cleared when they are taken and loaded by OR, so that a
-  // bit needs one AND-OR gate rather than a hold multiplexer. The next register holds the
-  // buffer selection in flops, so that the wide selection has a cycle of its own.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      next_valid <= 1'b0;
-    end else begin
-      next_valid <= output_take || (next_valid && !output_load);
+    for (int e = 0; e < 2; e++) begin
+      if (push && queue_tail == e[0]) begin
+        queue_select[e] <= output_select;
+        queue_index[e] <= output_index;
+      end
     end
   end
 
-  assign next_keep = !(rst || output_load);
+  assign read_select = queue_select[queue_head];
+  assign head_index = queue_index[queue_head];
+  assign head_address = list_base + (ADDR_WIDTH - 5)'(head_index);
+
+  // Both counts are formed from flops, and the load only chooses one of them.
+  assign count_kept = queue_count + 2'(push);
+  assign count_popped = queue_count + 2'(push) - 2'd1;
 
   always_ff @(posedge clk) begin
-    read_select <= (read_select & {16{next_keep}}) | (output_select & {16{output_take}});
-    next_index <= (next_index & {INDEX_WIDTH{next_keep}}) | (output_index & {INDEX_WIDTH{output_take}});
+    if (rst) begin
+      queue_count <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+    end else begin
+      queue_count <= output_load ? count_popped : count_kept;
+      queue_head <= queue_head ^ output_load;
+      queue_tail <= queue_tail ^ push;
+    end
   end
 
-  // The readies drive the load enables of the output registers in the same cycle, so a beat
-  // is presented once and the next one follows at once. The terms from flops are gathered
-  // first, so that a ready passes two gates before the enable trees.
-  assign output_ready = next_valid && !outstanding[6];
+  // The readies drive the load enables of the output registers in the same cycle, so a beat is
+  // presented once and the next one follows at once. Every other term of the load comes from
+  // flops.
+  assign output_ready = queue_count != 2'd0 && outstanding_room;
   assign address_open = l2_awready || !address_valid;
   assign data_open = l2_wready || !data_valid;
   assign output_load = output_ready && address_open && data_open;
-  assign release_valid = output_load;
 
   // output registers
   always_ff @(posedge clk) begin
@@ -111,25 +134,47 @@ module l2_master
     end
   end
 
-  assign next_address = list_base + (ADDR_WIDTH - 5)'(next_index);
+  // The output registers are cleared when they are taken and loaded by OR, so that a bit needs
+  // one AND-OR gate rather than a hold multiplexer.
   assign address_keep = !(rst || (address_valid && l2_awready));
   assign data_keep = !(rst || (data_valid && l2_wready));
 
   always_ff @(posedge clk) begin
     address <= (address & {(ADDR_WIDTH - 5){address_keep}})
-             | (next_address & {(ADDR_WIDTH - 5){output_load}});
+             | (head_address & {(ADDR_WIDTH - 5){output_load}});
     data <= (data & {BLOCK_WIDTH{data_keep}}) | (read_data & {BLOCK_WIDTH{output_load}});
   end
 
+  // The buffer is released from flops in the cycle after its block was loaded, which keeps the
+  // readies off the buffer state. Its block has left the queue by then, and it cannot enter
+  // again because its sent bit stays set until the release.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= output_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_select <= read_select;
+  end
+
+  assign release_valid = loaded;
+
   // A write counts from the load of its address beat, so a beat waiting for l2_awready also
-  // holds its place among the 64.
+  // holds its place among the 64. The counter takes each load a cycle late from its flop, which
+  // keeps the readies off the counter, and the limit adds that load back. A response comes at
+  // least two cycles after the load of its write, so the count never goes below zero.
+  assign outstanding_room = !outstanding[6] && !(outstanding == 7'd63 && loaded);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
       response <= 1'b0;
       l2_error <= 1'b0;
     end else begin
-      outstanding <= outstanding + 7'(output_load) - 7'(response);
+      outstanding <= outstanding + 7'(loaded) - 7'(response);
       response <= l2_bvalid;
       l2_error <= l2_bvalid && l2_bresp != 2'b00;
     end
@@ -143,7 +188,7 @@ module l2_master
   assign l2_awaddr = {address, 5'd0};
   assign l2_wdata = data;
 
-  assign idle = !next_valid && outstanding == '0;
+  assign idle = queue_count == 2'd0 && !loaded && outstanding == '0;
   assign busy = !idle || address_valid || data_valid || response || l2_error;
 
 endmodule
