@@ -1,0 +1,71 @@
+export DESIGN_NAME = tile_binner
+export DESIGN_NICKNAME = tile_binner
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PROJECT_DIR
+
+# the kit's platform without M8, M9 and the pad layer, made by flow/make_platform.tcl
+export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_m7
+
+# threads pinned for every tool
+export NUM_CORES = 6
+
+# sources and the sizing parameter
+QUEUE_DEPTH ?= 4
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(QUEUE_DEPTH)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# synthesis at the slow corner, LVT first so that flops and clock buffers are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Without the kit's full-adder map and with ABC's delay script, the logic maps for speed rather than area.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# list bank and pointer macro, whose only Liberty view is typical
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_ASPECT = 1.6
+export FLOORPLAN_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
+
+# rows end 2 um from every macro edge, and the floorplan adds 2 um more on the pin side
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PIN_HALO = 4
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+
+# power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/grid_share.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
+export SCAN_CHAINS = 16

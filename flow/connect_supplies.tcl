@@ -1,0 +1,2 @@
+# cells added by repair and placement get their supply pins
+global_connect

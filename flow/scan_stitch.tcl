@@ -1,0 +1,160 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+
+# clock port that a clock pin's net comes from, through clock gates and buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    utl::error FLW 741 "scan flop [$inst getName] has no clock port"
+  }
+  dict lappend domains $root $inst
+}
+set total 0
+dict for {root flops} $domains {
+  incr total [llength $flops]
+}
+
+# Chains never mix clock domains, so no lockup latch is needed. Each domain gets chains in proportion
+# to its flops, at least one, and the largest domain takes what rounding leaves.
+set shares {}
+set given 0
+set largest ""
+dict for {root flops} $domains {
+  set share [expr {max(1, int(round(double($chain_count) * [llength $flops] / $total)))}]
+  dict set shares $root $share
+  incr given $share
+  if {$largest eq "" || [llength $flops] > [llength [dict get $domains $largest]]} {
+    set largest $root
+  }
+}
+dict incr shares $largest [expr {$chain_count - $given}]
+
+proc center_x {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+proc center_y {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+
+# A domain's flops are cut into vertical stripes of equal count, one a chain. Each chain runs north
+# through the west half of its stripe and back south through the east half, so that it starts and
+# ends near the scan pins on the south edge.
+set chains {}
+foreach root [lsort [dict keys $domains]] {
+  set flops [lsort -command {apply {{a b} {expr {[center_x $a] - [center_x $b]}}}} [dict get $domains $root]]
+  set share [dict get $shares $root]
+  set count [llength $flops]
+  for {set stripe 0} {$stripe < $share} {incr stripe} {
+    set first [expr {$stripe * $count / $share}]
+    set last [expr {($stripe + 1) * $count / $share - 1}]
+    set members [lrange $flops $first $last]
+    set middle [expr {[llength $members] / 2}]
+    set north [lsort -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} [lrange $members 0 [expr {$middle - 1}]]]
+    set south [lsort -command {apply {{a b} {expr {[center_y $b] - [center_y $a]}}}} [lrange $members $middle end]]
+    lappend chains [concat $north $south]
+  }
+}
+
+# A chain must not end on a synchronizer's first stage, whose output the crossing check follows.
+set first_stage {^u_rst_(core|ctl)\.meta}
+set ordered {}
+foreach chain $chains {
+  set end [expr {[llength $chain] - 1}]
+  if {[regexp $first_stage [[lindex $chain $end] getName]]} {
+    set chain [lreplace $chain [expr {$end - 1}] $end [lindex $chain $end] [lindex $chain [expr {$end - 1}]]]
+  }
+  lappend ordered $chain
+}
+
+# port net, made if synthesis left the port unconnected
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# stitch
+set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set index 0
+foreach chain $ordered {
+  set previous [port_net $block "scan_in\[$index\]"]
+  foreach flop $chain {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  # Synthesis drives each scan output from a tie cell through a buffer, which now takes the chain's end.
+  set port_net [port_net $block "scan_out\[$index\]"]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set tie_net [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
+  } else {
+    set tie_net $port_net
+    set port_net [odb::dbNet_create $block "scan_out_buffered\[$index\]"]
+    [$block findBTerm "scan_out\[$index\]"] connect $port_net
+    set driver [odb::dbInst_create $block $buffer "scan_out_buffer\[$index\]"]
+    [$driver findITerm Y] connect $port_net
+  }
+  [$driver findITerm A] connect $previous
+  set last_flop [lindex $chain end]
+  $driver setLocation {*}[$last_flop getLocation]
+  $driver setPlacementStatus PLACED
+  puts [format "scan chain %2d: %-8s %5d flops, last %s" $index [clock_root [[$last_flop findITerm CLK] getNet]] [llength $chain] [$last_flop getName]]
+  incr index
+
+  # a tie cell left without loads goes
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+global_connect
