@@ -233,7 +233,7 @@ module csr_slave
     endcase
   end
 
-  assign pointer_busy = (read_state == READ_RELEASE) | (read_state == READ_POINTER);
+  assign pointer_busy = read_pointer & ((read_state == READ_DECODE) | (read_state == READ_RELEASE) | (read_state == READ_POINTER));
 
   // head window 0x400 to 0x7fc, tail window 0x800 to 0xbfc
   assign read_pointer = (read_word[9:8] == 2'b01) | (read_word[9:8] == 2'b10);
@@ -267,7 +267,7 @@ module csr_slave
             csr_rresp <= RESP_OKAY;
             csr_rvalid <= 1'b1;
             read_state <= READ_RESPONSE;
-          end else if (core_in_reset | frame_running) begin
+          end else if (core_in_reset | frame_running | start_pending) begin
             csr_rdata <= '0;
             csr_rresp <= RESP_SLVERR;
             csr_rvalid <= 1'b1;

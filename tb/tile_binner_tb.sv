@@ -1233,6 +1233,15 @@ module tile_binner_tb;
     end
   endfunction
 
+  // one descriptor, then a quiet period once it is accepted
+  task automatic send_isolated(logic [127:0] descriptor, bit last, int gap);
+    int target;
+    target = accept_edges.size() + 1;
+    send(descriptor, last);
+    wait_accepts(target);
+    step(gap);
+  endtask
+
   // tests
   task automatic test_workload();
     int count;
@@ -1386,9 +1395,34 @@ module tile_binner_tb;
       send(stim.varied_prim(10), 0);
     end
     send(stim.zero_mask_prim(), 1);
-    run_frame(40000, 24);
+    // every HEAD and TAIL after a frame that links chunks in many bins
+    run_frame(40000, -1);
     $display("views: %0d scattered, %0d coinciding, %0d with differing views, %0d without entries",
              frame.scattered_prims, frame.coincident_prims, frame.split_prims, frame.empty_prims);
+
+    // Each primitive meets an empty front end, so a lone entry waits in its queue while the
+    // walker, crossbar and landing buffers are empty, and the gated clocks must wake for it.
+    stage = "isolated primitives after quiet periods";
+    configure(stim.random_base(), 32'h000F_FFFF, 3'b001);
+    start_frame();
+    for (int prim = 0; prim < 60; prim++) begin
+      logic [127:0] descriptor;
+      int bin;
+      bin = stim.below(BINS);
+      case (prim % 6)
+        0: descriptor = stim.single_bin_prim(bin, stim.contiguous_mask());
+        1: descriptor = stim.single_bin_prim(bin, stim.scattered_mask());
+        2: descriptor = stim.spread_prim(1 + stim.below(8));
+        // a bin of one bank in each view, so that both entries enter its queue in one cycle
+        3: descriptor = stim.make_pair(bin_x(bin), bin_y(bin), bin_x(bin), bin_y(bin), (bin_x(bin) + 4) % 16, bin_y(bin),
+                                       (bin_x(bin) + 4) % 16, bin_y(bin), stim.any_mask());
+        4: descriptor = stim.varied_prim(10);
+        default: descriptor = stim.make_prim(stim.below(3), bin_x(bin) & 12, bin_y(bin) & 14, (bin_x(bin) & 12) + 3,
+                                             (bin_y(bin) & 14) + 1, stim.any_mask());
+      endcase
+      send_isolated(descriptor, prim == 59, 10 + stim.below(21));
+    end
+    run_frame(8000, 16);
 
     stage = "a frame without entries";
     configure(stim.random_base(), 32'h0000_0000, 3'b001);
