@@ -1,0 +1,144 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is setup at SS with the scan flip-flops swapped in, ideal
+clocks, 30 ps of setup uncertainty and 5% derate (10% on the macros), with placement parasitics.
+Hold, global-route overflow and DRC are not measured before the clock tree and routing, so they
+are not given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 10 10 8 10 8 16
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - P1
+     - cfb43ba, depth 8
+     - detailed placement
+     - -132.7
+     - -2174
+     - not run
+     - not run
+     - not run
+     - 10,425 synthesized
+   * - P2
+     - d6ee761, depth 4
+     - detailed placement
+     - +1.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,652 synthesized
+
+P1: placement at queue depth 8
+------------------------------
+
+The first placement of the whole design, with the block writer just added. The floorplan script
+sized the core to 214.3 x 133.9 um for 75,128 synthesized cells and 2,809 um2 of macros at 46%.
+Of 79 failing endpoints, 12 ran from ``desc_valid`` into the 32-bit PRIM_COUNT adder, 60 from
+``l2_wready`` into the block writer's buffer selection and release state, and 7 from the core
+reset synchronizer through its fanout tree into the landing buffers::
+
+   -132.7 desc_valid -> u_core.prim_count[31]$_SDFF_PP0_/D
+    -31.3 l2_wready -> u_writer.u_buffers.output_buffer[1]$_SDFFE_PP0P_/D
+     -8.5 u_rst_core.sync$_DFF_P_/QN -> g_bank[6].u_landing.head_data[18]$_DFFE_PP_/D
+
+The ready path passed eight gates after the input buffer, because the readies decided not only
+the output registers' load enables but also the arbiter's advance, the next-block register and
+the buffer release. Fixes that followed: the frame control counts accepts and appends one cycle
+late, and the block writer gained a two-entry prefetch queue whose push depends on flip-flops
+only, so that the readies reach only the output registers, the queue's pop and its count. The
+reset path met in P2 without a change.
+
+P2: placement at queue depth 4
+------------------------------
+
+Run on commit d6ee761 with the flow scripts of commit c600846. It has the counter fix and queue
+depth 4, but not yet the block writer's prefetch queue of commit 50d1dba, so the ready paths of
+P1 were timed here with the old writer and met by 1.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 69,936, of which 10 macros
+   * - Placed cells, taps left out
+     - 66,211
+   * - Tap cells
+     - 4,871
+   * - Scan flip-flops (SDFH)
+     - 13,370
+   * - Core
+     - 209.0 x 129.6 um, 27,091 um2, aspect 1.61
+   * - Die
+     - 213.4 x 133.9 um
+   * - Utilization
+     - 46.0% at the floorplan, 49% after placement
+   * - Worst setup slack at SS
+     - +1.1 ps, ``u_writer.u_master.read_select[5]``
+   * - Threshold flavours of placed cells
+     - LVT 19,356 (29.2%), RVT 36,311 (54.8%), SLVT 10,534 (15.9%)
+
+The layout picture of this run is ``placed.png``, made by ``scripts/layout_picture.py`` from the
+DEF of the placed database.
+
+Queue depth
+-----------
+
+The plan estimated 49,400 synthesized cells at a queue depth of 8. The first syntheses gave
+76,461 cells at depth 8 and 69,936 at depth 4, each eighth of a bank queue entry costing about 140
+cells a queue. The units came out larger than planned: the crossbar about 11,400 cells against
+8,000, since each of its 592 output bits is selected from 16 lanes, the block writer about 17,100
+to 22,300 against 12,000, dominated by its 4,096 buffer bits and their 16-way selection, and each
+list bank about 2,000. Depth 4, the lowest that the plan allows, brings the placed cells nearest
+50,000, so it is the chosen depth. At depth 4 the workload still reaches 994.7 primitives per
+1,000 cycles against 999.3 at depth 8.
+
+Bench figures
+-------------
+
+From ``signoff run signoff/tile_binner.toml --only lock,design,bench`` on commit 0caed16, seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Bar
+   * - bench_primitives_per_kcycle (workload)
+     - 994.7
+     - 990
+   * - bench_full_primitives_per_kcycle
+     - 802.1
+     - 990, open
+   * - bench_sweep_raster_primitives_per_kcycle
+     - 1000
+     - 990
+   * - bench_sweep_column_primitives_per_kcycle
+     - 1000
+     - 990
+   * - bench_burst_entries_per_kcycle
+     - 1000
+     - 990
+   * - bench_bank_pair_entries_per_kcycle
+     - 1000
+     - 990
+   * - bench_all_bank_pairs_primitives_per_kcycle
+     - 816.3
+     - 990, open
+
+Before the list bank had four drain slots (review finding S7) the workload gave 989.8 and the full
+run 759.6. A mutant run with the bench of commit 0caed16, on the RTL before that commit's csr_slave change,
+passed with 26 of 30 mutants caught over all modules and 18 of 20 in control logic.
