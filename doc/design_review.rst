@@ -37,8 +37,8 @@ models.
      - serious
      - The synchronized reset forces every gate enable to 1. Minimum reset lengths of 4 ``clk``
        and 3 ``ctl_clk`` cycles.
-     - ``test=resets`` from random start states, gate-level runs from random starts, the
-       four-state reset check
+     - ``test=core_reset``, ``test=ctl_reset``, ``test=both_resets`` (minimum lengths from random
+       start states). Gate-level runs and the four-state reset check are not run yet.
    * - R4
      - A bin used only in the first frame keeps a stale head, which names a chunk that another
        bin owns in the second frame.
@@ -52,26 +52,26 @@ models.
      - serious
      - Events cross as pulses of exactly two ``clk`` cycles. START acts on its rising edge in the
        core.
-     - ``test=events``
+     - ``test=errors`` (events at both ``ctl_clk`` phases), ``test=both_resets``
    * - R6
      - Two bins of one bank complete one cycle apart and the second waits for the read port. A
        sweep of the grid completes all 256 blocks in 32 cycles.
      - serious
      - Drains in flight together with reads interleaved by word (four drain slots since S7), two
        assembly buffers a bank, and a staggered start slot for each bin's first block.
-     - Bank model. ``test=burst``, ``test=eight``, ``test=sweep``
+     - Bank model. ``test=burst``, ``test=full``, ``test=sweep``
    * - R7
      - Sixteen outstanding writes carry 16 blocks a round trip, half the port's rate when the
        response comes 30 cycles after the data.
      - serious
      - Up to 64 writes outstanding, covering a response 48 cycles after its data.
-     - ``test=workload`` with responses at 48 cycles
+     - ``test=workload`` with responses at 48 cycles, ``test=backpressure`` at 64 outstanding
    * - R8
      - A bin's ESCAPE lands in slot 6 of block 31, the LINK in slot 7 and the entry in the next
        chunk, so a reader would apply the mask to the LINK.
      - minor
      - A reader follows a LINK before it applies a pending ESCAPE, stated in the format.
-     - ``test=burst`` (scattered masks across a LINK)
+     - ``test=views`` (scattered masks across a LINK)
    * - R9
      - A register added on the queue-to-bank link refills a freed slot only after two cycles.
      - minor
@@ -101,13 +101,13 @@ models.
      - serious
      - Round robin over the eight banks only. Each bank's buffers are used and sent in the order
        in which their drains started.
-     - ``test=order``
+     - ``test=burst`` (two blocks of one bin in both buffers during L2 stalls)
    * - S2
      - With events sent as toggles, a reset of one domain alone after an odd number of events
        makes the copies differ and raises a false event.
      - serious
      - Events cross as two-cycle pulses with no stored copy, so a reset raises no event.
-     - ``test=resets``
+     - ``test=ctl_reset`` and ``test=core_reset`` (a reset after one event)
    * - S3
      - With the start slot (bin within bank) mod 8, a sweep down the columns completes four
        blocks of a bank within seven cycles in each pass, which costs about 7 cycles in 128.
@@ -127,13 +127,13 @@ models.
      - serious
      - START completes with SLVERR and no effect while the core is in reset, armed or busy, and a
        core reset clears a START not yet taken.
-     - ``test=frames``, ``test=resets``
+     - ``test=frames``, ``test=core_reset``
    * - S6
      - A zero layer mask has no defined entries, and priority encoders code it as layer 0.
      - minor
      - A zero mask yields no entries. The descriptor is accepted, counted, and its
        ``desc_last`` honoured.
-     - ``test=burst``
+     - ``test=views``
    * - S7
      - With two drains a bank, each started only when the bank's next assembly buffer is free, a
        third block that completes within a few cycles of two others stalls the whole bank. At one
@@ -152,3 +152,10 @@ models.
      - serious
      - Open. A faster buffer turnaround in the block writer or more block storage a bank is needed.
      - ``test=full`` and the goal bench_full_primitives_per_kcycle
+   * - S9
+     - A HEAD read whose address is accepted at the edge of a START write is answered OKAY with
+       all ones, which matches neither order of the two requests.
+     - minor
+     - START is refused while a pointer read is being decoded, and a pointer read is answered
+       SLVERR while a START is pending.
+     - Found by a scratch probe of the bench. No bench run covers it yet.

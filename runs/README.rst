@@ -140,5 +140,7 @@ From ``signoff run signoff/tile_binner.toml --only lock,design,bench`` on commit
      - 990, open
 
 Before the list bank had four drain slots (review finding S7) the workload gave 989.8 and the full
-run 759.6. A mutant run with the bench of commit 0caed16, on the RTL before that commit's csr_slave change,
-passed with 26 of 30 mutants caught over all modules and 18 of 20 in control logic.
+run 759.6. ``signoff run signoff/tile_binner.toml --only lock,design,bench,mutants`` on commit 0caed16
+passed, with 26 of 30 mutants caught over all modules and 18 of 20 in control logic. The
+survivors and why no port-level test sees them are listed with the bench's answers in the
+run's mutants/mutants.csv; the clock-gate enable held at 1 is one of them.

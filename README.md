@@ -40,7 +40,7 @@ runs/README.rst, on the commit given there.
 | Rate at eight entries a primitive, random and all banks together | 990 | 802.1 and 816.3, open | bench, commit 0caed16 |
 | Rate in grid sweeps, row and column order | 990 | 1000 and 1000 | bench, commit 0caed16 |
 | Entry latency without contention | at most 9 cycles | at most 9 cycles over 15,736 entries | `make latency`, commit 0caed16 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | mutant run with the bench of 0caed16 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make mutants`, commit 0caed16 |
 
 Closed so far: the specification, interface document and review table; both Murphi models
 (`make model`); the whole RTL at full size, which passes all twelve bench runs; mutants; the flow
