@@ -37,6 +37,15 @@ are not given.
      - not run
      - not run
      - 9,652 synthesized
+   * - P3
+     - 8309d2f, depth 4
+     - global placement (CI)
+     - -18.5
+     - -31.1
+     - not run
+     - not run
+     - not run
+     - 9,693 synthesized
 
 P1: placement at queue depth 8
 ------------------------------
@@ -92,6 +101,16 @@ P1 were timed here with the old writer and met by 1.1 ps.
 
 The layout picture of this run is ``placed.png``, made by ``scripts/layout_picture.py`` from the
 DEF of the placed database.
+
+P3: global placement in CI
+--------------------------
+
+A clean clone of commit 8309d2f ran ``bash .ci/run`` in 32 minutes. Its synthesis gave 70,290
+cells with the block writer's prefetch queue, the core came out at 209.7 x 129.6 um, and
+global placement, before repair and legalization, read -18.5 ps WNS and -31.1 ps TNS. The
+floorplan and scan check passed, with 13,422 scan flip-flops in 16 chains, and ``signoff run
+--early`` passed placement, constrained, exceptions and sdc. Detailed placement of this commit has
+not been run.
 
 Queue depth
 -----------
