@@ -29,7 +29,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driver, which the integrating level sets itself.
+if {![info exists ::env(BLOCK_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # intake

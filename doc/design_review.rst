@@ -158,4 +158,5 @@ models.
      - minor
      - START is refused while a pointer read is being decoded, and a pointer read is answered
        SLVERR while a START is pending.
-     - Found by a scratch probe of the bench. No bench run covers it yet.
+     - ``test=frames`` (a START and a HEAD or TAIL read, the read's address from six ``ctl_clk``
+       cycles before the START to two after it). The run fails on the control unit without the fix.

@@ -385,6 +385,13 @@ Requests that meet
      - SLVERR, no effect
    * - START while a HEAD or TAIL read waits for its data
      - SLVERR, no effect
+   * - START write and a HEAD or TAIL read address taken at the same ``ctl_clk`` edge
+     - The read goes first: it returns the pointer, and the START is answered SLVERR with no
+       effect
+   * - START taken at the edge at which a HEAD or TAIL read's data arrives
+     - The START is taken, and the read returns the pointer from before the START
+   * - HEAD or TAIL read whose address is taken after a START that is not yet taken by the core
+     - SLVERR, data 0
    * - A START not yet taken by the core when the core reset begins
      - Cleared by the reset
    * - HEAD or TAIL read while a frame is armed or busy, or while the core is in reset
@@ -408,7 +415,8 @@ Resets
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are asynchronous at the pins
 and pass through a synchronizer of two flip-flops each, so a reset takes effect, and ends, two
-cycles of its own clock after the pin changes. While a domain is in reset its port accepts
+cycles of its own clock after the pin changes, and the registered port outputs follow at the
+next edge of that clock. While a domain is in reset its port accepts
 nothing. In the core, ``desc_ready``, ``l2_awvalid``, ``l2_wvalid`` and ``l2_bready`` are low. In
 the control domain every AXI4-Lite ready and valid output is low.
 

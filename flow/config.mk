@@ -9,7 +9,7 @@ export PROJECT_DIR
 export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_m7
 
 # threads pinned for every tool
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # sources and the sizing parameter
 QUEUE_DEPTH ?= 4
@@ -49,7 +49,7 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 
-# rows end 2 um from every macro edge, and the floorplan adds 2 um more on the pin side
+# keep-outs: rows end 2 um from every macro edge, and 4 um from its pin (west) edge
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PIN_HALO = 4
@@ -67,5 +67,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export SCAN_CHAINS = 16
+
+# clock tree: built by the flow with timing repair skipped, then reached by the project's own script
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the stock reports after each stage take minutes at this size; the hooks print slack and skew
+export SKIP_REPORT_METRICS = 1
+# the flow unsets SDC_FILE after synthesis; the tree script reads the constraints under this name
+export BINNER_SDC = $(PROJECT_DIR)/constraints/func.sdc

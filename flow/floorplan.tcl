@@ -39,7 +39,7 @@ if {[dict size $banks] != 8 || $head_macro eq "" || $tail_macro eq ""} {
   utl::error FLW 702 "expected eight bank macros and the head and tail macros, found banks [dict keys $banks], head '$head_macro', tail '$tail_macro'"
 }
 
-# Four bank columns across the middle of the core, from a third of its width on, a ninth of the width apart.
+# Four bank columns across the middle of the core, from 0.33 of its width on, 0.11 of the width apart.
 # Bank k stands flush with the north edge and bank k + 4 with the south edge of column k.
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {

@@ -2,6 +2,8 @@ FLOW_WORK ?= build/flow
 FLOW_PLATFORM := build/platform/asap7_m7
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_binner/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tile_binner/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tile_binner/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
 QUEUE_DEPTH ?= 4
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the list goes on the command line.
@@ -15,30 +17,46 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SETTINGS := flow/config.mk design.json
 
-.PHONY: platform synth floorplan place place-check global-place global-place-check early
+# A stage is redone when the content of its inputs changes, not their dates: each stage depends
+# on a stamp that holds its inputs' checksums and is rewritten only when they differ.
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_stamp,platform,flow/make_platform.tcl))
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) constraints/func.sdc flow/config.mk design.json))
+$(eval $(call flow_stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_share.tcl))
+$(eval $(call flow_stamp,place,flow/scan_stitch.tcl flow/repair_test_nets.tcl flow/connect_supplies.tcl))
+$(eval $(call flow_stamp,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_balance.tcl))
+$(eval $(call flow_stamp,eco,flow/eco.tcl))
+
+.PHONY: FORCE platform synth floorplan place place-check global-place global-place-check early
+.PHONY: cts grt route final gds eco layout
 
 platform: $(FLOW_PLATFORM)/config.mk
 
 # The copy keeps the kit's file dates, so the stamp is the copy's config.mk touched afterwards.
-$(FLOW_PLATFORM)/config.mk: flow/make_platform.tcl
+$(FLOW_PLATFORM)/config.mk: $(FLOW_STAMPS)/platform.sum
 	tclsh flow/make_platform.tcl $(FLOW_PLATFORM)
 	touch $@
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_PLATFORM)/config.mk $(FLOW_RTL) constraints/func.sdc $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_PLATFORM)/config.mk $(FLOW_STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_share.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/connect_supplies.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
 	$(ORFS) do-place
 
 # Holds a database to the floorplan and scan targets, and fails on an unconstrained endpoint,
@@ -52,7 +70,7 @@ place-check: $(FLOW_RESULTS)/3_place.odb
 # the flow through global placement, for CI
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 global-place-check: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -60,3 +78,45 @@ global-place-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/tile_binner.toml --early $< --out $(FLOW_WORK)/early
+
+# clock tree, with the project's own timing repair on the built tree
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# global route with timing repair and antenna repair
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+# detailed route and filler cells in every row
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the last timing repair, on the routed database
+eco: $(FLOW_RESULTS)/5_eco.odb
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sum
+	rm -f $@
+	ECO_IN=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_OUT=$@ \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+# final database, netlist and GDS from the repaired database
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb
+	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+layout: $(FLOW_RESULTS)/6_final.gds

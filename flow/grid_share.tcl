@@ -35,6 +35,13 @@ foreach layer_name {M6 M7} {
       }
     }
   }
+  set off_track 0
+  foreach strap $straps {
+    set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+    if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+      incr off_track
+    }
+  }
   set total 0
   set taken 0
   foreach track $tracks {
@@ -50,7 +57,8 @@ foreach layer_name {M6 M7} {
     }
   }
   set share [expr {100.0 * $taken / $total}]
-  puts [format "grid share %s: %d of %d tracks, %.1f%%" $layer_name $taken $total $share]
+  puts [format "grid share %s: %d of %d tracks, %.1f%%, %d of %d strap pieces off their track" \
+    $layer_name $taken $total $share $off_track [llength $straps]]
   if {$share > 20.0} {
     utl::error FLW 721 "the grid takes more than 20% of the $layer_name tracks"
   }

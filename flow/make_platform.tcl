@@ -69,6 +69,24 @@ foreach path [list [file join $target_dir openRoad make_tracks.tcl] [file join $
   write_lines $path $kept
 }
 
+# clock wires: the tree is routed from M4 up, so its estimate takes M5's resistance and capacitance
+# rather than the platform's single figure for every clock wire
+set rc_path [file join $target_dir setRC.tcl]
+set kept {}
+set replaced 0
+foreach line [read_lines $rc_path] {
+  if {[regexp {^set_wire_rc -clock } $line]} {
+    set line "set_wire_rc -clock -layer M5"
+    incr replaced
+  }
+  lappend kept $line
+}
+if {$replaced != 1} {
+  puts "error: $rc_path has $replaced clock wire settings, expected 1"
+  exit 1
+}
+write_lines $rc_path $kept
+
 # klayout technology: layer map entries, connections and symbols
 set lyt [file join $target_dir KLayout asap7.lyt]
 set kept {}

@@ -5,13 +5,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6, and M7 straps that are the block's supply pins.
-# Strap pairs sit on whole tracks: 0.288 + 0.096 um is six M6 tracks and 0.544 + 0.096 um ten M7 tracks.
+# Every strap is centred on a routing track of its layer: the pitches are whole tracks (112 on M5,
+# 170 on M6 and M7), and so are the spacings within a pair.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.288 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.88 -offset 0.272 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.88 -offset 2.0 -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

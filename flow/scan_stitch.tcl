@@ -65,10 +65,10 @@ dict for {root flops} $domains {
 }
 dict incr shares $largest [expr {$chain_count - $given}]
 
-proc center_x {inst} {
+proc origin_x {inst} {
   return [lindex [$inst getLocation] 0]
 }
-proc center_y {inst} {
+proc origin_y {inst} {
   return [lindex [$inst getLocation] 1]
 }
 
@@ -77,7 +77,7 @@ proc center_y {inst} {
 # ends near the scan pins on the south edge.
 set chains {}
 foreach root [lsort [dict keys $domains]] {
-  set flops [lsort -command {apply {{a b} {expr {[center_x $a] - [center_x $b]}}}} [dict get $domains $root]]
+  set flops [lsort -command {apply {{a b} {expr {[origin_x $a] - [origin_x $b]}}}} [dict get $domains $root]]
   set share [dict get $shares $root]
   set count [llength $flops]
   for {set stripe 0} {$stripe < $share} {incr stripe} {
@@ -85,8 +85,8 @@ foreach root [lsort [dict keys $domains]] {
     set last [expr {($stripe + 1) * $count / $share - 1}]
     set members [lrange $flops $first $last]
     set middle [expr {[llength $members] / 2}]
-    set north [lsort -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} [lrange $members 0 [expr {$middle - 1}]]]
-    set south [lsort -command {apply {{a b} {expr {[center_y $b] - [center_y $a]}}}} [lrange $members $middle end]]
+    set north [lsort -command {apply {{a b} {expr {[origin_y $a] - [origin_y $b]}}}} [lrange $members 0 [expr {$middle - 1}]]]
+    set south [lsort -command {apply {{a b} {expr {[origin_y $b] - [origin_y $a]}}}} [lrange $members $middle end]]
     lappend chains [concat $north $south]
   }
 }

@@ -66,27 +66,21 @@ module assembly_buffers
   logic [BANKS-1:0][1:0] taken;
   logic [BANKS-1:0][1:0] released;
 
-  always_comb begin
-    for (int k = 0; k < BANKS; k++) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int w = 0; w < 4; w++) begin
-          word_write[k][b][w] = write_valid[k] && write_buffer[k] == b[0] && write_word[k] == w[1:0];
-        end
-        slot7_write[k][b] = word_write[k][b][3] && !write_link[k];
-        link_write[k][b] = pointer_grant[k] && pointer_turn[k] == b[0] && link[k][b];
-        index_write[k][b] = index_valid && index_id == {k[2:0], b[0]};
-        taken[k][b] = output_take && output_select[2 * k + b];
-        released[k][b] = release_valid && release_select[2 * k + b];
-        keep[k][b] = !(rst || released[k][b]);
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      for (genvar w = 0; w < 4; w++) begin : g_word
+        assign word_write[k][b][w] = write_valid[k] && write_buffer[k] == b[0] && write_word[k] == w[1:0];
       end
-    end
-  end
+      assign slot7_write[k][b] = word_write[k][b][3] && !write_link[k];
+      assign link_write[k][b] = pointer_grant[k] && pointer_turn[k] == b[0] && link[k][b];
+      assign index_write[k][b] = index_valid && index_id == {k[2:0], b[0]};
+      assign taken[k][b] = output_take && output_select[2 * k + b];
+      assign released[k][b] = release_valid && release_select[2 * k + b];
+      assign keep[k][b] = !(rst || released[k][b]);
 
-  // A block holds its buffer from its first word until it is copied out, and it is in its
-  // bank's pointer order and output order from its first word on.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < BANKS; k++) begin
-      for (int b = 0; b < 2; b++) begin
+      // A block holds its buffer from its first word until it is copied out, and it is in its
+      // bank's pointer order and output order from its first word on.
+      always_ff @(posedge clk) begin
         if (rst || frame_clear || released[k][b]) begin
           free[k][b] <= 1'b1;
           pointed[k][b] <= 1'b0;
@@ -111,13 +105,38 @@ module assembly_buffers
           end
         end
       end
-    end
-  end
 
-  // Each order passes to the other buffer when its block is served, and a first word into a
-  // bank whose other block is already served in that order takes the turn.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < BANKS; k++) begin
+      // A buffer is cleared at reset and at its release, and its words and index are then ORed
+      // in once, so a bit costs one AND-OR gate instead of a hold multiplexer. The release comes
+      // from flops a cycle after the block was copied out, and no drain reaches the buffer before
+      // the bank has seen it free. On a link block the drain leaves slot 7 clear for the LINK,
+      // which goes in at the pointer grant, before or after the drain's last word.
+      always_ff @(posedge clk) begin
+        for (int w = 0; w < 3; w++) begin
+          data[k][b][w] <= (data[k][b][w] & {WORD_WIDTH{keep[k][b]}})
+                         | (write_data[k] & {WORD_WIDTH{word_write[k][b][w]}});
+        end
+        data[k][b][3][31:0] <= (data[k][b][3][31:0] & {32{keep[k][b]}})
+                             | (write_data[k][31:0] & {32{word_write[k][b][3]}});
+        data[k][b][3][63:32] <= (data[k][b][3][63:32] & {32{keep[k][b]}})
+                              | (write_data[k][63:32] & {32{slot7_write[k][b]}})
+                              | (link_entry & {32{link_write[k][b]}});
+        index[k][b] <= (index[k][b] & {INDEX_WIDTH{keep[k][b]}})
+                     | (index_value & {INDEX_WIDTH{index_write[k][b]}});
+      end
+
+      // bin and link flag of each block
+      always_ff @(posedge clk) begin
+        if (word_write[k][b][0]) begin
+          bin[k][b] <= write_bin[k];
+          link[k][b] <= write_link[k];
+        end
+      end
+    end
+
+    // Each order passes to the other buffer when its block is served, and a first word into a
+    // bank whose other block is already served in that order takes the turn.
+    always_ff @(posedge clk) begin
       if (rst || frame_clear) begin
         pointer_turn[k] <= 1'b0;
         output_turn[k] <= 1'b0;
@@ -136,67 +155,34 @@ module assembly_buffers
         end
       end
     end
+
+    // next blocks of each bank
+    assign pointer_buffer[k] = pointer_turn[k];
+    assign pointer_valid[k] = !free[k][pointer_turn[k]] && !pointed[k][pointer_turn[k]];
+    assign pointer_bin[k] = bin[k][pointer_turn[k]];
+    assign pointer_link[k] = link[k][pointer_turn[k]];
+    assign output_buffer[k] = output_turn[k];
+    assign output_valid[k] = complete[k][output_turn[k]] && indexed[k][output_turn[k]] && !sent[k][output_turn[k]];
   end
 
-  // next blocks of each bank
-  always_comb begin
-    for (int k = 0; k < BANKS; k++) begin
-      pointer_buffer[k] = pointer_turn[k];
-      pointer_valid[k] = !free[k][pointer_turn[k]] && !pointed[k][pointer_turn[k]];
-      pointer_bin[k] = bin[k][pointer_turn[k]];
-      pointer_link[k] = link[k][pointer_turn[k]];
-      output_buffer[k] = output_turn[k];
-      output_valid[k] = complete[k][output_turn[k]] && indexed[k][output_turn[k]] && !sent[k][output_turn[k]];
-    end
-  end
+  // Flat views of the buffers, indexed 2k + b, because Icarus Verilog accepts a variable index
+  // only in the last dimension of a select.
+  logic [2 * BANKS - 1:0][BLOCK_WIDTH-1:0] buffer_data;
+  logic [2 * BANKS - 1:0][INDEX_WIDTH-1:0] buffer_index;
 
-  // A buffer is cleared at reset and at its release, and its words and index are then ORed in
-  // once, so a bit costs one AND-OR gate instead of a hold multiplexer. The release comes from
-  // flops a cycle after the block was copied out, and no drain reaches the buffer before the
-  // bank has seen it free. On a link block the drain leaves slot 7 clear for the LINK, which
-  // goes in at the pointer grant, before or after the drain's last word.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < BANKS; k++) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int w = 0; w < 3; w++) begin
-          data[k][b][w] <= (data[k][b][w] & {WORD_WIDTH{keep[k][b]}})
-                         | (write_data[k] & {WORD_WIDTH{word_write[k][b][w]}});
-        end
-        data[k][b][3][31:0] <= (data[k][b][3][31:0] & {32{keep[k][b]}})
-                             | (write_data[k][31:0] & {32{word_write[k][b][3]}});
-        data[k][b][3][63:32] <= (data[k][b][3][63:32] & {32{keep[k][b]}})
-                              | (write_data[k][63:32] & {32{slot7_write[k][b]}})
-                              | (link_entry & {32{link_write[k][b]}});
-        index[k][b] <= (index[k][b] & {INDEX_WIDTH{keep[k][b]}})
-                     | (index_value & {INDEX_WIDTH{index_write[k][b]}});
-      end
-    end
-  end
-
-  // bin and link flag of each block
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < BANKS; k++) begin
-      for (int b = 0; b < 2; b++) begin
-        if (word_write[k][b][0]) begin
-          bin[k][b] <= write_bin[k];
-          link[k][b] <= write_link[k];
-        end
-      end
-    end
-  end
+  assign buffer_data = data;
+  assign buffer_index = index;
 
   // one-hot selections
   always_comb begin
     read_data = '0;
     output_index = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      for (int b = 0; b < 2; b++) begin
-        if (read_select[2 * k + b]) begin
-          read_data = read_data | data[k][b];
-        end
-        if (output_select[2 * k + b]) begin
-          output_index = output_index | index[k][b];
-        end
+    for (int i = 0; i < 2 * BANKS; i++) begin
+      if (read_select[i]) begin
+        read_data = read_data | buffer_data[i];
+      end
+      if (output_select[i]) begin
+        output_index = output_index | buffer_index[i];
       end
     end
   end

@@ -108,15 +108,13 @@ module pointer_pipeline
 
   // Stage 3 writes the tail macro in the next cycle, so a candidate on the same word would read
   // it in that cycle. Such a candidate waits one cycle and then reads the written word.
-  always_comb begin
-    for (int k = 0; k < BANKS; k++) begin
-      candidate_global[k] = {candidate_bin[k][4:2], k[2], candidate_bin[k][1:0], k[1:0]};
-      candidate_started[k] = started[candidate_global[k]];
-      needs_chunk[k] = !table_mode && (candidate_link[k] || !candidate_started[k]);
-      conflict[k] = stage3_valid && stage3_write && candidate_global[k][7:1] == stage3_global[7:1];
-      waiting[k] = candidate_valid[k] && needs_chunk[k] && !chunk_available;
-      request[k] = candidate_valid[k] && !conflict[k] && !waiting[k];
-    end
+  for (genvar k = 0; k < BANKS; k++) begin : g_candidate
+    assign candidate_global[k] = {candidate_bin[k][4:2], k[2], candidate_bin[k][1:0], k[1:0]};
+    assign candidate_started[k] = started[candidate_global[k]];
+    assign needs_chunk[k] = !table_mode && (candidate_link[k] || !candidate_started[k]);
+    assign conflict[k] = stage3_valid && stage3_write && candidate_global[k][7:1] == stage3_global[7:1];
+    assign waiting[k] = candidate_valid[k] && needs_chunk[k] && !chunk_available;
+    assign request[k] = candidate_valid[k] && !conflict[k] && !waiting[k];
   end
 
   bank_arbiter u_arbiter (

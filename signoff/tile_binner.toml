@@ -7,6 +7,27 @@ synth = "build/flow/results/asap7/tile_binner/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tile_binner/base/6_final.odb"
 gds = "build/flow/results/asap7/tile_binner/base/6_final.gds"
 
+# the kit's views without M8, M9 and the pad layer, as flow/make_platform.tcl writes them
+[platform]
+lef = [
+  "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_R_220121a.gds",
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+# scan chains, stitched after placement by flow/scan_stitch.tcl
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, so the scan inputs and outputs are wired only in the layout"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]

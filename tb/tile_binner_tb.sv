@@ -587,6 +587,7 @@ module tile_binner_tb;
   logic [31:0] csr_result_data;
   logic [1:0] csr_result_response;
   bit csr_result_completed;
+  longint unsigned csr_aw_edge;
   longint unsigned csr_w_edge;
   longint unsigned csr_ar_edge;
   int csr_plan_offset;
@@ -713,6 +714,7 @@ module tile_binner_tb;
         if (csr_request_write) begin
           if (csr_awvalid && csr_awready) begin
             address_done = 1;
+            csr_aw_edge = edge_count + 1;
           end
           if (csr_wvalid && csr_wready) begin
             data_done = 1;
@@ -1704,6 +1706,114 @@ module tile_binner_tb;
     check_stored_registers();
   endtask
 
+  // The read's address comes from six ctl_clk cycles before the START to two after it. Where the
+  // START meets the read's address or its data at one edge, either may go first, but both answers
+  // must follow that one order.
+  task automatic meet_start_and_pointer_read(int bin);
+    int waited;
+    int tied;
+    int after_start;
+    stage = "START and a pointer read that meet";
+    waited = 0;
+    tied = 0;
+    after_start = 0;
+    configure(frame_base, 32'h0000_FFFF, 3'b001);
+    for (int offset = -6; offset <= 2; offset++) begin
+      for (int tail = 0; tail < 2; tail++) begin
+        logic [1:0] response;
+        bit completed;
+        logic [31:0] expected;
+        longint unsigned start_edge;
+        longint unsigned data_edge;
+        bit start_taken;
+        bit read_taken;
+        bit start_allowed;
+        bit read_allowed;
+        string name;
+        string side;
+        string start_word;
+        string read_word;
+        side = offset < 0 ? "before" : "after";
+        name = $sformatf("%s[%0d] %0d ctl_clk cycles %s START", tail ? "TAIL" : "HEAD", bin, offset < 0 ? -offset : offset,
+                         side);
+        expected = tail ? lists.tail_expected[bin] : lists.head_seen[bin];
+        side_address = (tail ? REG_TAIL : REG_HEAD) + 12'(4 * bin);
+        ctl_drive_point();
+        fork
+          begin
+            repeat (offset > 0 ? offset : 0) begin
+              ctl_drive_point();
+            end
+            side_request = 1;
+            wait (!side_request);
+          end
+          begin
+            repeat (offset < 0 ? -offset : 0) begin
+              ctl_drive_point();
+            end
+            start_either(response, completed);
+          end
+        join
+        if (!completed || !side_completed) begin
+          fail($sformatf("%s: the START or the read did not complete", name));
+          continue;
+        end
+
+        start_edge = csr_aw_edge > csr_w_edge ? csr_aw_edge : csr_w_edge;
+        start_taken = response == RESP_OKAY;
+        read_taken = side_response == RESP_OKAY;
+        if (read_taken && side_data != expected || !read_taken && (side_response != RESP_SLVERR || side_data != 0)) begin
+          fail($sformatf("%s answered %0d with %h, expected OKAY with %h or SLVERR with 0", name, side_response,
+                         side_data, expected));
+        end
+
+        // outcomes allowed by the order of arrival
+        // The side reader holds rready high, so the data was presented one ctl_clk cycle before
+        // its handshake.
+        data_edge = side_r_edge - 2;
+        if (data_edge < start_edge) begin
+          start_allowed = start_taken;
+          read_allowed = read_taken;
+        end else if (data_edge == start_edge) begin
+          tied++;
+          start_allowed = 1;
+          read_allowed = read_taken;
+        end else if (side_ar_edge < start_edge) begin
+          waited++;
+          start_allowed = !start_taken;
+          read_allowed = read_taken;
+        end else if (side_ar_edge == start_edge) begin
+          tied++;
+          start_allowed = start_taken != read_taken;
+          read_allowed = start_taken != read_taken;
+        end else begin
+          after_start++;
+          start_allowed = start_taken;
+          read_allowed = !read_taken;
+        end
+        if (!start_allowed || !read_allowed) begin
+          start_word = start_taken ? "taken" : "refused";
+          read_word = read_taken ? "data" : "SLVERR";
+          fail($sformatf("%s: START %s at cycle %0d, read address at cycle %0d and %s at cycle %0d", name, start_word,
+                         start_edge, side_ar_edge, read_word, side_r_edge));
+        end
+
+        if (start_taken) begin
+          send(stim.single_bin_prim(bin, stim.any_mask()), 1);
+          run_frame(4000, 0);
+        end else begin
+          expect_register(REG_STATUS, status_after_frame(frame_error_given), $sformatf("STATUS after %s", name));
+          expect_register(REG_PRIM_COUNT, frame.prims, $sformatf("PRIM_COUNT after %s", name));
+        end
+      end
+    end
+    $display("START and pointer reads: %0d reads waiting at the START, %0d meeting it at one edge, %0d after it",
+             waited, tied, after_start);
+    if (waited == 0 || tied == 0 || after_start == 0) begin
+      fail("the START and pointer read pairs missed an order");
+    end
+  endtask
+
   task automatic test_frames();
     int shared_bin;
     logic [39:0] base;
@@ -1725,32 +1835,7 @@ module tile_binner_tb;
     run_frame(20000, -1);
     check_register_access();
 
-    stage = "START while a pointer read waits for its data";
-    for (int delay = 0; delay < 4; delay++) begin
-      logic [1:0] response;
-      bit completed;
-      configure(base, 32'h0000_FFFF, 3'b001);
-      side_address = REG_HEAD + 12'(4 * shared_bin);
-      side_request = 1;
-      while (side_ar_edge == 0 && side_request) begin
-        step(1);
-      end
-      step(2 * delay);
-      start_either(response, completed);
-      wait (!side_request);
-      if (completed && response == RESP_OKAY && side_r_edge > csr_w_edge) begin
-        fail($sformatf("START accepted at cycle %0d while HEAD[%0d] waited for its data until cycle %0d", csr_w_edge,
-                       shared_bin, side_r_edge));
-      end
-      if (!side_completed || side_r_edge < csr_w_edge && (side_response != RESP_OKAY || side_data != lists.head_seen[shared_bin])) begin
-        fail($sformatf("HEAD[%0d] read beside a START: response %0d, value %h, expected %h", shared_bin, side_response,
-                       side_data, lists.head_seen[shared_bin]));
-      end
-      if (completed && response == RESP_OKAY) begin
-        send(stim.zero_mask_prim(), 1);
-        run_frame(4000, 0);
-      end
-    end
+    meet_start_and_pointer_read(shared_bin);
 
     stage = "frame 2 leaves bin 17 empty, with START and pointer reads while it runs";
     configure(base, 32'h0000_FFFF, 3'b001);
@@ -2130,6 +2215,7 @@ module tile_binner_tb;
     csr_result_data = 0;
     csr_result_response = 0;
     csr_result_completed = 0;
+    csr_aw_edge = 0;
     csr_w_edge = 0;
     csr_ar_edge = 0;
     csr_plan_offset = 0;

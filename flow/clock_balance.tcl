@@ -1,0 +1,335 @@
+# Balances the branches of the built clock trees, sourced by flow/clock_tree_post.tcl.
+#
+# The tree builder balances each gated net on its own and the free-running registers against the
+# gates only coarsely, and it builds ctl_clk apart from clk although the two are timed together.
+# A branch is the tree below a clock gate's output, below a free-running net with no gate under it,
+# or the whole ctl_clk tree. Each branch's sinks (flip-flop and macro clock pins) are averaged at the
+# slow corner, and every branch is delayed to the latest one by a chain of buffers put between its
+# root net and that net's loads. Later rounds lengthen or shorten each chain by the delay that one
+# buffer was seen to add.
+
+namespace eval clock_balance {
+  variable buffer_master BUFx4_ASAP7_75t_L
+  variable step_estimate 24.0
+  variable chains 0
+}
+
+proc clock_balance::clock_buffer {inst} {
+  return [regexp {^(BUFx|CKBUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc clock_balance::clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# flip-flops, latches and macros; the builder's dummy loads are not sinks
+proc clock_balance::sink {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}]
+}
+
+proc clock_balance::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc clock_balance::loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# sink pins below a net through clock buffers; a clock gate ends the walk and is reported apart
+proc clock_balance::walk {net sinks_name gates_name} {
+  upvar 1 $sinks_name sinks
+  upvar 1 $gates_name gates
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[clock_buffer $inst]} {
+      # the builder's dummy loads drive nothing
+      set below [output_net $inst]
+      if {$below ne "NULL"} {
+        walk $below sinks gates
+      }
+    } elseif {[clock_gate $inst]} {
+      lappend gates $inst
+    } elseif {[sink $inst]} {
+      lappend sinks $iterm
+    }
+  }
+}
+
+# true when no clock gate lies below the net
+proc clock_balance::free {net} {
+  set sinks {}
+  set gates {}
+  walk $net sinks gates
+  return [expr {[llength $gates] == 0}]
+}
+
+# branch root nets below a net: the nets with no gate below them, and the gates' outputs
+proc clock_balance::branch_roots {net} {
+  if {[free $net]} {
+    return [list $net]
+  }
+  set roots {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[clock_buffer $inst] || [clock_gate $inst]} {
+      set below [output_net $inst]
+      if {$below ne "NULL"} {
+        lappend roots {*}[branch_roots $below]
+      }
+    }
+  }
+  return $roots
+}
+
+proc clock_balance::mean_latency {net} {
+  set sinks {}
+  set gates {}
+  walk $net sinks gates
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    set pin [get_pins [$iterm getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 751 "clock branch [$net getName] has no timed sink"
+  }
+  return [list [expr {$total / $count}] $count]
+}
+
+# A chain grows at its end: new buffers go between the end net and its loads.
+proc clock_balance::grow {end count} {
+  variable buffer_master
+  variable chains
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set loads [loads $end]
+  set location {0 0}
+  foreach iterm [$end getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$end getBTerms] {
+    set box [$bterm getBBox]
+    set location [list [$box xMin] [$box yMin]]
+  }
+  set added {}
+  set previous $end
+  for {set index 0} {$index < $count} {incr index} {
+    incr chains
+    set inst [odb::dbInst_create $block $master "clock_balance_$chains"]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    set next [odb::dbNet_create $block "clock_balance_${chains}_net"]
+    $next setSigType CLOCK
+    [$inst findITerm A] connect $previous
+    [$inst findITerm Y] connect $next
+    lappend added $inst
+    set previous $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  return $added
+}
+
+# and shrinks at its end: the last buffer's loads go back to its input net
+proc clock_balance::shrink {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [loads $output]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+proc clock_balance::run {} {
+  variable step_estimate
+  set block [ord::get_db_block]
+  set roots {}
+  foreach port {clk ctl_clk} {
+    set net [[$block findBTerm $port] getNet]
+    if {$port eq "ctl_clk"} {
+      lappend roots $net
+    } else {
+      lappend roots {*}[branch_roots $net]
+    }
+  }
+  # each branch: root net, its chain of buffers, and the delay one buffer added
+  set branches {}
+  foreach net $roots {
+    lappend branches [dict create root $net chain {} step $step_estimate last ""]
+  }
+  set target ""
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach branch $branches {
+      set root [dict get $branch root]
+      set chain [dict get $branch chain]
+      set top [expr {[llength $chain] > 0 ? [[[lindex $chain end] findITerm Y] getNet] : $root}]
+      lappend means [mean_latency $top]
+    }
+    if {$target eq ""} {
+      set target 0.0
+      foreach entry $means {
+        set target [expr {max($target, [lindex $entry 0])}]
+      }
+    }
+    set changed 0
+    set updated {}
+    foreach branch $branches entry $means {
+      lassign $entry mean count
+      set chain [dict get $branch chain]
+      set last [dict get $branch last]
+      if {$last ne ""} {
+        lassign $last previous_mean previous_length
+        set moved [expr {[llength $chain] - $previous_length}]
+        if {$moved != 0 && ($mean - $previous_mean) / $moved > 5.0} {
+          dict set branch step [expr {($mean - $previous_mean) / $moved}]
+        }
+      }
+      dict set branch last [list $mean [llength $chain]]
+      set step [dict get $branch step]
+      set short [expr {$target - $mean}]
+      set buffers 0
+      # a buffer moves a branch by a whole step, so a branch within half a step of the target stays
+      if {$short > 0.6 * $step} {
+        set buffers [expr {max(1, int(round($short / $step)))}]
+        set top [expr {[llength $chain] > 0 ? [[[lindex $chain end] findITerm Y] getNet] : [dict get $branch root]}]
+        lappend chain {*}[grow $top $buffers]
+      } elseif {$short < -0.6 * $step && [llength $chain] > 0} {
+        set buffers [expr {-min([llength $chain], max(1, int(round(-$short / $step))))}]
+        for {set index 0} {$index < -$buffers} {incr index} {
+          shrink [lindex $chain end]
+          set chain [lrange $chain 0 end-1]
+        }
+      }
+      dict set branch chain $chain
+      puts [format "clock balance round %d: %-28s %5d sinks, mean %6.1f ps, target %6.1f ps, %+d buffers, chain %d" \
+        $round [[dict get $branch root] getName] $count $mean $target $buffers [llength $chain]]
+      if {$buffers != 0} {
+        incr changed
+      }
+      lappend updated $branch
+    }
+    set branches $updated
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $target
+}
+
+# A macro's own leaf buffer (flow/clock_tree_post.tcl) that is a step early moves one level down,
+# onto the nearest leaf net below its feed. One that is late moves one level up, which saves a
+# whole level of the tree, so only where it is late by one and a half steps.
+proc clock_balance::macros {target} {
+  variable step_estimate
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set moves 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_macro_* [$inst getName]]} {
+      continue
+    }
+    set leaf [output_net $inst]
+    set total 0.0
+    set count 0
+    foreach iterm [loads $leaf] {
+      set total [expr {$total + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+      incr count
+    }
+    set mean [expr {$total / $count}]
+    set feed [[$inst findITerm A] getNet]
+    set offset [expr {$mean - $target}]
+    set moved ""
+    if {$offset > 1.5 * $step_estimate} {
+      foreach iterm [$feed getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [clock_buffer [$iterm getInst]]} {
+          set moved [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+    } elseif {$offset < -0.6 * $step_estimate} {
+      lassign [$inst getLocation] x y
+      set best_distance ""
+      foreach iterm [loads $feed] {
+        set below [$iterm getInst]
+        if {$below eq $inst || ![clock_buffer $below]} {
+          continue
+        }
+        set net [output_net $below]
+        if {$net eq "NULL"} {
+          continue
+        }
+        lassign [$below getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set moved $net
+          set best_distance $distance
+        }
+      }
+    }
+    puts [format "clock balance: %s mean %.1f ps against %.1f ps%s" [$inst getName] $mean $target \
+      [expr {$moved eq "" ? "" : ", fed from [$moved getName] instead"}]]
+    if {$moved ne ""} {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $moved
+      incr moves
+    }
+  }
+  return $moves
+}
+
+# earliest and latest sink of every branch at the slow corner
+proc clock_balance::report_spread {} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set gates {}
+  foreach port {clk ctl_clk} {
+    walk [[$block findBTerm $port] getNet] sinks gates
+  }
+  foreach gate $gates {
+    walk [output_net $gate] sinks gates
+  }
+  set arrivals {}
+  foreach iterm $sinks {
+    lappend arrivals [list [get_property [get_pins [$iterm getName]] arrival_max_rise] [$iterm getName]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set count [llength $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  puts [format "clock balance: %d sinks at the slow corner, earliest %.1f ps at %s, latest %.1f ps at %s, spread %.1f ps" \
+    $count {*}$earliest {*}$latest [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+  puts [format "clock balance: percentiles 1%% %.1f, 10%% %.1f, 50%% %.1f, 90%% %.1f, 99%% %.1f ps" \
+    [lindex $arrivals [expr {$count / 100}] 0] [lindex $arrivals [expr {$count / 10}] 0] \
+    [lindex $arrivals [expr {$count / 2}] 0] [lindex $arrivals [expr {$count * 9 / 10}] 0] \
+    [lindex $arrivals [expr {$count * 99 / 100}] 0]]
+}

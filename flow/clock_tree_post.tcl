@@ -1,0 +1,155 @@
+# Sourced by the flow after clock_tree_synthesis (POST_CTS_TCL), with SKIP_CTS_REPAIR_TIMING = 1.
+#
+# 1. Each macro taken off by flow/clock_tree_pre.tcl gets a leaf buffer of its own beside its clock
+#    pins, fed from the same net as the nearest leaf buffer of its own tree (the buffered nets below
+#    the net it was on, not past a clock gate), so that it is clocked like the flip-flops there.
+# 2. The branches of the trees are balanced by flow/clock_balance.tcl.
+# 3. The clocks become propagated and the constraints are read again, so that the port budgets
+#    follow the built tree (at_mean_arrival); setup and hold are then repaired on the tree's timing.
+global macro_clock_pins
+set block [ord::get_db_block]
+
+proc clock_buffer {inst} {
+  return [regexp {^(BUFx|CKBUF|HB)} [[$inst getMaster] getName]]
+}
+
+# nets at and below a clock net through buffers only, with the driver of each
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![clock_buffer $inst]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+        lappend found {*}[tree_nets [$out getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# a leaf drives at least one cell that is not a clock buffer
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {![clock_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return ""
+}
+
+# macro clock pins grouped by macro
+set macro_pins [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend macro_pins $inst_name [list $pin_name $net_name]
+}
+
+set moved 0
+set buffer_index 0
+dict for {inst_name pins} $macro_pins {
+  set inst [$block findInst $inst_name]
+  set net_name [lindex $pins 0 1]
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 741 "clock net $net_name of $inst_name is gone after the tree"
+  }
+  set pin_x 0
+  set pin_y 0
+  foreach pin $pins {
+    lassign [[$inst findITerm [lindex $pin 0]] getAvgXY] ok x y
+    if {!$ok} {
+      utl::error FLW 742 "$inst_name/[lindex $pin 0] has no pin shape"
+    }
+    set pin_x [expr {$pin_x + $x / [llength $pins]}]
+    set pin_y [expr {$pin_y + $y / [llength $pins]}]
+  }
+  set best ""
+  set best_distance 0
+  foreach net [tree_nets $root] {
+    if {![leaf_net $net]} {
+      continue
+    }
+    lassign [driver_xy $net] found x y
+    if {$found ne "1"} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 743 "no leaf net below $net_name for $inst_name"
+  }
+  # a leaf buffer of its own beside the macro's clock pins, fed like the nearest leaf buffer
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  incr buffer_index
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clock_macro_$buffer_index"]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set leaf [odb::dbNet_create $block "clock_macro_${buffer_index}_net"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $leaf
+    incr moved
+  }
+  puts [format "clock tree: %s on its own leaf buffer from %s, whose nearest leaf driver was %.1f um away" \
+    $inst_name [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+if {$moved != 20} {
+  utl::error FLW 744 "hung $moved of 20 macro clock pins on the tree"
+}
+detailed_placement
+
+# branches balanced, then timing on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(BINNER_SDC)
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+set target [clock_balance::run]
+clock_balance::macros $target
+detailed_placement
+estimate_parasitics -placement
+clock_balance::report_spread
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_unrepaired.sdc
+repair_timing_helper
+set result [catch {detailed_placement} message]
+if {$result != 0} {
+  utl::error FLW 745 "detailed placement after the tree's timing repair failed: $message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,22 @@
+#!/bin/sh
+# Hand-off views of the final layout: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC.
+set -e
+root=$(cd "$(dirname "$0")/.." && pwd)
+results="$root/build/flow/results/asap7/tile_binner/base"
+out="$root/build/views"
+cd "$root"
+rm -rf "$out"
+mkdir -p "$out"
+
+for corner in SS TT FF; do
+  VIEW_CORNER=$corner VIEW_DIR="$out" VIEW_ODB="$results/6_final.odb" PROJECT_DIR="$root" \
+    openroad -no_init -no_splash -exit -threads 4 -log "$out/views_$corner.log" flow/views.tcl > /dev/null
+  test -s "$out/tile_binner_$(echo $corner | tr A-Z a-z).lib"
+done
+test -s "$out/tile_binner.lef"
+
+cp "$results/6_final.gds" "$out/tile_binner.gds"
+cp "$results/6_final.v" "$out/tile_binner.v"
+cp constraints/func.sdc "$out/tile_binner_func.sdc"
+cp constraints/shift.sdc "$out/tile_binner_shift.sdc"
+ls -l "$out"

@@ -1,0 +1,75 @@
+#!/bin/sh
+# The clock gate cell is replaced by a behavioural latch model, since the kit ships no simulation model of it.
+# The model passes the clock only while its enable is known to be high, so that logic behind a gate whose
+# enable is still unknown is not taken for reset.
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/fourstate"
+mkdir -p "$build"
+cd "$root"
+
+for tool in python3 iverilog vvp; do
+  command -v "$tool" > /dev/null || { echo "$tool not found"; exit 1; }
+done
+
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# a copy of the RTL with a known fault must fail
+case "${1:-}" in
+  "")
+    sources=$rtl
+    ;;
+  lost-reset|closed-gates)
+    copy="$build/$1"
+    rm -rf "$copy"
+    mkdir -p "$copy/rtl"
+    cp rtl/*.sv "$copy/rtl/"
+    if [ "$1" = lost-reset ]; then
+      changed=csr_slave.sv
+      sed -i '/if (rst) begin/,/end else begin/{/^ *csr_bvalid <= 1.b0;$/d}' "$copy/rtl/$changed"
+    else
+      changed=clock_enables.sv
+      sed -i -e "s/en_front <= 1'b1;/en_front <= 1'b0;/" -e "s/en_bank <= '1;/en_bank <= '0;/" \
+        -e "s/en_writer <= 1'b1;/en_writer <= 1'b0;/" "$copy/rtl/$changed"
+    fi
+    if cmp -s "rtl/$changed" "$copy/rtl/$changed"; then
+      echo "$1: nothing changed in $changed"
+      exit 1
+    fi
+    diff "rtl/$changed" "$copy/rtl/$changed" || true
+    sources=$(for file in $rtl; do printf '%s ' "$copy/$file"; done)
+    ;;
+  *)
+    echo "usage: $0 [lost-reset | closed-gates]"
+    exit 2
+    ;;
+esac
+
+cat > "$build/icg_model.v" <<'MODEL'
+module ICGx4_ASAP7_75t_L (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  reg open;
+  always @(CLK or ENA or SE) if (!CLK) open = (ENA | SE) === 1'b1;
+  assign GCLK = CLK & open;
+endmodule
+MODEL
+
+echo '+timescale+1ns/1ps' > "$build/iverilog.cf"
+
+iverilog -g2012 -c "$build/iverilog.cf" -s fourstate_tb -o "$build/fourstate.vvp" \
+  "$build/icg_model.v" rtl/sim/fakeregfile_128x64.sv $sources tests/fourstate/fourstate_tb.sv \
+  > "$build/build.log" 2>&1 || { grep -i -m10 'error' "$build/build.log"; echo "FOURSTATE FAIL compile"; exit 1; }
+
+# reset pins low for the full minimum length, then with the first edge missed
+status=0
+for run in full missed_edge; do
+  if [ "$run" = missed_edge ]; then
+    plusargs=+missed_edge
+  else
+    plusargs=
+  fi
+  vvp -n "$build/fourstate.vvp" $plusargs > "$build/$run.log" 2>&1 || true
+  echo "run $run"
+  grep -v -e '\$finish called' -e '^VCD' "$build/$run.log" || true
+  grep -q '^FOURSTATE PASS' "$build/$run.log" || status=1
+done
+exit $status
