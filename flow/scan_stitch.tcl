@@ -72,22 +72,51 @@ proc origin_y {inst} {
   return [lindex [$inst getLocation] 1]
 }
 
-# A domain's flops are cut into vertical stripes of equal count, one a chain. Each chain runs north
-# through the west half of its stripe and back south through the east half, so that it starts and
-# ends near the scan pins on the south edge.
+# Within a domain the flops go branch by branch, a branch being the flops on one clock net (one
+# clock gate's, or the free-running net), and the branches from west to east by their mean x. A
+# shift path between flops of different branches shares little of the tree, so on-chip variation
+# on the rest needs hold buffers; in this order only the joints between branches cross. Within a
+# branch the flops run in vertical stripes of about 300, north and south in turn. The domain's
+# list is then cut into chains of equal length.
+proc branch_order {flops} {
+  set stripes [expr {max(1, ([llength $flops] + 299) / 300)}]
+  set flops [lsort -command {apply {{a b} {expr {[origin_x $a] - [origin_x $b]}}}} $flops]
+  set count [llength $flops]
+  set ordered {}
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set members [lrange $flops [expr {$stripe * $count / $stripes}] [expr {($stripe + 1) * $count / $stripes - 1}]]
+    if {$stripe % 2 == 0} {
+      lappend ordered {*}[lsort -command {apply {{a b} {expr {[origin_y $a] - [origin_y $b]}}}} $members]
+    } else {
+      lappend ordered {*}[lsort -command {apply {{a b} {expr {[origin_y $b] - [origin_y $a]}}}} $members]
+    }
+  }
+  return $ordered
+}
+
 set chains {}
 foreach root [lsort [dict keys $domains]] {
-  set flops [lsort -command {apply {{a b} {expr {[origin_x $a] - [origin_x $b]}}}} [dict get $domains $root]]
+  set branches [dict create]
+  foreach flop [dict get $domains $root] {
+    dict lappend branches [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set placed {}
+  dict for {name members} $branches {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [origin_x $flop]}]
+    }
+    lappend placed [list [expr {$sum / [llength $members]}] $name]
+  }
+  set flops {}
+  foreach entry [lsort -real -index 0 $placed] {
+    lappend flops {*}[branch_order [dict get $branches [lindex $entry 1]]]
+  }
   set share [dict get $shares $root]
   set count [llength $flops]
-  for {set stripe 0} {$stripe < $share} {incr stripe} {
-    set first [expr {$stripe * $count / $share}]
-    set last [expr {($stripe + 1) * $count / $share - 1}]
-    set members [lrange $flops $first $last]
-    set middle [expr {[llength $members] / 2}]
-    set north [lsort -command {apply {{a b} {expr {[origin_y $a] - [origin_y $b]}}}} [lrange $members 0 [expr {$middle - 1}]]]
-    set south [lsort -command {apply {{a b} {expr {[origin_y $b] - [origin_y $a]}}}} [lrange $members $middle end]]
-    lappend chains [concat $north $south]
+  puts "scan domain $root: $count flops in [dict size $branches] clock branches, $share chains"
+  for {set chain 0} {$chain < $share} {incr chain} {
+    lappend chains [lrange $flops [expr {$chain * $count / $share}] [expr {($chain + 1) * $count / $share - 1}]]
   }
 }
 
