@@ -109,7 +109,7 @@ proc clock_balance::mean_latency {net} {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 751 "clock branch [$net getName] has no timed sink"
+    utl::error FLW 801 "clock branch [$net getName] has no timed sink"
   }
   return [list [expr {$total / $count}] $count]
 }

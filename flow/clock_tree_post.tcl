@@ -3,7 +3,8 @@
 # 1. Each macro taken off by flow/clock_tree_pre.tcl gets a leaf buffer of its own beside its clock
 #    pins, fed from the same net as the nearest leaf buffer of its own tree (the buffered nets below
 #    the net it was on, not past a clock gate), so that it is clocked like the flip-flops there.
-# 2. The branches of the trees are balanced by flow/clock_balance.tcl.
+# 2. The branches of the trees are balanced by flow/clock_balance.tcl, and the scan chains are
+#    reordered leaf by leaf by flow/scan_reorder.tcl.
 # 3. The clocks become propagated and the constraints are read again, so that the port budgets
 #    follow the built tree (at_mean_arrival); setup and hold are then repaired on the tree's timing.
 global macro_clock_pins
@@ -69,14 +70,14 @@ dict for {inst_name pins} $macro_pins {
   set net_name [lindex $pins 0 1]
   set root [$block findNet $net_name]
   if {$root eq "NULL"} {
-    utl::error FLW 741 "clock net $net_name of $inst_name is gone after the tree"
+    utl::error FLW 791 "clock net $net_name of $inst_name is gone after the tree"
   }
   set pin_x 0
   set pin_y 0
   foreach pin $pins {
     lassign [[$inst findITerm [lindex $pin 0]] getAvgXY] ok x y
     if {!$ok} {
-      utl::error FLW 742 "$inst_name/[lindex $pin 0] has no pin shape"
+      utl::error FLW 792 "$inst_name/[lindex $pin 0] has no pin shape"
     }
     set pin_x [expr {$pin_x + $x / [llength $pins]}]
     set pin_y [expr {$pin_y + $y / [llength $pins]}]
@@ -98,7 +99,7 @@ dict for {inst_name pins} $macro_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 743 "no leaf net below $net_name for $inst_name"
+    utl::error FLW 793 "no leaf net below $net_name for $inst_name"
   }
   # a leaf buffer of its own beside the macro's clock pins, fed like the nearest leaf buffer
   set leaf_driver ""
@@ -125,7 +126,7 @@ dict for {inst_name pins} $macro_pins {
     $inst_name [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 if {$moved != 20} {
-  utl::error FLW 744 "hung $moved of 20 macro clock pins on the tree"
+  utl::error FLW 794 "hung $moved of 20 macro clock pins on the tree"
 }
 detailed_placement
 
@@ -135,6 +136,8 @@ read_sdc $::env(BINNER_SDC)
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 set target [clock_balance::run]
 clock_balance::macros $target
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+scan_reorder::run $::env(SCAN_CHAINS)
 detailed_placement
 estimate_parasitics -placement
 clock_balance::report_spread
@@ -146,7 +149,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_unrepaired.sdc
 repair_timing_helper
 set result [catch {detailed_placement} message]
 if {$result != 0} {
-  utl::error FLW 745 "detailed placement after the tree's timing repair failed: $message"
+  utl::error FLW 795 "detailed placement after the tree's timing repair failed: $message"
 }
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
       set iterm [$inst findITerm $pin_name]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        utl::error FLW 731 "[$inst getName]/$pin_name is on no net before the clock tree"
+        utl::error FLW 781 "[$inst getName]/$pin_name is on no net before the clock tree"
       }
       lappend macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
       $iterm disconnect
@@ -23,6 +23,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $macro_clock_pins] != 20} {
-  utl::error FLW 732 "expected 20 macro clock pins, found [llength $macro_clock_pins]"
+  utl::error FLW 782 "expected 20 macro clock pins, found [llength $macro_clock_pins]"
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins held back from the tree builder"

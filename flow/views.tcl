@@ -15,7 +15,7 @@ foreach flavour {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
     if {[llength $found] != 1} {
-      utl::error FLW 761 "expected one $group $flavour $corner Liberty file, found [llength $found]"
+      utl::error FLW 771 "expected one $group $flavour $corner Liberty file, found [llength $found]"
     }
     read_liberty [lindex $found 0]
   }

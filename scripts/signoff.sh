@@ -1,0 +1,70 @@
+#!/bin/sh
+# make signoff: the sign-off command with every check in both modes, then the project's own checks
+# on the final layout. Each own check has a key. A miss whose key has a row in signoff/pending is
+# open; any other miss, and any check that does not run, fails the target.
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+results=build/flow/results/asap7/tile_binner/base
+out=build/signoff/own
+mkdir -p "$out"
+summary="$out/summary.txt"
+: > "$summary"
+
+signoff run signoff/tile_binner.toml --out build/signoff/full > build/signoff/full.log 2>&1
+status=$?
+tail -1 build/signoff/full.log
+if [ $status -ne 0 ]; then
+  echo "signoff_run exit $status" >> "$summary"
+fi
+
+check() {
+  key=$1
+  shift
+  log="$out/$key.log"
+  "$@" > "$log" 2>&1
+  code=$?
+  if [ $code -eq 0 ]; then
+    echo "$key pass" >> "$summary"
+  else
+    echo "$key miss" >> "$summary"
+  fi
+  echo "== $key (exit $code)"
+  tail -3 "$log"
+}
+
+cells() {
+  CELL_ODB=$results/6_final.odb openroad -no_init -no_splash -exit -threads 2 scripts/cell_report.tcl
+}
+
+grid() {
+  GRID_ODB=$results/6_final.odb openroad -no_init -no_splash -exit -threads 2 scripts/grid_share_final.tcl
+}
+
+check placed_cells_and_slvt cells
+check core_skew sh scripts/clock_skew.sh $results/6_final.odb "$out/skew"
+check grid_tracks grid
+check shapes_above_m7 "$PYTHON_EXE" scripts/gds_layers.py $results/6_final.gds
+check scan_flush sh tests/scan/run.sh $results/6_final.odb
+check idle_power sh scripts/idle_power/run.sh $results/6_final.odb
+check four_state sh tests/fourstate/run.sh
+check entry_latency sh tests/latency/run.sh
+
+# misses listed as open items in signoff/pending
+failed=0
+while read -r key verdict; do
+  if [ "$verdict" = pass ]; then
+    continue
+  fi
+  if grep -q "^$key[[:space:]]" signoff/pending; then
+    echo "$key: open, listed in signoff/pending"
+  else
+    echo "$key: FAILED"
+    failed=1
+  fi
+done < "$summary"
+
+if [ $status -ne 0 ]; then
+  echo "SIGNOFF RUN FAILED (exit $status), see build/signoff/full.log"
+  exit 1
+fi
+exit $failed
