@@ -177,8 +177,9 @@ All ten sit behind the wrapper ``bank_ram``. The project's own simulation model 
 ``fakeregfile_128x64`` has the LEF's pins, registered read data and a masked write. Both clocks of
 each macro are the clock of its unit. The read data leaves 218 ps after the clock in the
 typical-only view, derated by 10% to 240 ps. Every macro input has a setup and a hold requirement
-of 50 ps. A read and a write of the same word are never issued in one cycle, which the model
-asserts. The macros are not reset: every word read is qualified by state that is reset (the
+of 50 ps. A read and a write of the same word are never issued in one cycle once the block has
+been reset, which the model asserts from the first cycle in which neither port is enabled. Before
+the reset the ports carry whatever the flip-flops hold, and no word read then is used. The macros are not reset: every word read is qualified by state that is reset (the
 bank's next slot, the writer's started bit for each bin).
 
 Clocks, resets and modes

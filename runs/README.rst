@@ -18,7 +18,7 @@ are not given.
      - Hold
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Size
    * - P1
      - cfb43ba, depth 8
      - detailed placement
@@ -27,7 +27,7 @@ are not given.
      - not run
      - not run
      - not run
-     - 10,425 synthesized
+     - 10,425 um2 synthesized
    * - P2
      - d6ee761, depth 4
      - detailed placement
@@ -36,7 +36,7 @@ are not given.
      - not run
      - not run
      - not run
-     - 9,652 synthesized
+     - 9,652 um2 synthesized
    * - P3
      - 8309d2f, depth 4
      - global placement (CI)
@@ -45,7 +45,25 @@ are not given.
      - not run
      - not run
      - not run
-     - 9,693 synthesized
+     - 9,693 um2 synthesized
+   * - P4
+     - 8309d2f with the flow of 5004731
+     - clock tree, stopped in hold repair
+     - -68.0 before repair
+     - not read
+     - -149.8 before repair
+     - not run
+     - not run
+     - 70,156 cells synthesized
+   * - P5
+     - 78b151b
+     - global route, stopped in detailed route
+     - +5.7 after the tree
+     - 0
+     - +14.3 after the tree
+     - 0
+     - not run
+     - 69,873 cells synthesized, 76,063 after global route
 
 P1: placement at queue depth 8
 ------------------------------
@@ -111,6 +129,49 @@ global placement, before repair and legalization, read -18.5 ps WNS and -31.1 ps
 floorplan and scan check passed, with 13,422 scan flip-flops in 16 chains, and ``signoff run
 --early`` passed placement, constrained, exceptions and sdc. Detailed placement of this commit has
 not been run.
+
+P4: the first clock tree
+------------------------
+
+The placement of run P3's RTL with the flow's uncommitted edits went through the stock tree
+builder, with the macros' clock pins taken off before it and hung on the nearest leaf net after
+it, and the constraints read again on the built tree. Before repair the worst setup slack was
+-68.0 ps and the worst hold slack -149.8 ps, and the repair found 7,588 hold endpoints. It had
+inserted 7,902 hold buffers (4.2% more cell area) when the run was stopped::
+
+   -149.78 u_csr.start_level$_SDFF_PP0_ (ctl_clk, 117.7 ps) -> u_core.start_seen$_SDFF_PP1_/D (clk, 351.7 ps)
+    -47.65 desc_data[66] -> u_intake.spare_data[66]$_DFFE_PP_/D
+    -40.63 u_core.state[0] (regs tree, 293.9 ps) -> g_bank[4].u_bank.drain_word[0]/SI (bank 4 tree, 375.1 ps)
+
+Three causes were read from the paths. The builder made ``ctl_clk`` a tree of its own, 235 ps
+earlier than ``clk``, although the two are timed together. It balanced the gated branches only
+coarsely: the branch means at the slow corner ran from 343 to 376 ps. And 6,128 of the 7,571
+endpoints within the hold margin were scan inputs, because the chains, stitched by location before
+the tree, crossed between gated branches at almost every flop.
+
+The fixes were ``flow/clock_balance.tcl``, which delays every branch and ``ctl_clk`` to the latest
+branch mean by chains of buffers, a leaf buffer of its own for each macro, and chains stitched
+branch by branch (10 of 13,406 shift paths cross branches). On the same placement the sink spread
+at the slow corner fell from 162 to 69 ps and the worst hold slack before repair from -150 to
+-55 ps.
+
+P5: the tree and global route of commit 78b151b
+-----------------------------------------------
+
+A clean clone ran ``make place-check layout``. Synthesis gave 69,873 cells and the placement check
+passed every item (core 209.0 x 129.6 um, 46.01%, 582 ports, 13,422 scan flops in 16 chains). After
+balancing, the tree's sinks spread over 65.5 ps at the slow corner with placement parasitics
+(1% to 99%: 355.1 to 390.8 ps). The repair on the tree still found 7,036 hold endpoints and
+inserted 7,560 hold buffers, and ended at +5.7 ps setup and +14.3 ps hold. Global route had no
+overflow (26.4% of the resources used, 748,570 um of wire), found 1,054 setup endpoints on the
+routed estimate and repaired them with 50 buffers and 34 resized cells, and added 238 hold buffers.
+
+The hold endpoints were still scan inputs: within a gated branch neighbours in a chain sat on
+different leaves, and on-chip variation below the branch point needs about 20 ps that a direct
+flop-to-flop shift path lacks. ``flow/scan_reorder.tcl`` now reorders every chain leaf by leaf
+after the tree. On this run's tree the shift paths between leaves fell from 7,367 to 900 and the
+endpoints within the margin from 7,036 to 3,619, of which 1,081 were below zero and only 30 of
+those scan inputs. The run was stopped in detailed route and run P6 followed with the reorder.
 
 Queue depth
 -----------

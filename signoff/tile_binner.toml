@@ -32,6 +32,30 @@ reason = "the scan chains are stitched by location after global placement, so th
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
 
+# both reset pins are asynchronous and enter through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.meta"]
+reason = "rst_n is asynchronous at the pin and reaches only the first stage of the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_rst_ctl.meta"]
+reason = "ctl_rst_n is asynchronous at the pin and reaches only the first stage of the control reset synchronizer"
+
+# outputs fixed by the protocol and address bits the register map does not decode
+[[allow]]
+what = "constant_output"
+names = ["l2_awaddr[0]", "l2_awaddr[1]", "l2_awaddr[2]", "l2_awaddr[3]", "l2_awaddr[4]", "csr_bresp[0]", "csr_rresp[0]"]
+reason = "every L2 write is one aligned 32-byte block, so the low five address bits are 0, and the control slave answers only OKAY or SLVERR, whose low response bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the byte offset within a word is not decoded"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -12,10 +12,18 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // Until the block is reset its flip-flops drive the ports with whatever they hold, and a read
+  // there is never used. The check therefore starts at the first edge at which neither port is
+  // enabled, which the reset brings.
+  logic checking = 1'b0;
+
   // read data holds while ren_in is low
   always_ff @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      checking <= 1'b1;
+    end
     // a read and a write of one word in one cycle are never issued
-    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in));
+    assert (!(checking && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in));
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
