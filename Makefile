@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency fourstate scan views signoff ci ci-function ci-flow
+.PHONY: all bench mutants coverage latency fourstate scan idle-power clock-skew cell-report grid-share gds-layers views signoff ci ci-function ci-flow
 
 all: bench
 
@@ -25,6 +25,25 @@ latency:
 # no control output unknown after reset, in a four-state simulation
 fourstate:
 	sh tests/fourstate/run.sh
+
+# checks of the final layout that the sign-off command does not make
+scan: $(FLOW_RESULTS)/6_final.odb
+	sh tests/scan/run.sh $<
+
+idle-power: $(FLOW_RESULTS)/6_final.odb
+	sh scripts/idle_power/run.sh $<
+
+clock-skew: $(FLOW_RESULTS)/6_final.odb
+	sh scripts/clock_skew.sh $< $(FLOW_WORK)/clock_skew
+
+cell-report: $(FLOW_RESULTS)/6_final.odb
+	CELL_ODB=$< openroad -no_init -no_splash -exit -threads 2 scripts/cell_report.tcl
+
+grid-share: $(FLOW_RESULTS)/6_final.odb
+	GRID_ODB=$< openroad -no_init -no_splash -exit -threads 2 scripts/grid_share_final.tcl
+
+gds-layers: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $<
 
 # hand-off views of the final layout
 views: $(FLOW_RESULTS)/6_final.gds

@@ -218,8 +218,9 @@ state through the reset. The minimum lengths follow: four ``clk`` cycles for ``r
 ``ctl_clk`` cycles for ``ctl_rst_n``, as derived in the interface document.
 
 The modes are ``func`` and ``shift``. The scan ports are ``scan_en``, ``scan_mode``,
-``scan_in[15:0]`` and ``scan_out[15:0]``. There are 16 chains, split by clock domain, and none ends
-on a synchronizer's first stage. ``scan_mode`` drives the test enable of every clock gate and holds
+``scan_in[15:0]`` and ``scan_out[15:0]``. There are 16 chains, split by clock domain (15 on
+``clk``, one on ``ctl_clk``), so no chain needs a lockup latch, and none ends on a synchronizer's
+first stage. ``scan_mode`` drives the test enable of every clock gate and holds
 both synchronized resets inactive.
 
 Clock gating
@@ -250,6 +251,38 @@ enable is registered one cycle ahead of the first clocked event that it allows, 
 for the edge at which its first input arrives. Signals that cross into a gated unit are either
 levels held until taken or come with such a look-ahead. Every gate closes once its units are idle,
 and at idle every gate is closed.
+
+Idle is the state between frames: both resets done, the registers written as for a frame, no
+START, no descriptor, and both clocks running. Its standard-cell power may be at most 15% of that
+of the workload at TT. ``scripts/idle_power/run.sh`` simulates both on the final netlist, takes the
+activity of 4,000 idle cycles and of the workload's steady part, and reports the power with the
+parasitics extracted from the layout.
+
+Clock tree
+----------
+
+The flow's tree builder builds each net of the tree on its own: the ten gated nets, the
+free-running registers and ``ctl_clk``. The project's scripts then make one tree of them
+(``flow/clock_tree_pre.tcl``, ``flow/clock_tree_post.tcl``, ``flow/clock_balance.tcl``).
+
+* The macros' clock pins are kept from the builder, which would give them a tree of their own.
+  Each macro then gets a leaf buffer of its own beside its pins, fed from the net that feeds the
+  nearest leaf buffer of its unit's tree.
+* A branch is the tree below a clock gate, the free-running tree, or the ``ctl_clk`` tree. Each is
+  delayed to the latest branch mean at the slow corner by a chain of buffers at its root, so that
+  ``ctl_clk``, which is timed with ``clk``, arrives with it rather than 235 ps earlier.
+* The constraints are read again on the built tree, so the port budgets are taken against the
+  mean arrival of the registers at the ports, and setup and hold are repaired on it.
+
+Core skew is the spread of the clock arrival over all ``clk`` sinks, flip-flops and macro clock
+pins, at one corner, each sink at its late arrival. ``scripts/clock_skew.sh`` measures it on the
+final layout at SS, TT and FF in both modes against 80 ps. The SDC sets no clock slew limit of its
+own, so the clock pins are held to Liberty's limits by the sign-off check of slew.
+
+The scan chains are stitched after global placement, clock branch by clock branch, and reordered
+leaf by leaf once the tree is built (``flow/scan_reorder.tcl``). A shift path between two leaves
+shares only the upper tree and needs a hold buffer against on-chip variation, so the order keeps
+most shift paths within one leaf.
 
 Floorplan
 ---------
