@@ -10,7 +10,8 @@ QUEUE_DEPTH ?= 4
 # DFFHQx4 has no scan twin, and the SDF and ICG cells enter only by the scan script and the RTL.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one after another, also when CI runs this beside the function checks.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   QUEUE_DEPTH=$(QUEUE_DEPTH) \

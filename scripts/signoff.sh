@@ -10,7 +10,12 @@ mkdir -p "$out"
 summary="$out/summary.txt"
 : > "$summary"
 
-signoff run signoff/tile_binner.toml --out build/signoff/full > build/signoff/full.log 2>&1
+# SIGNOFF_RECORD=1 renews runs/signoff.csv, after a change that moves the main figures
+record=""
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=--record
+fi
+signoff run signoff/tile_binner.toml $record --out build/signoff/full > build/signoff/full.log 2>&1
 status=$?
 tail -1 build/signoff/full.log
 if [ $status -ne 0 ]; then
