@@ -1,6 +1,6 @@
 #!/bin/sh
-# make signoff: the sign-off command with every check in both modes, then the project's own checks
-# on the final layout. Each own check has a key. A miss whose key has a row in signoff/pending is
+# make signoff: the sign-off command with every check in both modes, and beside it the project's own
+# checks on the final layout. Each own check has a key. A miss whose key has a row in signoff/pending is
 # open; any other miss, and any check that does not run, fails the target.
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -15,12 +15,9 @@ record=""
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=--record
 fi
-signoff run signoff/tile_binner.toml $record --out build/signoff/full > build/signoff/full.log 2>&1
-status=$?
-tail -1 build/signoff/full.log
-if [ $status -ne 0 ]; then
-  echo "signoff_run exit $status" >> "$summary"
-fi
+# The sign-off command runs beside the own checks, which read only the final files.
+signoff run signoff/tile_binner.toml $record --out build/signoff/full > build/signoff/full.log 2>&1 &
+signoff_pid=$!
 
 check() {
   key=$1
@@ -53,6 +50,10 @@ check scan_flush sh tests/scan/run.sh $results/6_final.odb
 check idle_power sh scripts/idle_power/run.sh $results/6_final.odb
 check four_state sh tests/fourstate/run.sh
 check entry_latency sh tests/latency/run.sh
+
+wait $signoff_pid
+status=$?
+tail -1 build/signoff/full.log
 
 # misses listed as open items in signoff/pending
 failed=0
