@@ -44,6 +44,17 @@ if {[corner_slacks start] == 0} {
   exit
 }
 
+# The repair below is off unless ECO_REPAIR is 1. On the first routed database its detailed route
+# of the 676 changed nets did not converge (3 million markers after the first pass), so the
+# misses are reported and the database goes on as routed.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 1} {
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+  puts "eco: repair off, the database is left as routed with the misses above"
+  orfs_write_db $::env(ECO_OUT)
+  exit
+}
+
 # cells as they stand before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
