@@ -90,7 +90,26 @@ proc scan_reorder::run {chain_count} {
   set joints_after 0
   set total 0
   for {set index 0} {$index < $chain_count} {incr index} {
-    set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    # The chain starts behind the port's input buffer, which is added where the flow gave none.
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set in_net [$port getNet]
+    set loads [$in_net getITerms]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set in_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    } else {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+      set box [$port getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $in_net
+      [$buffer findITerm Y] connect $buffered
+      set in_net $buffered
+    }
     set chain {}
     set net $in_net
     while {1} {

@@ -155,6 +155,7 @@ foreach chain $ordered {
   }
 
   # Synthesis drives each scan output from a tie cell through a buffer, which now takes the chain's end.
+  # Names carry no brackets, which parasitics files would escape.
   set port_net [port_net $block "scan_out\[$index\]"]
   set driver ""
   foreach iterm [$port_net getITerms] {
@@ -167,9 +168,9 @@ foreach chain $ordered {
     [$driver findITerm A] disconnect
   } else {
     set tie_net $port_net
-    set port_net [odb::dbNet_create $block "scan_out_buffered\[$index\]"]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$index"]
     [$block findBTerm "scan_out\[$index\]"] connect $port_net
-    set driver [odb::dbInst_create $block $buffer "scan_out_buffer\[$index\]"]
+    set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
     [$driver findITerm Y] connect $port_net
   }
   [$driver findITerm A] connect $previous

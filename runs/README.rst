@@ -64,6 +64,15 @@ are not given.
      - 0
      - not run
      - 69,873 cells synthesized, 76,063 after global route
+   * - P6
+     - 02693ed, flow of 6baf6f1
+     - GDS
+     - -2.1 at SS, extracted
+     - see text
+     - -12.1 at SS, -1.9 at FF, extracted
+     - 0
+     - 0 after detailed route
+     - 69,873 cells synthesized
 
 P1: placement at queue depth 8
 ------------------------------
@@ -172,6 +181,30 @@ flop-to-flop shift path lacks. ``flow/scan_reorder.tcl`` now reorders every chai
 after the tree. On this run's tree the shift paths between leaves fell from 7,367 to 900 and the
 endpoints within the margin from 7,036 to 3,619, of which 1,081 were below zero and only 30 of
 those scan inputs. The run was stopped in detailed route and run P6 followed with the reorder.
+
+P6: the first routed layout
+---------------------------
+
+The clean clone of run P5, moved on to commit 02693ed, rebuilt from the clock tree with the
+chains reordered leaf by leaf. The tree's repair found 3,618 hold endpoints and inserted 4,144 hold
+buffers, against 7,560 in run P5, and ended at +4.9 ps setup and +13.6 ps hold with placement
+parasitics. Global route took 16 minutes with no overflow (24.0% of the resources, 690,928 um of
+wire); on its estimate it repaired 853 setup endpoints and added 248 hold buffers. Detailed route
+took 80 minutes on 8 threads, beside a CI run, and ended with no violation after 7 passes
+(11,646, 10,335, 855, 155 and 7 markers after passes 1 to 5); 545,196 um of wire and 912,960
+vias, no antenna violation. Wire by layer: M2 116,707, M3 196,973, M4 144,788, M5 40,105, M6
+45,722 and M7 899 um.
+
+Extracted by OpenRCX, the routed database read::
+
+   eco start: corner slow setup -2.1 ps, hold -12.1 ps
+   eco start: corner fast setup 174.2 ps, hold -1.9 ps
+
+The ECO stage found 7 setup and 359 hold endpoints and changed 337 cells, but its detailed route
+of the 676 changed nets did not converge: the first pass left 3,017,538 markers, which means the
+router took the unchanged nets for unrouted. The stage now reports the misses and passes the
+routed database on unchanged unless ECO_REPAIR is 1; an ECO that keeps the other nets' wiring
+is open work.
 
 Queue depth
 -----------
