@@ -15,6 +15,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_eco_start.spef
 
+# A bare bracket in a name reads as a bus bit in a parasitics file, so instance and internal net
+# names that the project's scripts gave with one (synthesis escapes its own) take an underscore
+# instead. Port nets keep their bus names.
+set renamed 0
+set objects [$block getInsts]
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 0} {
+    lappend objects $net
+  }
+}
+foreach object $objects {
+  set name [$object getName]
+  if {[regexp {(^|[^\\])\[} $name]} {
+    $object rename [regsub -all {\[([0-9]+)\]} $name {_\1}]
+    incr renamed
+  }
+}
+puts "eco: $renamed names with bare brackets renamed"
+
+# Extraction drops the router's patches from the database in memory, so the database passes on
+# as it stands here.
+orfs_write_db $::env(ECO_OUT)
+
 proc extract_and_read {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -40,7 +63,6 @@ proc corner_slacks {label} {
 extract_and_read $spef
 if {[corner_slacks start] == 0} {
   puts "eco: timing met at every corner, the database is left as routed"
-  orfs_write_db $::env(ECO_OUT)
   exit
 }
 
@@ -51,9 +73,11 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 1} {
   report_checks -path_delay max -group_path_count 10 -format end
   report_checks -path_delay min -group_path_count 10 -format end
   puts "eco: repair off, the database is left as routed with the misses above"
-  orfs_write_db $::env(ECO_OUT)
   exit
 }
+
+# The repair works on the extracted database, whose router patches are gone, so its result needs
+# the patches back from the routed database before it can be used; it stays off until then.
 
 # cells as they stand before the repair
 set before [dict create]
