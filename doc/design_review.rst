@@ -160,3 +160,11 @@ models.
        SLVERR while a START is pending.
      - ``test=frames`` (a START and a HEAD or TAIL read, the read's address from six ``ctl_clk``
        cycles before the START to two after it). The run fails on the control unit without the fix.
+   * - S10
+     - Synthesis drops the fourth drain slot of every list bank (its valid bit and word count) as
+       never set, so the four slots of S7 work as three. The sign-off comparison of the final
+       netlist with the RTL then fails on 285 registers whose next state reads the dropped slot.
+     - minor
+     - Open. The bench figures of S7 stand, since the RTL's fourth slot is never filled either;
+       the RTL is to lose the dead slot, with this finding as the reason.
+     - ``signoff run``, check rtl (run P7)

@@ -73,6 +73,15 @@ are not given.
      - 0
      - 0 after detailed route
      - 69,873 cells synthesized
+   * - P7
+     - 5004731 RTL, flow of 02693ed to route, 2f12038 after
+     - GDS and the full sign-off run
+     - -2.1 at SS
+     - -4.6
+     - -9.8 at SS, -3.1 at TT, -0.2 at FF
+     - 0
+     - 0 (router and deck)
+     - 72,174 cells placed, 11,273 um2
 
 P1: placement at queue depth 8
 ------------------------------
@@ -205,6 +214,72 @@ of the 676 changed nets did not converge: the first pass left 3,017,538 markers,
 router took the unchanged nets for unrouted. The stage now reports the misses and passes the
 routed database on unchanged unless ECO_REPAIR is 1; an ECO that keeps the other nets' wiring
 is open work.
+
+Sign-off of run P6
+~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF_RECORD=1 make signoff`` on run P6's GDS gave 17 passes and failed rtl, routing, power,
+ir, drc, lvs, parasitics, slack, electrical and goals (``P6/signoff.txt``). The routing check
+read the cause of four of them::
+
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage had written its database after extraction, so the router's patches were gone:
+21,740 minimum-area markers on M2, 17,544 V1 enclosure markers in the GDS, 17 wires missing from
+it and 32 nets with partial parasitics. The power and drop runs stopped on an instance named
+``scan_out_buffer[2]``, whose bare brackets the parasitics file could not match. All eight own
+checks passed (``P6/own_checks.txt``).
+
+P7: the routed database passed on with its patches
+--------------------------------------------------
+
+Run P6's databases through detailed route, with the ECO stage of commit 2f12038: it writes the
+routed database before extraction and renames the 16 scan output buffers. ``flow/scan_stitch.tcl``
+and ``flow/scan_reorder.tcl`` were held at commit 02693ed in that clone so that placement and the
+tree were not redone. ``SIGNOFF_RECORD=1 make signoff`` then gave (``P7/signoff.txt``)::
+
+   SIGNOFF FAIL tile_binner (not signed off): 23 passed; failed: rtl, slack, electrical, goals;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Routing, DRC (0 violations beyond the 26,249 markers of rules that stock blocks break), LVS,
+parasitics, power (98.9 mW at TT) and drop (VDD 1.42%, VSS 1.63%) now pass. The four failures
+are listed in signoff/pending with their figures; the run was made before the list was written,
+so its verdict reads FAIL rather than OPEN. ``runs/signoff.csv`` is this run's record. ``lock``
+was not applicable in the clone, which has no locked copy beside it; ``make bench`` in the
+project compares it and passes.
+
+The own checks, run by ``make signoff`` beside the command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - placed cells and SLVT
+     - 72,174 cells, utilization 52.5%, SLVT 16.3%
+   * - core skew
+     - 62.9 ps at SS, 53.5 at TT, 48.6 at FF, func and shift alike (``ctl_clk`` 10.4, 10.0, 9.7)
+   * - grid tracks
+     - M6 156 of 2,025 (7.7%), M7 409 of 3,266 (12.5%)
+   * - shapes above M7
+     - none among 923,654 shapes in 215 cells
+   * - scan flush
+     - 16 chains pass; the copy with two scan inputs exchanged fails
+   * - idle power
+     - 2.07 mW idle against 43.83 mW in the workload, 4.71%, with extracted parasitics (run P6)
+   * - four-state reset
+     - no control output unknown in 279 cycles
+   * - entry latency
+     - at most 9 cycles over 15,736 entries
+
+Two fixes from this run's failures are committed but have not run: every scan input now reaches
+its chain through a buffer (``scan_in[13]`` and ``scan_in[2]`` met their first flop directly,
+which is the hold miss and the port-buffer miss), and the stitch names its buffers without
+brackets.
+
+The layout picture ``routed.png`` is made by ``scripts/layout_picture.py`` from this run's final
+DEF.
 
 Queue depth
 -----------
