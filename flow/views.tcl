@@ -11,9 +11,11 @@ foreach flavour {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
+# the releases that the flow reads; the kit also ships a later SIMPLE release at FF
+set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+  foreach {group release} $releases {
+    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${release}.lib*]
     if {[llength $found] != 1} {
       utl::error FLW 771 "expected one $group $flavour $corner Liberty file, found [llength $found]"
     }

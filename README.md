@@ -34,8 +34,9 @@ shapes above M7, four-state reset and entry latency.
 Open (signoff/pending): setup at SS misses by 2.1 ps on 7 endpoints and hold by 9.8 ps on one scan
 input path, since the ECO stage's repair does not yet reroute cleanly; slew on 37 pins at SS and two
 scan inputs without a buffer; the RTL comparison, because synthesis drops the never-filled fourth
-drain slot of each list bank; and the two stress rates of review finding S8. The hand-off views
-(`make views`) have not been built yet.
+drain slot of each list bank; and the two stress rates of review finding S8. `make views` built
+the hand-off views from run P7's database (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist,
+SDC); they are timing views of a block that misses setup and hold by the figures below.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 5004731 (the files under `rtl/` other than the
 simulation model `rtl/sim/` are unchanged since). The outline is fixed with it: core 209.0 x
