@@ -106,7 +106,7 @@ build = "openroad -no_init -no_splash -exit -threads 1 tests/faults/skew_weak_br
 command = "sh scripts/clock_skew.sh build/flow/results/asap7/tile_binner/base/6_final.odb build/skew"
 says = "FAIL clk skew"
 release = true
-needs = ["build/flow/results/asap7/tile_binner/base/6_final.odb"]
+needs = ["build/flow/results/asap7/tile_binner/base/6_final.odb", "build/platform/asap7_m7/lib/NLDM/*"]
 
 [[fault]]
 name = "idle_gates_open"
@@ -153,4 +153,4 @@ build = "openroad -no_init -no_splash -exit -threads 1 tests/faults/floorplan_ba
 command = "CHECK_ODB=build/flow/results/asap7/tile_binner/base/3_place.odb CHECK_STAGE=placed CHECK_CONFIG=flow/config.mk CHECK_SDC=constraints/func.sdc openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl"
 says = "is not flush with the north edge"
 release = true
-needs = ["build/flow/results/asap7/tile_binner/base/3_place.odb"]
+needs = ["build/flow/results/asap7/tile_binner/base/3_place.odb", "build/platform/asap7_m7/lib/NLDM/*"]
