@@ -5,7 +5,7 @@ Integration notes
 primitive descriptors from the geometry engine on ``clk``, writes per-bin lists to L2 through an
 AXI4 write master on ``clk``, and is controlled through an AXI4-Lite slave on ``ctl_clk``. The ports
 and registers are specified in the interface document (Tile binner interface). Every figure below
-names the run that gave it. Run P10 is the run of release 1.0.
+names the run that gave it. Run P11 is the run of release 1.0.
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ Outline and pins
 The die is 213.354 um x 133.920 um, and the LEF macro has exactly this size. Data flows from west
 to east. The signal pins sit on three edges, and the north edge has none.
 
-.. list-table:: Signal pins (run P10, LEF)
+.. list-table:: Signal pins (run P11, LEF)
    :header-rows: 1
    :widths: 14 12 10 24 40
 
@@ -63,7 +63,7 @@ to east. The signal pins sit on three edges, and the north edge has none.
      - x = 3.180 to 107.628 um
      - ``csr_*``, ``scan_*``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
 
-The pin placer may use M4 and M6 on the west and east edges, and run P10 has every one of those
+The pin placer may use M4 and M6 on the west and east edges, and run P11 has every one of those
 pins on M4.
 
 Power
@@ -72,7 +72,7 @@ Power
 The supply pins are the M7 straps of the block's grid. They are vertical, 0.544 um wide, and run
 from y = 2.151 um to 131.769 um. The grid below them uses M1 and M2 rails and M5 and M6 straps.
 
-.. list-table:: Supply pins (run P10, LEF)
+.. list-table:: Supply pins (run P11, LEF)
    :header-rows: 1
    :widths: 14 12 14 20 40
 
@@ -98,7 +98,7 @@ block through the cut above M7 at the chip level, and no chip wiring can pass ov
 LEF obstructs M1 to M7 over the whole outline.
 
 The static IR drop inside the block, measured from the M7 pins with 1.5 mW for each list-bank
-macro and 1.0 mW for each pointer macro, is 1.38% on VDD and 1.64% on VSS (run P10) against a
+macro and 1.0 mW for each pointer macro, is 1.38% on VDD and 1.64% on VSS (run P11) against a
 limit of 3% per rail. The chip's own drop down to the M7 pins adds to these figures, so the chip
 must keep its share within the rest of its budget.
 
@@ -115,7 +115,7 @@ must therefore deliver both clocks to the block's pins with their edges aligned.
 delay is the mean clock arrival at the block's registers, measured on the final layout with the
 extracted parasitics of each corner.
 
-.. list-table:: Insertion delay (run P10, sign-off report)
+.. list-table:: Insertion delay (run P11, sign-off report)
    :header-rows: 1
    :widths: 20 20 20 20
 
@@ -134,11 +134,11 @@ extracted parasitics of each corner.
 
 The timing models carry the clock tree path of each clock, which the chip's clock tree uses to
 balance its own registers against the block's. The port registers of ``clk`` spread by 29 ps at
-SS, and the core skew is 69.4 ps at SS, 69.7 ps at TT and 72.1 ps at FF (run P10).
+SS, and the core skew is 69.4 ps at SS, 69.7 ps at TT and 72.1 ps at FF (run P11).
 
 The skew between ``clk`` and ``ctl_clk`` at the pins that the block tolerates is not measured on
 its own. It is bounded by the worst hold slack of the block in the functional mode, 9.6 ps at SS
-and 7.8 ps at FF (run P10), and the chip should hold the two pins to within 7 ps of each other
+and 7.8 ps at FF (run P11), and the chip should hold the two pins to within 7 ps of each other
 until the crossing paths are measured separately.
 
 Resets
@@ -176,7 +176,7 @@ The Liberty model at SS was read back with ideal clocks, so its figures count fr
 the block's registers, and each port group was held to its budget. A negative hold means that
 the input may change that long before the register clock.
 
-.. list-table:: Port timing at SS (run P10, Liberty model)
+.. list-table:: Port timing at SS (run P11, Liberty model)
    :header-rows: 1
    :widths: 12 10 10 18 18 16 16
 
@@ -222,6 +222,14 @@ the model: ``l2_awaddr[4:0]`` (blocks are 32-byte aligned), ``csr_bresp[0]`` and
 The inputs ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` are unused, since registers are word
 aligned. ``scan_mode`` is held constant by both modes and is not timed.
 
+The model gives each output one clock-to-output arc, taken along the latest path and including
+the clock tree's latest path (321.1 ps for ``clk`` at SS). With ideal clocks the min figure takes
+off the model's earliest clock tree path (243.4 ps) instead, so it reads later than the max
+figure where one output sets both, as for ``desc_ready`` (389.0 ps against 321.6 ps). The min
+column is therefore not an earliest output time and must not be used for hold at the chip. Hold
+across the block's edge is to be checked with the netlist and SPEF views; the max figure less the
+model's tree spread (77.7 ps at SS) is only an estimate.
+
 L2 port
 -------
 
@@ -239,7 +247,7 @@ next frame, no START and both clocks running. Every clock gate is then closed, a
 intake, the gate enables, the frame control and the control domain are clocked. The chip need not
 stop the clocks.
 
-.. list-table:: Standard-cell power at TT (run P10)
+.. list-table:: Standard-cell power at TT (run P11)
    :header-rows: 1
    :widths: 40 30
 
@@ -257,7 +265,7 @@ Scan
 and 0 in functional operation. ``scan_en`` at 1 shifts. The tester drives ``clk`` and ``ctl_clk``
 at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
 
-.. list-table:: Scan chains (run P10)
+.. list-table:: Scan chains (run P11)
    :header-rows: 1
    :widths: 20 20 20 40
 

@@ -109,6 +109,15 @@ are not given.
      - 0
      - 0 (router and deck)
      - 82,299 cells routed (59.3%)
+   * - P11
+     - 3f7cac2, every stage
+     - GDS, the full sign-off run, release run and views
+     - +13.1 at SS in sign-off (-10.3 after detailed route, before the ECO)
+     - 0
+     - +9.6 at SS, +11.3 at TT, +7.8 at FF in sign-off
+     - 0
+     - 0 (router and deck)
+     - 75,409 cells placed (55.9%), 82,299 routed (59.3%)
 
 P1: placement at queue depth 8
 ------------------------------
@@ -883,3 +892,114 @@ platform's Liberty files in their ``needs``. That is open.
 
 The layout picture ``routed.png`` is made by ``scripts/layout_picture.py`` from this run's final
 DEF. ``runs/signoff.csv`` stays run P8's record, against which this run's record check passed.
+
+P11: the release run from a clean clone of 3f7cac2
+----------------------------------------------------
+
+A clean clone of commit 3f7cac2 with an empty build folder, ``make signoff`` at eight threads:
+every stage from that commit. The stages to GDS took 3 h 01 min (synthesis 5 min, floorplan 3,
+placement 20, clock tree 12, global route 26, detailed route 91, ECO 16, final report and GDS 8);
+the sign-off command and the own checks then took 52 min side by side. A release check on run
+P10's build ran on four other cores during the first 90 minutes. Every database up to the clock
+tree is byte for byte that of run P9, and the global-route log and every ECO line equal run P9's
+and P10's, so the flow repeats exactly at eight threads.
+
+The ECO stage on the routed database, from its own extraction::
+
+   eco skew: pass 0, clk sinks from 306.0 to 392.2 ps, skew 86.2 ps, target 74.0 ps
+   eco skew: pass 0, 4 leaf drivers slower, 60 faster
+   eco skew: pass 1, clk sinks from 318.4 to 387.7 ps, skew 69.4 ps, target 74.0 ps
+   eco routed: corner slow setup -10.3 ps, hold 12.6 ps
+   eco: 44 cells swapped to a faster threshold
+   eco swapped: corner slow setup 13.1 ps, hold 12.6 ps
+   eco swapped: corner typical setup 94.8 ps, hold 12.2 ps
+   eco swapped: corner fast setup 131.6 ps, hold 7.2 ps
+   eco: timing met at every corner after the threshold swap, no net is rerouted
+
+Sign-off of run P11 (``P11/signoff.txt``, with the own checks' lines)::
+
+   SIGNOFF OPEN tile_binner (not signed off): 28 passed; open: goals;
+   not applicable: lock, frozen, antenna, rebuilt, levels
+
+The only open item is the rate goal at eight entries at random positions (881.7 against 990),
+which signoff/pending lists. The record check passes against run P8's ``signoff.csv`` (27 of 27
+figures within their 2%). All eight own checks pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run P11
+   * - setup WNS func SS / TT / FF (ps)
+     - +13.1 / +94.4 / +129.5
+   * - setup WNS shift SS / TT / FF (ps)
+     - +6,444.4 / +6,590.8 / +6,668.5
+   * - hold WNS SS / TT / FF, func and shift alike (ps)
+     - +9.6 / +11.3 / +7.8
+   * - worst slew SS / TT / FF (ps, limit 320)
+     - 296.7 / 286.7 / 295.4, 0 pins over
+   * - core skew SS / TT / FF, both modes (ps, limit 80)
+     - 69.4 / 69.7 / 72.1
+   * - port skew ``clk`` at SS (ps, limit 50)
+     - 29.2
+   * - cells
+     - 79,031 synthesized, 75,409 placed, 82,299 routed
+   * - utilization
+     - 51.6% at the floorplan, 55.9% placed, 59.3% routed
+   * - die
+     - 213.354 x 133.920 um, 28,572.4 um2
+   * - SLVT share
+     - 15.9% of 82,299 cells
+   * - IR drop VDD / VSS (limit 3%)
+     - 1.38% / 1.64%
+   * - power at TT, workload (mW)
+     - 106.2 (60.9 in the macros, 19.6 clock)
+   * - idle power at TT
+     - 1.97 mW against 51.07 mW, 3.86%, no clock gate toggling while idle
+   * - grid tracks M6 / M7 (limit 20%)
+     - 7.7% / 12.5%
+   * - shapes above M7
+     - none among 1,089,533
+   * - DRC, LVS, router
+     - 0 (26,989 stock-rule markers not judged), clean, 0
+   * - rtl
+     - 342 of 342 outputs and 16,427 of 16,433 registers proved, 6 on random cycles
+   * - scan
+     - 16 chains flushed (14 of 1,050 and one of 1,051 on ``clk``, 170 on ``ctl_clk``)
+   * - four-state reset
+     - no control output unknown (280 and 279 cycles in two runs)
+   * - entry latency
+     - at most 9 cycles over 15,736 entries
+   * - bench rates (primitives per 1,000 cycles)
+     - workload 1,000; full 881.7; sweeps 1,000 and 1,000; all bank pairs 998.3; aligned bank
+       pairs 996.7; burst and bank pair 1,000 entries per 1,000 cycles
+   * - mutants, coverage
+     - 93.3% of all and 90% in control; 99.8% of lines, 99.5% of branches
+
+Every figure equals run P10's, and the layout picture made from this run's final DEF is the same
+file as run P10's (``routed.png``).
+
+``signoff run --release`` on this run's build, beside the sign-off run (``P11/release.txt``)::
+
+   SIGNOFF FAIL tile_binner (not signed off): 28 passed; failed: goals;
+   not applicable: lock, frozen, antenna, rebuilt, levels
+
+A release counts the pending goal as failed; nothing else failed. The faults check planted all
+nine faults in copies of the project and each check caught its own: ``fourstate_queue_reset``,
+``slvt_swap``, ``grid_wide_m6``, ``gds_m8_strap``, ``latency_write_stage``,
+``floorplan_bank_moved``, ``scan_open_link``, ``skew_weak_branch`` and ``idle_gates_open``. The
+last two of run P10's release could not run before commit 3f7cac2 listed the platform's Liberty
+files in their ``needs``; a release run on run P10's build with that file alone changed read the
+same nine catches.
+
+``make views`` built the hand-off views from this run's database and read each back
+(``P11/views_read.txt``). The LEF, the three Liberty models and the netlist are byte for byte
+those of run P10; the GDS and SPEF differ only in their dates (the GDS's library and cell
+records, the SPEF's date line). GDS 134.4 MB, LEF 92 kB, Liberty
+about 510 kB at each corner, SPEF 181 MB at each corner, netlist 10.9 MB, both SDCs and the
+trimmed technology LEF. In an OpenROAD session a corner the LEF and Liberty model under a wrapper
+and the netlist with the cell views read both SDCs with no unmatched object and no error; the GDS
+has its top cell, its layers M1 to M7 and none above. The min clock-to-output that the read-back
+prints is not an earliest time, because the model has one arc an output along the latest path
+(``desc_ready`` at SS: min 389.0 ps, max 321.6 ps); the integration notes say so.

@@ -7,12 +7,10 @@ through an AXI4 write master with 256-bit data. Software controls it through an 
 at half the core clock. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz,
 with ten `fakeregfile_128x64` macros.
 
-<img src="runs/routed.png" alt="routed tile_binner, run P10" width="560">
+<img src="runs/routed.png" alt="routed tile_binner, run P11" width="560">
 
-**The block is not signed off.** Release 1.0 is run P10 (runs/README.rst): the stages to detailed
-route from commit 00e5811 (run P9), the ECO, final, GDS and sign-off stages from commit 182a39e,
-whose content stamps showed no input of the earlier stages changed. The verdict of `make signoff`
-is
+**The block is not signed off.** Release 1.0 is run P11 (runs/README.rst): one `make signoff`
+from a clean checkout of commit 3f7cac2, every stage from that commit. Its verdict is
 
     SIGNOFF OPEN tile_binner (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels
 
@@ -28,9 +26,9 @@ registers in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Targets and results
 
-All figures come from run P10 unless a row names another source.
+All figures come from run P11 unless a row names another source.
 
-| Target | Requirement | Measured (run P10) | Source |
+| Target | Requirement | Measured (run P11) | Source |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS +13.1 ps; TT +94.4 ps, FF +129.5 ps | `signoff run`, slack |
 | Hold, every corner | not negative | +9.6 ps at SS, +11.3 at TT, +7.8 at FF | `signoff run`, slack |
@@ -66,30 +64,29 @@ All figures come from run P10 unless a row names another source.
   802.1 and the all-bank-pairs rate from 816.3 to 998.3. Four and six buffers reach 935.2 and 973.2
   in the bench, which the block's budget does not allow (Tile binner specification, Sizes and
   margins, Block storage).
-- `signoff run --release` on run P10's build: `SIGNOFF FAIL tile_binner (not signed off): 27
-  passed; failed: goals, faults` (runs/P10/release.txt). A release counts the pending goal as
-  failed. Seven of the nine faults were caught, and two could not run, because the fault copies
-  lack built files over 1 MB and these two entries (skew_weak_branch, floorplan_bank_moved) do not
-  list the platform's Liberty in their `needs`.
-- Detailed route lost 21.5 ps of setup against global route in run P9 (13.9 ps in run P8), more
-  than the 10 ps margin of the repairs before it. The ECO stage's threshold swap closed it, but the
+- `signoff run --release` on run P11's build: `SIGNOFF FAIL tile_binner (not signed off): 28
+  passed; failed: goals` (runs/P11/release.txt). A release counts the pending goal as failed;
+  every other check passes, and all nine faults were planted and caught.
+- Detailed route lost 21.5 ps of setup against global route in runs P9 and P11 (13.9 ps in run
+  P8), more than the 10 ps margin of the repairs before it. The ECO stage's threshold swap closed it, but the
   margin is to be raised at the next rebuild.
-- The clock tree builder's spread reached 86.2 ps at SS in run P9. The ECO stage now balances the
-  leaves by a threshold swap of their drivers (69.4 ps in run P10); the tree itself was not
-  changed.
+- The clock tree builder's spread reaches 86.2 ps at SS before the ECO stage (runs P9 and P11).
+  The ECO stage balances the leaves by a threshold swap of their drivers (69.4 ps in run P11);
+  the tree itself was not changed.
 - The ECO stage's full repair (buffers and an incremental route) stops with RSZ-0074 on run P8's
   routed database, also with the parasitics read again after the incremental global route starts;
-  runs P8 to P10 needed only its threshold swaps.
+  runs P8 to P11 needed only its threshold swaps.
 - The four-state check simulates a run-time copy of the RTL with the drain age matrix declared
   unpacked, because Icarus 13 cannot index the outer dimension of a packed two-dimensional array with a loop
   variable.
+- The Liberty models give each output one clock-to-output arc along the latest path, so the min
+  clock-to-output that the read-back prints is not an earliest time (for `desc_ready` at SS it
+  reads 389.0 ps against a max of 321.6 ps). Hold across the block's edge must be checked with the
+  netlist and SPEF views (doc/integration.rst, Port timing).
 - Four mutants survive: the pointer-window select inverted in its hold path and the pointer data
   reloaded every cycle, which change no port in a cycle that reads them, and two clock-gate
   enable terms (the front gate held open, the head-table wait in the writer's busy term), which
   change only power. The bench may not reach inside the design, so no bench test catches them.
-- Run P10 mixes two commits: the stages to detailed route come from 00e5811 (run P9) and the
-  later ones from 182a39e. No input of the earlier stages differs between them, which the stages'
-  content stamps confirmed.
 
 ## Closed
 
@@ -107,7 +104,7 @@ The first estimate was about 50,000 placed cells. The units came out larger: the
 each of its 592 output bits from 16 lanes, and the block writer's buffers and their selection
 dominate its area. At `QUEUE_DEPTH` 4, the bottom of its range, the first routed layout (run P7)
 had 72,174 placed cells, which became the planned size of about 72,000. The third assembly
-buffer of each bank (review finding S8) added 8,739 synthesized cells, and run P10 places
+buffer of each bank (review finding S8) added 8,739 synthesized cells, and run P11 routes
 82,299. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
 129.600 um, given to the flow as `CORE_AREA` and `DIE_AREA`), so utilization follows the cells.
 
@@ -142,13 +139,16 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
 
 `build/` is scratch and is not committed. A full `make signoff` takes about four hours at eight threads
-(run P9: 2 h 51 min to GDS, then the sign-off command and the own checks side by side).
+(run P11: 3 h 01 min to GDS, then 52 min for the sign-off command and the own checks side by side).
 
 ## Release 1.0
 
-Release 1.0 is the layout of run P10 from commit 182a39e, with commit 00e5811 for the stages
-before the ECO (runs/README.rst, P9 and P10). It is not signed off: the rate goal at eight entries
-at random positions is open. `make views` on that database built the GDS, the LEF abstract,
-Liberty and SPEF at SS, TT and FF, the netlist with scan, the SDC of both modes and the trimmed
-technology LEF, and read each back with no unmatched object and no error (runs/P10/views_read.txt).
-The port timing of the SS model against each budget is in the integration notes.
+Release 1.0 is the layout of run P11: one `make signoff` from a clean checkout of commit 3f7cac2,
+every stage from that commit (runs/README.rst, P11). It is not signed off: the rate goal at eight
+entries at random positions is open. `signoff run --release` on the same build gives `SIGNOFF
+FAIL tile_binner (not signed off): 28 passed; failed: goals`, since a release counts the pending
+goal as failed; all nine faults were caught (runs/P11/release.txt). `make views` on that database built the GDS, the LEF abstract, Liberty and SPEF at SS, TT and
+FF (one session a corner), the netlist with scan, the SDC of both modes and the trimmed
+technology LEF, and read each back with no unmatched object and no error
+(runs/P11/views_read.txt). The port timing of the SS model against each budget is in the
+integration notes.
