@@ -490,6 +490,98 @@ The banks' stalls with three buffers came mostly from appends to a bin whose dra
 waiting for a buffer (49 to 122 cycles a bank), and the fourth drain slot was occupied in about
 220 cycles a bank, so it is reachable with three buffers.
 
+Stall budget
+------------
+
+A probe bound into the design for bench runs only (``tests/stall/stall_probe.sv``, run by
+``tests/stall/run.sh``) charges each cycle of ``test=full`` in which the intake refuses an offered
+descriptor to its first cause. The cause is traced from the crossbar's hold to the bank whose
+lanes are granted last, and from that bank's stalled append, two cycles earlier, to the drain or
+buffer it waits on. The rows add up to the refused cycles, or the script fails, which it did once
+on a copy of the probe that drops bank 2's cycles. On the RTL of release 1.0 (three buffers and
+four drain slots a bank), seed 1, 3,398 steady cycles::
+
+   cause                               bank0  bank1  bank2  bank3  bank4  bank5  bank6  bank7  cycles  steady
+   unread word of a waiting drain         21     28     70     40     23     25     23     28     258    7.6%
+   unread word, drain reading             13     14     27     17     16     13     12     13     125    3.7%
+   no drain slot, drains reading           0      0      3      0      4      4      4      0      15    0.4%
+   charged 398 refused 398, of which backlog 0 and hold release 74
+
+Every other cause (read port, clock gate, flush, queue or crossbar, multi-window primitives) took
+no cycle. The buffers that the waiting drains needed were held mostly behind other banks' blocks
+at the output arbiter (106 cycles), in their last cycle before release (51), in the pointer
+pipeline (34 and 22) and by the previous drain into them (33). L2 presented no beat in 413
+steady cycles, only 36 of them with a bank stalled, so the port idles when no block is complete,
+and the banks stall while it is busy. Seeds 2 and 3 give 895.0 and 884.8 with the same two causes
+first. A bank had at most four bins with a waiting drain, and replaying the stalled appends
+suggested at most three entries a bank set aside at a time.
+
+Both unread-word causes come from a bin that is appended again while its completed block still
+waits to be read, which more buffers only shorten. The list bank now puts such an entry into a
+spill store and writes it once its word is read (Tile binner specification, Append and drain),
+and the completed blocks wait in the macro behind more drain slots. Bench runs of ``test=full``
+at three seeds, with the drain slots and spill entries set in ``rtl/list_bank.sv``. In the first
+rows the store writes its lowest-numbered ready entry, in the last ones its oldest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - List bank
+     - seed 1
+     - seed 2
+     - seed 3
+   * - 4 slots, no store (release 1.0)
+     - 881.7
+     - 895.0
+     - 884.8
+   * - 4 slots, 4 spill entries, lowest first
+     - 963.2
+     - 972.3
+     - 978.7
+   * - 6 slots, 4 entries, lowest first
+     - 989.9
+     - 993.4
+     - 987.3
+   * - 8 slots, 4 entries, lowest first
+     - 991.2
+     - 994.7
+     - 987.3
+   * - 6 slots, 6 entries, lowest first
+     - 994.3
+     - 993.4
+     - 990.8
+   * - 8 slots, 6 entries, lowest first
+     - 996.9
+     - 993.4
+     - 991.2
+   * - 8 slots, 8 entries, lowest first
+     - 996.9
+     - 993.4
+     - 992.9
+   * - 8 slots, 6 entries, oldest first
+     - 996.9
+     - 995.1
+     - 992.9
+   * - 6 slots, 4 entries, oldest first
+     - 991.6
+     - 993.4
+     - 985.5
+   * - 6 slots, 6 entries, oldest first (chosen)
+     - 993.4
+     - 993.4
+     - 992.1
+
+With four slots the remaining refusals are on a full set of drain slots (93 of 100 cycles at seed
+1). With six slots and six entries, oldest first, 15 to 23 cycles a seed are refused, most of them
+the cycle in which the crossbar's registered hold is released, and the rest on completing appends
+that wait for their own bin's spilled entries. Eight slots cost about 400 cells a bank more than
+six for 0 to 3.5 primitives per 1,000 cycles. With the chosen sizes, seed 1 spilled 460 entries
+over the eight banks, and the longest stay in a store was 295 cycles, nearly all of it waiting for
+a free write cycle after the word had been read. Giving them the port ahead of the head (eight
+slots, six entries) lowered seed 1 to 971.9, and doing so only after an entry had waited 2, 4 or
+7 cycles to 974.9, 977.8 and 983.0, so the head keeps the port.
+
 P8: the closure run
 -------------------
 
