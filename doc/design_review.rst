@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan alone, and a
 second time by working further cases through it. The block writer with three assembly buffers a
 bank and its drain protocol were reviewed a third time from the requirements, the specification
-and the interface document alone, before the change was built; those findings are T1 to T12. Each finding below gives the failing case, its
+and the interface document alone, before the change was built; those findings are T1 to T12. The list bank's spill store, its append and drain
+protocol and the six drain slots were reviewed the same way before that change was built; those
+findings are U1 to U11. Each finding below gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and the Murphi models are described in Tile binner protocol
 models.
@@ -268,3 +270,74 @@ models.
      - note
      - The specification now states it, without a tail access or an allocation.
      - ``test=frames`` (existing head-table checks)
+   * - U1
+     - A spilled entry that may be written waits for as long as writable heads of other bins keep
+       the bank's write port, here about 106 cycles behind 100 single-entry primitives, which
+       exceeds the 9-cycle bound.
+     - serious
+     - Not changed. The entry was spilled because a drain of its bin had not read its word, which
+       is contention, and the bound holds without contention. Its wait ends at its bin's next
+       completing append, which stalls for it, or at the END flush. Giving the store the port
+       first lowers ``test=full`` from 993.4 to 971.9, and to 983.0 when it does so only after 7
+       cycles. The store now writes its oldest ready entry, and the specification states the wait.
+     - ``tests/directed`` stage ``starve``
+   * - U2
+     - The latency statement claimed that no entry is spilled without contention, although a drain
+       is pending for four cycles after every completion, and it did not cover two entries of one
+       primitive for one bank in one window.
+     - minor
+     - Wording. The specification and the interface now list both as waits.
+     - ``tests/directed`` stage ``merge``, ``make latency``
+   * - U3
+     - It was open whether an entry written in the current cycle still counts as held for the
+       flush test. If not, the final drain reads word 0 as the store writes it.
+     - minor
+     - None needed in the design, which reads the store at the start of the cycle. The
+       specification now says so for the completion and flush tests.
+     - ``tests/directed`` stage ``flush_spill``, bank model
+   * - U4
+     - The bank's busy condition as written left out drains waiting for a buffer or still reading,
+       so its gate could close on them.
+     - minor
+     - Wording. Busy is now defined once and includes every occupied drain slot.
+     - ``tests/directed`` stage ``gate``, ``test=views``
+   * - U5
+     - The interface still cited 882 primitives per 1,000 cycles.
+     - minor
+     - The interface cites the new figure.
+     - ``test=full``
+   * - U6
+     - A test-plan row described the fourth drain and the fifth completion of four drain slots, and
+       no stage covered the store.
+     - minor
+     - The row is updated, and the own directed bench holds a stage for each case of this review.
+     - ``make directed``
+   * - U7
+     - The cell budget left out the store and the extra drain slots.
+     - minor
+     - The specification gives the synthesized cells of the change.
+     - synthesis of the change
+   * - U8
+     - A new drain does not read word 0 in the cycle of the last append when an older drain reads
+       its word 0 then, and a completing entry is written one cycle after its drain starts.
+     - note
+     - Wording, in both places.
+     - bank model
+   * - U9
+     - It was not said whether a completing head may merge with its other half in the store.
+     - note
+     - Wording. It stalls like any completing head of a bin with spilled entries.
+     - ``tests/directed`` stage ``complete_wait``
+   * - U10
+     - When ENTRY_COUNT counts a spilled entry was not stated, and "written in the entry order"
+       reads ambiguously now that entries can reach the memory out of order.
+     - note
+     - ENTRY_COUNT counts an entry when its bank takes it, and two entries of one bin are placed
+       in the list in entry order.
+     - ``test=workload``
+   * - U11
+     - The specification did not say whether the protocol model covers the store.
+     - note
+     - The bank model now includes the store, its merged write and both store tests (Tile binner
+       protocol models).
+     - bank model

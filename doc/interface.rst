@@ -338,7 +338,7 @@ Addresses not listed read 0, ignore writes, and respond OKAY.
    * - 0x01C
      - ENTRY_COUNT
      - R
-     - Entries appended in this frame, view entries and ESCAPEs
+     - Entries appended in this frame, view entries and ESCAPEs, each counted when its bank takes it
    * - 0x020
      - IRQ_ENABLE
      - RW
@@ -378,7 +378,7 @@ Requests that meet
    * - Case
      - Outcome
    * - Two entries of one primitive for one bin in one cycle
-     - Written in the entry order above
+     - Placed in the list in the entry order above
    * - START while the core is in reset, armed or busy
      - SLVERR, no effect
    * - START in the cycles before the core has reported busy for an earlier START
@@ -460,16 +460,18 @@ at which the entry is written into its list bank's memory. An entry of a primiti
 window is written 6 cycles after the handshake, and each later window of the same primitive adds
 one cycle, so a primitive covered in at most four windows has every entry written within 9 cycles.
 This holds when nothing waits: no earlier primitive still being walked, no crossbar hold, no full
-queue or landing buffer, and no append stall. A primitive that arrives after a quiet period
-wakes the gated clocks with no extra cycle.
+queue or landing buffer, no append stall, no entry set aside because its bin's previous block has
+not yet been read from the bank's memory, and at most one entry of the primitive for each bank
+in a window. A primitive that arrives after a quiet period wakes the gated clocks with no extra
+cycle.
 
 The block accepts one descriptor each cycle while each primitive yields at most eight entries
 spread over the eight banks (at most one entry a bank), L2 accepts a beat each cycle and responds
 within 48 cycles, and the L2 port has spare cycles. A burst into one bin is appended at one entry
 each cycle. At exactly eight entries a primitive the port must carry 1.004 blocks a cycle, since
 a chunk's LINK takes one slot in 256, so the rate is bounded at about 996 primitives per 1,000
-cycles. At eight entries in windows at random positions the block reaches 882 (Tile binner
-specification, Sizes and margins, Block storage), which falls short of one a cycle.
+cycles. At eight entries in windows at random positions the block reaches about 993 (Tile binner
+specification, Sizes and margins, Block storage).
 
 Scan
 ----

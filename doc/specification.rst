@@ -115,19 +115,9 @@ Landing buffer
 List bank
    Per bin it keeps the next slot (0 to 7), the block in chunk (0 to 31), whether the bin has
    entries in the frame, and whether its partial block is the first block. Bin b's partial block
-   is words 4b to 4b + 3 of the macro, entry n in half n mod 2 of word n / 2. Each append is one
-   masked write. The bank has four drain slots. The append that completes a block, and each final
-   drain of the END flush, takes a free slot in the same cycle and stalls only while all four are
-   in use. Drain n of a bank goes into assembly buffer n mod 3, and a drain may read once its
-   buffer is free, which is when the buffer's free level has been seen low and then high again
-   after the previous drain into it. Each cycle the read port serves the lowest next word among
-   the drains that may read, the older drain on a tie, which is the order in which the bins will
-   write the words again. A read is selected in the cycle at whose end its address register is
-   loaded, so a new drain whose buffer is free reads word 0 in the cycle of the last append. An
-   append to word w of bin b stalls while a pending drain of bin b has not selected its read of
-   word w in an earlier cycle, so a read and a write of one word never share a cycle and nothing
-   unread is overwritten. The drain path replaces the slots of a first block below its start slot
-   by PAD, and the unused slots of a final block by END, because the macro holds stale words.
+   is words 4b to 4b + 3 of the macro, entry n in half n mod 2 of word n / 2. The bank has six
+   drain slots and a spill store of six entries, each entry held with its bin, word and half. The
+   append and drain protocol is given below (Append and drain).
 
 Block writer
    Twenty-four 256-bit assembly buffers, three a bank, at the east edge. A buffer is held from
@@ -165,6 +155,102 @@ Control
    exactly two ``clk`` cycles, which exactly one ``ctl_clk`` edge samples, so no event is lost and
    none is seen twice. A reset of one domain alone clears that side's pulse or level and so raises
    no event.
+
+Append and drain
+----------------
+
+An entry's slot is the bin's next slot when it leaves the landing buffer, so the entries of a bin
+take the slots of its list in the order in which they arrive, whatever order they are written in.
+A word of a bin is unread while a pending drain of that bin has not selected its read of the word
+in an earlier cycle. A read is selected in the cycle at whose end its address register is loaded.
+
+In the first append stage the landing buffer head, an entry for slot s of bin b, is handled in one
+of three ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Action
+     - Condition
+   * - Write
+     - Word s / 2 of bin b is not unread. If the entry completes a block (slot 7, or slot 6 of the
+       chunk's last block, whose slot 7 is the LINK), a drain slot must also be free and the
+       spill store must hold no entry of bin b.
+   * - Spill
+     - Word s / 2 of bin b is unread, the entry does not complete a block, and a spill entry is
+       free. The entry goes into the spill store, and the bin's next slot advances as for a write.
+   * - Stall
+     - Otherwise. The head stays in the landing buffer and is tried again in the next cycle.
+
+A write is one masked write of the macro in the second append stage. A spilled entry may be
+written once its word is no longer unread. If the head is written and the spill store holds the
+entry of the other half of the same word, both are written in that one cycle. In a cycle in which
+the head is not written, the oldest spilled entry that may be written is written instead. An END,
+an empty landing buffer, a stalled or a spilled head therefore leaves the write port to the store.
+The head keeps the port otherwise, so a spilled entry that may be written can wait for a free
+cycle while the bank appends into other bins. The wait ends at the latest when its bin completes
+its block, since that append stalls until the entry is written, or at the END flush. Giving the
+store the port ahead of the head bounds the wait but costs the bank a cycle for each spilled entry
+at a time when it appends nearly every cycle: ``test=full`` falls from 993.4 to 971.9 primitives
+per 1,000 cycles, and to 983.0 when the store takes the port only after an entry has waited 7
+cycles (run records, Stall budget).
+
+The completion and flush tests read the store as it stands at the start of the cycle, so an entry
+that is written in that cycle still counts. Because a block completes only when none of its bin's
+entries is left in the store, every spilled entry of a block is in the macro before its drain
+starts, a drain never waits on the store, and every spilled entry of a bin belongs to the bin's
+partial block, which is younger than each of its pending drains. The completing entry itself is
+written one cycle after its drain starts and is read as word 3, at least three cycles later. A
+spilled entry is written after the drain of the previous block has read its word, so nothing unread
+is overwritten, and a read and a write of one word never share a cycle. The entry of the other
+half of a written word can only be the partial block's, so the merged write needs no check of its
+own. A completing head whose other half is still in the store stalls like any completing head of
+a bin with spilled entries.
+
+Drains. The append that completes a block, and each final drain of the END flush, takes a free
+drain slot in the same cycle. Drain n of a bank goes into assembly buffer n mod 3, and a drain may
+read once its buffer is free, which is when the buffer's free level has been seen low and then
+high again after the previous drain into it. Each cycle the read port serves the lowest next word
+among the drains that may read, the older drain on a tie, which is the order in which the bins
+will write the words again. A new drain whose buffer is free reads word 0 in the cycle of the last
+append, unless an older drain reads its word 0 in that cycle. The drain path replaces the slots of a first block below its start slot by PAD, and the
+unused slots of a final block by END, because the macro holds stale words.
+
+LINK and chunk start. The chunk's last block completes at slot 6 and takes the LINK in slot 7 in
+the block writer. That append follows the rule of every completing append, so the LINK block is
+read only after all its entries are in the macro. The first block of a bin starts at its start
+slot, and its spilled entries carry their slot like any other.
+
+Frame end. After the END has left the landing buffer, the flush scans the bins and starts the
+final drain of each bin with entries once a drain slot is free and the store holds no entry of
+that bin. During the scan the landing buffer is not read, so the write port serves the store in
+every cycle. The bank reports itself flushed once its drains and its store are empty, so the head
+table, and with it DONE, follows the last entry of the frame.
+
+Busy. A bank is busy while its landing buffer holds or receives an entry, an append write is in
+its second stage, a drain slot is occupied or a drain word is on its way to the writer, the store
+holds an entry, the flush runs, or a buffer that it has taken has not yet been seen low. Its clock
+gate stays open while it is busy.
+
+Block writer. The spill store changes only the order in which a bank writes its own macro. The
+blocks, their drains and the order in which they reach the writer are as before, so the tail
+read-modify-write, the chunk allocation and the head table are unchanged, and a pointer-window
+read of the head or tail macro sees the same words.
+
+Resets. A core reset clears the store with the other state of the bank. A reset in mid-drain
+ends the frame, as before, and the words left in the macro are never read, since every word read
+is qualified by a bin's reset state. A reset of the control domain alone leaves the bank, its
+store and its drains running.
+
+Latency. An entry that is written goes into the macro 6 cycles after its descriptor is accepted,
+and each later window of the same primitive adds one cycle. An entry is spilled only while a drain
+of its bin has not read its word, which happens when that drain waits for its buffer or shares the
+read port with other drains of the bank. A spilled entry then waits for that read and for a free
+write cycle. Both are contention, like a full queue or an append stall, and the bound of 9 cycles
+for a primitive of up to four windows holds without them. Two entries of one primitive for the
+same bank in one window (an ESCAPE with its entry, or two views) share the bank's write port, so
+the second is written a cycle later.
 
 Memories
 --------
@@ -382,17 +468,22 @@ Sizes and margins
        word. The 16 blocks are taken over 16 cycles in round-robin order, and each bank's second
        block leaves its buffer up to about 23 cycles after its first word, while the next pair
        needs two buffers 16 cycles after the first. A bank then holds one block of the previous
-       pair and two new ones, so three buffers a bank carry this case. The bench (``test=burst``,
-       all bank pairs) measures 998.3 primitives per 1,000 cycles with three buffers against 816.3
-       with two. At eight entries a primitive at random positions the L2 port must be busy in
-       99.4% of the cycles. Blocks complete at random and in groups (the bins of one window share
-       their bin within bank and so their start slot), the number of blocks in the writer drifts
-       almost freely, and the port idles whenever it reaches zero. The idle share falls only
-       slowly with the storage: the bench (``test=full``) gives 802 primitives per 1,000 cycles
-       with two buffers a bank, 882 with three, 935 with four and 973 with six, and a start slot
-       that also adds the bank number raises three buffers to 900 (run records, section Block
-       storage). Three buffers a bank (24 blocks, about 7,000 flip-flops with their index and
-       state) are used. The rate at eight entries at random positions stays below 990.
+       pair and two new ones, so three assembly buffers a bank carry this case.
+       At eight entries a primitive at random positions the L2 port must be busy in 99.4% of the
+       cycles, and blocks complete at random and in groups (the bins of one window share their bin
+       within bank and so their start slot). With three buffers and four drain slots a bank, the
+       intake was refused in 398 of 3,398 cycles of the bench's ``test=full`` (seed 1): 258 on an
+       append to an unread word of a drain waiting for its buffer, 125 on an unread word whose
+       drain was already reading, and 15 on no free drain slot, while the L2 port idled in 413
+       cycles, only 36 of them with a bank stalled (run records, Stall budget). More buffers do not
+       remove the first two causes, since a bin that is appended again soon after it completes a
+       block waits for that block's read whatever the storage. The spill store takes such entries
+       out of the bank's way. The drains that then pile up in the macro need drain slots of about
+       20 bits each rather than buffers of 256. With the store writing its oldest ready entry, six
+       spill entries and six drain slots a bank give 993.4, 993.4 and 992.1 at seeds 1, 2 and 3,
+       four entries and six slots 985.5 to 993.4, and four entries and four slots 963 to 979 (run
+       records, Stall budget). Each bank grows from about 2,100 to 4,200 cells, mostly for the
+       store's compares against the drain slots and its selection of entries.
    * - Hold on macro inputs
      - 1,440 inputs with 50 ps of hold each, about one delay cell an input, placed in the 4 um halo
        on the pin side
@@ -453,8 +544,10 @@ Verification
 The specification and a cycle-based reference model come first. The testbench is self-checking
 against the model and is written from the specification by someone other than the RTL's author.
 It reads every L2 write, every list and every register. The crossbar's request and acknowledge
-with its skid, and the bank's append and drain with the tail read-modify-write, are model-checked
-in Murphi (Tile binner protocol models).
+with its skid, and the bank's append and drain with the spill store and the tail
+read-modify-write, are model-checked in Murphi (Tile binner protocol models). The cases of the
+spill store's review that the testbench does not reach are stages of an own directed bench
+(``tests/directed``, ``make directed``).
 
 .. list-table:: Test plan
    :header-rows: 1
@@ -474,9 +567,15 @@ in Murphi (Tile binner protocol models).
      - Entry kinds, order, counts
    * - L2 backpressure during multi-window primitives that fill every queue
      - Protocol monitor, nothing lost, order kept
-   * - Three blocks of one bin in the three buffers of its bank while L2 stalls, a fourth drain
-       waiting and the fifth completion stalling the bank
-     - Blocks of one bin leave in order, appends resume at one entry a cycle
+   * - Three blocks of one bin in the three buffers of its bank while L2 stalls, further drains
+       waiting in the macro and the bin's next entries spilled until the store is full
+     - Blocks of one bin leave in order, the bank stalls only on a full store or a completing
+       append, and appends resume once L2 does
+   * - The spill store: a spilled entry waiting for the write port, a merged write, a full store, a
+       completion and the END flush waiting for spilled entries, six drains in one bank, each
+       reset alone with the store full, the gate held open by waiting drains, two frames
+     - Lists, ENTRY_COUNT and DONE, the order of writes at the bank memory (own directed bench,
+       ``make directed``)
    * - All eight banks completing pairs of blocks together, two bins of one tail word completing
        together
      - Rate of 990, tail forwarding, lists
