@@ -172,9 +172,137 @@ The chip must meet the budgets below outside the block. Budgets count from the m
 arrival at the block's registers. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and
 every output to see 5 fF. The setup and hold uncertainties are 30 ps and 10 ps.
 
-The Liberty model at SS was read back with ideal clocks, so its figures count from the clock at
-the block's registers, and each port group was held to its budget. A negative hold means that
-the input may change that long before the register clock.
+The Liberty model of each corner gives every timed input a setup and a hold check, and every
+output a late and an early clock-to-output arc. The early arc is a second timing group on the same
+output and clock, marked ``min_delay_flag : true`` and ``sdf_cond : "early"``. OpenSTA keeps only
+one of two timing groups that agree on pins, type and conditions, and the ``sdf_cond`` keeps the
+two apart. OpenSTA then reads them as parallel arcs, so the late arc sets the max arrival and the
+early arc the min arrival. A tool that ignores ``min_delay_flag`` and takes the earliest and the
+latest of parallel arcs reads the same times.
+
+The setup and hold checks include the block's on-chip variation (5% on cells and nets, 10% on the
+SRAM macros), because a derate at the chip does not reach the paths inside a check. The
+clock-to-output arcs and the clock tree paths carry no derate, and take the chip's cell derate as
+any cell does. The arcs equal the netlist with SPEF at a load of 5 fF. At other loads they follow
+the table of the output's driving cell. The reset inputs keep the setup arc as
+``write_timing_model`` writes it, without derate, and have no hold check.
+
+``flow/views_compare.sh`` times the model and the netlist with SPEF at SS and FF, with the
+functional constraints and with the clocks propagated from the block's pins. It fails when the
+worst slack of a port group differs between the two by more than 3 ps, or when a group has no
+path in either. The figures count from clock edges at the block's pins, without the chip's
+insertion delay, so they serve only this comparison.
+
+.. list-table:: Model against netlist with SPEF (run P11)
+   :header-rows: 1
+   :widths: 12 24 16 16 16 16
+
+   * - Ports
+     - Figure
+     - SS model
+     - SS netlist
+     - FF model
+     - FF netlist
+   * - ``desc_*``
+     - Input setup slack
+     - 422.0 ps
+     - 422.0 ps
+     - 531.3 ps
+     - 531.3 ps
+   * -
+     - Input hold slack
+     - -169.4 ps
+     - -169.4 ps
+     - -157.9 ps
+     - -157.9 ps
+   * -
+     - Clock to output, max
+     - 676.3 ps
+     - 676.3 ps
+     - 400.5 ps
+     - 400.5 ps
+   * -
+     - Clock to output, min
+     - 406.8 ps
+     - 406.8 ps
+     - 257.6 ps
+     - 257.6 ps
+   * - ``l2_*``
+     - Input setup slack
+     - 358.1 ps
+     - 358.1 ps
+     - 348.9 ps
+     - 348.9 ps
+   * -
+     - Input hold slack
+     - -240.2 ps
+     - -240.2 ps
+     - -173.1 ps
+     - -173.1 ps
+   * -
+     - Clock to output, max
+     - 609.1 ps
+     - 609.1 ps
+     - 353.1 ps
+     - 353.1 ps
+   * -
+     - Clock to output, min
+     - 379.8 ps
+     - 379.8 ps
+     - 234.8 ps
+     - 234.8 ps
+   * - ``csr_*``
+     - Input setup slack
+     - 1111.7 ps
+     - 1111.7 ps
+     - 1179.8 ps
+     - 1179.8 ps
+   * -
+     - Input hold slack
+     - -279.8 ps
+     - -279.8 ps
+     - -181.9 ps
+     - -181.9 ps
+   * -
+     - Clock to output, max
+     - 548.8 ps
+     - 548.8 ps
+     - 305.1 ps
+     - 305.1 ps
+   * -
+     - Clock to output, min
+     - 424.8 ps
+     - 424.8 ps
+     - 245.1 ps
+     - 245.1 ps
+   * - ``scan_*``
+     - Input setup slack
+     - 365.4 ps
+     - 365.4 ps
+     - 443.6 ps
+     - 443.6 ps
+   * -
+     - Input hold slack
+     - -272.8 ps
+     - -272.8 ps
+     - -180.1 ps
+     - -180.1 ps
+   * -
+     - Clock to output, max
+     - 680.5 ps
+     - 680.5 ps
+     - 436.7 ps
+     - 436.7 ps
+   * -
+     - Clock to output, min
+     - 414.2 ps
+     - 414.2 ps
+     - 262.9 ps
+     - 262.9 ps
+
+The model at SS was also read back with ideal clocks and the constraints' derates, so its figures
+count from the clock at the block's registers, and each port group was held to its budget. A
+negative hold means that the input may change that long before the register clock.
 
 .. list-table:: Port timing at SS (run P11, Liberty model)
    :header-rows: 1
@@ -190,31 +318,31 @@ the input may change that long before the register clock.
    * - ``desc_*``
      - ``clk``
      - 350 ps
-     - 406.7 ps, -184.2 ps
-     - 321.6 ps, 389.0 ps
-     - 563.3 ps
-     - 648.4 ps
+     - 441.4 ps, -161.7 ps
+     - 355.3 ps, 163.5 ps
+     - 528.6 ps
+     - 614.7 ps
    * - ``l2_*``
      - ``clk``
      - 550 ps
-     - 275.9 ps, -111.0 ps
-     - 258.3 ps, 180.1 ps
-     - 694.1 ps
-     - 711.7 ps
+     - 305.3 ps, -90.9 ps
+     - 288.0 ps, 136.4 ps
+     - 664.7 ps
+     - 682.0 ps
    * - ``csr_*``
      - ``ctl_clk``
      - 800 ps
-     - 362.0 ps, -111.5 ps
-     - 164.1 ps, 125.7 ps
-     - 1,608.0 ps
-     - 1,805.9 ps
+     - 396.5 ps, -88.5 ps
+     - 190.5 ps, 86.7 ps
+     - 1,573.5 ps
+     - 1,779.5 ps
    * - ``scan_*``
      - ``clk``
      - 300 ps
-     - 512.2 ps, -77.2 ps
-     - 307.9 ps, 160.2 ps
-     - 457.8 ps
-     - 662.1 ps
+     - 548.0 ps, -58.2 ps
+     - 359.4 ps, 123.6 ps
+     - 422.0 ps
+     - 610.6 ps
 
 ``desc_ready`` and ``csr_irq`` leave flip-flops. ``l2_awready`` and ``l2_wready`` reach the
 output registers' load enables in the same cycle. Some outputs are constant and have no arc in
@@ -222,13 +350,8 @@ the model: ``l2_awaddr[4:0]`` (blocks are 32-byte aligned), ``csr_bresp[0]`` and
 The inputs ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` are unused, since registers are word
 aligned. ``scan_mode`` is held constant by both modes and is not timed.
 
-The model gives each output one clock-to-output arc, taken along the latest path and including
-the clock tree's latest path (321.1 ps for ``clk`` at SS). With ideal clocks the min figure takes
-off the model's earliest clock tree path (243.4 ps) instead, so it reads later than the max
-figure where one output sets both, as for ``desc_ready`` (389.0 ps against 321.6 ps). The min
-column is therefore not an earliest output time and must not be used for hold at the chip. Hold
-across the block's edge is to be checked with the netlist and SPEF views; the max figure less the
-model's tree spread (77.7 ps at SS) is only an estimate.
+Hold across the block's edge can be checked on the model at every corner. The netlist with SPEF
+remains the reference, and the chip's own derates must match the block's for the two to agree.
 
 L2 port
 -------

@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 for corner in SS TT FF; do
   VIEW_CORNER=$corner VIEW_DIR="$out" VIEW_ODB="$results/6_final.odb" PROJECT_DIR="$root" \
-    openroad -no_init -no_splash -exit -threads 4 -log "$out/views_$corner.log" flow/views.tcl > /dev/null
+    openroad -no_init -no_splash -exit -threads 3 -log "$out/views_$corner.log" flow/views.tcl > /dev/null
   test -s "$out/tile_binner_$(echo $corner | tr A-Z a-z).lib"
 done
 test -s "$out/tile_binner.lef"
@@ -22,3 +22,4 @@ cp build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef "$out/asap7_tech_m1_m7.l
 ls -l "$out"
 
 sh flow/views_read.sh "$out" build/platform/asap7_m7
+sh flow/views_compare.sh "$out" build/platform/asap7_m7

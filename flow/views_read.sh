@@ -23,7 +23,7 @@ for corner in SS TT FF; do
   for step in model netlist; do
     log="$work/${step}_$corner.log"
     VIEW_CORNER=$corner VIEW_STEP=$step VIEW_DIR="$views" VIEW_PLATFORM="$platform" \
-      openroad -no_init -no_splash -exit -threads 4 -log "$log" "$root/flow/views_read.tcl" > /dev/null 2>&1
+      openroad -no_init -no_splash -exit -threads 3 -log "$log" "$root/flow/views_read.tcl" > /dev/null 2>&1
     status=$?
     grep -h "^views read" "$log"
     if [ $status != 0 ]; then

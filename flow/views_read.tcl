@@ -206,8 +206,7 @@ if {$step eq "model"} {
   read_sdc $views/tile_binner_func.sdc
   puts "views read: $corner wrapper read tile_binner_func.sdc"
 
-  # the model already carries the block's own derates
-  unset_timing_derate
+  # keep the SDC's derates, because the model's delays carry none (its setup and hold do)
 
   # With ideal clocks the model's clock tree path is taken off at the clock pin, so its setup, hold
   # and clock-to-output count from the clock at the block's registers, as the budgets do.
