@@ -105,11 +105,14 @@ proc clock_balance::mean_latency {net} {
 }
 
 # chain growth at the end net
-proc clock_balance::grow {end count} {
+proc clock_balance::grow {end count {master_name ""}} {
   variable buffer_master
   variable chains
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master_name eq ""} {
+    set master_name $buffer_master
+  }
+  set master [[ord::get_db] findMaster $master_name]
   set loads [loads $end]
   set location {0 0}
   foreach iterm [$end getITerms] {
@@ -125,6 +128,9 @@ proc clock_balance::grow {end count} {
   set previous $end
   for {set index 0} {$index < $count} {incr index} {
     incr chains
+    while {[$block findInst "clock_balance_$chains"] ne "NULL"} {
+      incr chains
+    }
     set inst [odb::dbInst_create $block $master "clock_balance_$chains"]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
@@ -324,4 +330,94 @@ proc clock_balance::report_spread {} {
     [lindex $arrivals [expr {$count / 100}] 0] [lindex $arrivals [expr {$count / 10}] 0] \
     [lindex $arrivals [expr {$count / 2}] 0] [lindex $arrivals [expr {$count * 9 / 10}] 0] \
     [lindex $arrivals [expr {$count * 99 / 100}] 0]]
+}
+
+# clock buffers' output nets below a net
+proc clock_balance::children {net} {
+  set found {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[clock_buffer $inst]} {
+      set below [output_net $inst]
+      if {$below ne "NULL"} {
+        lappend found $below
+      }
+    }
+  }
+  return $found
+}
+
+# earliest and latest sink arrival below a net, at the slow corner
+proc clock_balance::arrival_range {net} {
+  set sinks {}
+  set gates {}
+  walk $net sinks gates
+  set early 1e9
+  set late -1e9
+  foreach iterm $sinks {
+    set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      continue
+    }
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [list $early $late]
+}
+
+# delay early subtrees within a branch by a copy of their root driver, as high in the tree as
+# the latest sink below allows, because the builder balances a branch only as a whole and left one
+# subtree of the free-running registers 40 ps ahead of the rest in runs P9 to P11
+proc clock_balance::delay_early {net latest threshold} {
+  lassign [arrival_range $net] early late
+  if {$early >= $threshold} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  set stage 0.0
+  if {$driver ne "" && [clock_buffer $driver]} {
+    set input [get_property [get_pins [[$driver findITerm A] getName]] arrival_max_rise]
+    set output [get_property [get_pins [[$driver findITerm Y] getName]] arrival_max_rise]
+    set stage [expr {$output - $input}]
+  }
+  if {$stage > 5.0 && $late + $stage <= $latest - 5.0} {
+    grow $net 1 [[$driver getMaster] getName]
+    puts [format "clock balance: %s from %.1f to %.1f ps, one %s of %.1f ps ahead" \
+      [$net getName] $early $late [[$driver getMaster] getName] $stage]
+    return 1
+  }
+  set added 0
+  foreach child [children $net] {
+    incr added [delay_early $child $latest $threshold]
+  }
+  return $added
+}
+
+proc clock_balance::subtrees {target} {
+  set block [ord::get_db_block]
+  set roots [branch_roots [[$block findBTerm clk] getNet]]
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set latest -1e9
+    foreach net $roots {
+      set latest [expr {max($latest, [lindex [arrival_range $net] 1])}]
+    }
+    set added 0
+    foreach net $roots {
+      incr added [delay_early $net $latest [expr {$latest - $target}]]
+    }
+    puts "clock balance round $round: $added buffers ahead of early subtrees"
+    incr total $added
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+  return $total
 }

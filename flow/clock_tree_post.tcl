@@ -139,6 +139,15 @@ scan_reorder::run $::env(SCAN_CHAINS)
 detailed_placement
 estimate_parasitics -placement
 clock_balance::report_spread
+
+# subtree and leaf balance at the slow corner
+# aim 25 ps below the 80 ps limit, to leave room for routing and for the typical and fast corners
+clock_balance::subtrees 55
+source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+clock_leaves::balance "clock leaves" 55 10 {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+clock_balance::report_spread
 report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
