@@ -8,23 +8,43 @@ const
   -- tail word while it is being written. Both are expected to fail.
   tail_forwarding: 0;
 
-  -- 0 lets an append write a word that a pending drain of its bin has not
-  -- read, and 0 for buffer_guard lets a drain read while the writer still
-  -- shows the buffer free from its previous block. Both are expected to fail.
+  -- 0 for append_stall writes an entry at once although its word is unread,
+  -- and 0 for buffer_guard lets a drain read while the writer still shows the
+  -- buffer free from its previous block. Both are expected to fail.
   append_stall: 1;
   buffer_guard: 1;
 
-  -- With two bins at most four drains are pending, one block drain a bin and
-  -- one final drain a bin, so four slots leave out nothing.
+  -- Each 0 removes one check of the spill store and is expected to fail: a
+  -- completing append that ignores the store, a spilled entry written while
+  -- its word is unread, a final drain started with an entry of its bin in
+  -- the store, and a merge with the other half of any word.
+  completion_waits: 1;
+  spill_waits: 1;
+  flush_waits: 1;
+  merge_match: 1;
+
+  -- The bank has eight drain slots. With two bins at most four drains are
+  -- pending, one block drain a bin and one final drain a bin, because a block
+  -- completes only after the drain of the block before has read word 3. Four
+  -- slots therefore leave out nothing.
   drain_slots: 4;
+
+  -- The bank has six spill entries. Every rule of the store reads one entry
+  -- or asks whether the store holds an entry of a bin: the merge, the write
+  -- of the oldest ready entry, the completion and the flush. Two entries
+  -- already give two entries of one bin or of both bins, two of one word,
+  -- an older and a younger ready entry and a full store.
+  spill_entries: 2;
 
   -- assembly buffers of the bank, taken in rotation
   buffers: 3;
 
+  -- The run with the partner has bin 0 only, whose tail word the partner
+  -- shares, because both bins with the partner do not end in five minutes.
   bins: 2;
   partner: bins;
   chunk_blocks: 2;
-  tag_limit: 31;
+  tag_limit: 47;
 
   stale: -1;
   entry_pad: -2;
@@ -43,15 +63,17 @@ type
   any_bin_t: 0 .. bins;
   slot_t: 0 .. 7;
   word_t: 0 .. 3;
+  half_t: 0 .. 1;
   tag_t: 0 .. tag_limit;
-  value_t: entry_link .. tag_limit;
+
+  -- an entry is its tag times 8 plus the slot it was appended to
+  value_t: entry_link .. tag_limit * 8 + 7;
   block_t: 0 .. chunk_blocks - 1;
   drain_t: 0 .. drain_slots - 1;
   drain_count_t: 0 .. drain_slots;
   buffer_t: 0 .. buffers - 1;
   tail_t: 0 .. tail_values - 1;
   tail_word_t: 0 .. bins - 1;
-  half_t: 0 .. 1;
 
   bin_state_t: record
     fill: slot_t;
@@ -60,11 +82,25 @@ type
     first: boolean;
   end;
 
-  append_t: record
+  spill_t: 0 .. spill_entries - 1;
+  spill_pick_t: 0 .. spill_entries;
+  action_t: enum { action_write, action_spill, action_stall };
+
+  spill_entry_t: record
     valid: boolean;
     bin: bin_t;
-    slot: slot_t;
-    tag: tag_t;
+    word: word_t;
+    half: half_t;
+    value: value_t;
+  end;
+
+  -- stage 6 register, one masked write of the macro
+  macro_write_t: record
+    valid: boolean;
+    bin: bin_t;
+    word: word_t;
+    mask: array [half_t] of boolean;
+    data: array [half_t] of value_t;
   end;
 
   -- block and final are carried for the checks only
@@ -143,7 +179,10 @@ var
   flushed: boolean;
   bin_state: array [bin_t] of bin_state_t;
   macro: array [bin_t] of array [slot_t] of value_t;
-  append: append_t;
+  macro_write: macro_write_t;
+
+  -- spilled entries, oldest first
+  store: array [spill_t] of spill_entry_t;
   next_buffer: buffer_t;
   buffer_taken: array [buffer_t] of boolean;
   buffer_seen_low: array [buffer_t] of boolean;
@@ -215,12 +254,26 @@ begin
   return 2 + g * (chunk_blocks + 1) + block;
 end;
 
-procedure clear_append(var value: append_t);
+function entry(tag: tag_t; n: slot_t): value_t;
 begin
+  return tag * 8 + n;
+end;
+
+function slot_of(value: value_t): slot_t;
+begin
+  return value % 8;
+end;
+
+procedure clear_macro_write(var value: macro_write_t);
+begin
+  undefine value;
   value.valid := false;
-  undefine value.bin;
-  undefine value.slot;
-  undefine value.tag;
+end;
+
+procedure clear_spill(var value: spill_entry_t);
+begin
+  undefine value;
+  value.valid := false;
 end;
 
 procedure clear_drain(var value: drain_slot_t);
@@ -280,7 +333,10 @@ begin
       macro[i][n] := stale;
     end;
   end;
-  clear_append(append);
+  clear_macro_write(macro_write);
+  for s: spill_t do
+    clear_spill(store[s]);
+  end;
   for d: drain_t do
     clear_drain(drain[d]);
   end;
@@ -320,11 +376,9 @@ end;
 
 -- stage 5 decisions
 
-function hazard(i: bin_t; word: word_t): boolean;
+-- a word is unread until every pending drain of its bin has selected its read
+function unread(i: bin_t; word: word_t): boolean;
 begin
-  if append_stall = 0 then
-    return false;
-  end;
   for d: drain_t do
     if drain[d].valid & drain[d].bin = i & drain[d].next <= word then
       return true;
@@ -356,6 +410,64 @@ begin
   return !drain[drain_slots - 1].valid;
 end;
 
+function store_holds(i: bin_t): boolean;
+begin
+  for s: spill_t do
+    if store[s].valid & store[s].bin = i then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function store_empty(): boolean;
+begin
+  for s: spill_t do
+    if store[s].valid then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- the store is packed, so its first free entry follows its youngest entry
+function store_free(): spill_pick_t;
+begin
+  for s: spill_t do
+    if !store[s].valid then
+      return s;
+    end;
+  end;
+  return spill_entries;
+end;
+
+function store_ready(s: spill_t): boolean;
+begin
+  return store[s].valid & (spill_waits = 0 | !unread(store[s].bin, store[s].word));
+end;
+
+function oldest_ready(): spill_pick_t;
+begin
+  for s: spill_t do
+    if store_ready(s) then
+      return s;
+    end;
+  end;
+  return spill_entries;
+end;
+
+-- spilled entry of the other half of the word that the head writes
+function merge_entry(i: bin_t; n: slot_t): spill_pick_t;
+begin
+  for s: spill_t do
+    if store[s].valid & store[s].half != n % 2
+      & (merge_match = 0 | (store[s].bin = i & store[s].word = n / 2)) then
+      return s;
+    end;
+  end;
+  return spill_entries;
+end;
+
 -- The guard holds a buffer from the cycle in which a drain takes it until
 -- buffer_free has been low and then high again, because the level stays
 -- high for a few cycles after the drain's first read.
@@ -364,18 +476,30 @@ begin
   return buffer_free[b] & (buffer_guard = 0 | !buffer_taken[b] | buffer_seen_low[b]);
 end;
 
-function entry_taken(): boolean;
+function head_waits(): boolean;
+begin
+  return append_stall = 1 & unread(head, bin_state[head].fill / 2);
+end;
+
+-- the landing buffer head is written, spilled or held
+function head_action(): action_t;
 var
   i: bin_t;
 begin
-  if ended | head >= head_end then
-    return false;
-  end;
   i := head;
-  if hazard(i, bin_state[i].fill / 2) then
-    return false;
+  if completes(i) then
+    if head_waits() | !slot_free() | (completion_waits = 1 & store_holds(i)) then
+      return action_stall;
+    end;
+    return action_write;
   end;
-  return !completes(i) | slot_free();
+  if !head_waits() then
+    return action_write;
+  end;
+  if store_free() < spill_entries then
+    return action_spill;
+  end;
+  return action_stall;
 end;
 
 function head_leaves(): boolean;
@@ -386,7 +510,7 @@ begin
   if head = head_end then
     return !ended;
   end;
-  return entry_taken();
+  return !ended & head_action() != action_stall;
 end;
 
 function buffers_idle(): boolean;
@@ -444,6 +568,16 @@ begin
   drain[d].granted := true;
 end;
 
+procedure remove_spill(s: spill_t);
+begin
+  for k: spill_t do
+    if k >= s & k < spill_entries - 1 then
+      store[k] := store[k + 1];
+    end;
+  end;
+  clear_spill(store[spill_entries - 1]);
+end;
+
 procedure remove_drain(d: drain_t);
 begin
   for k: drain_t do
@@ -498,7 +632,7 @@ begin
     if n < low then
       assert "slot below the start slot is not PAD" value = entry_pad;
     elsif value >= 0 & n = low + count then
-      assert "entry out of order, lost or duplicated" value = count;
+      assert "entry out of order, lost or duplicated" value / 8 = count;
       count := count + 1;
     elsif n = 7 & assembly[b].link then
       assert "link block without seven entries" n = low + count;
@@ -513,41 +647,54 @@ begin
 end;
 
 procedure renumber(i: bin_t; count: 0 .. 8);
+var
+  shift: 0 .. 64;
 begin
   assert "entry count" issued[i] >= count;
   issued[i] := issued[i] - count;
+  shift := 8 * count;
   for n: slot_t do
     if macro[i][n] >= 0 then
-      assert "entry left twice" macro[i][n] >= count;
-      macro[i][n] := macro[i][n] - count;
+      assert "entry left twice" macro[i][n] >= shift;
+      macro[i][n] := macro[i][n] - shift;
     end;
   end;
-  if append.valid & append.bin = i then
-    assert "entry left twice" append.tag >= count;
-    append.tag := append.tag - count;
+  if macro_write.valid & macro_write.bin = i then
+    for h: half_t do
+      if macro_write.mask[h] then
+        assert "entry left twice" macro_write.data[h] >= shift;
+        macro_write.data[h] := macro_write.data[h] - shift;
+      end;
+    end;
+  end;
+  for s: spill_t do
+    if store[s].valid & store[s].bin = i then
+      assert "entry left twice" store[s].value >= shift;
+      store[s].value := store[s].value - shift;
+    end;
   end;
   if read_data.valid & read_data.bin = i then
     if read_data.low >= 0 then
-      read_data.low := read_data.low - count;
+      read_data.low := read_data.low - shift;
     end;
     if read_data.high >= 0 then
-      read_data.high := read_data.high - count;
+      read_data.high := read_data.high - shift;
     end;
   end;
   if drain_out.valid & drain_out.bin = i then
     if drain_out.low >= 0 then
-      drain_out.low := drain_out.low - count;
+      drain_out.low := drain_out.low - shift;
     end;
     if drain_out.high >= 0 then
-      drain_out.high := drain_out.high - count;
+      drain_out.high := drain_out.high - shift;
     end;
   end;
   for b: buffer_t do
     if assembly[b].state != buffer_idle & assembly[b].bin = i then
       for n: slot_t do
         if n < 2 * assembly[b].words & assembly[b].slot[n] >= 0 then
-          assert "entry left twice" assembly[b].slot[n] >= count;
-          assembly[b].slot[n] := assembly[b].slot[n] - count;
+          assert "entry left twice" assembly[b].slot[n] >= shift;
+          assembly[b].slot[n] := assembly[b].slot[n] - shift;
         end;
       end;
     end;
@@ -601,8 +748,12 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
     d: drain_t;
     pick: boolean;
     popped: boolean;
-    accept: boolean;
+    action: action_t;
+    merge: spill_pick_t;
+    ready: spill_pick_t;
+    free_entry: spill_pick_t;
     flush_step: boolean;
+    scanned: boolean;
     created: boolean;
     found: boolean;
     readers: drain_count_t;
@@ -613,7 +764,16 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
     value: value_t;
   begin
     -- stage 5 decides on the registers of the cycle before any of them change
-    accept := head < head_end & entry_taken();
+    action := action_stall;
+    merge := spill_entries;
+    if head < head_end & !ended then
+      action := head_action();
+      if action = action_write then
+        merge := merge_entry(head, bin_state[head].fill);
+      end;
+    end;
+    ready := oldest_ready();
+    free_entry := store_free();
     flush_step := ended & !flushed & slot_free();
     for b: buffer_t do
       free_in[b] := buffer_free[b];
@@ -770,10 +930,15 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
     -- Stage 6, one masked write. It is checked ahead of the read of the same
     -- cycle, so a write over a word that is read in that cycle counts as an
     -- overwrite.
-    if append.valid then
-      assert "append overwrites an entry that its drain has not read"
-        macro[append.bin][append.slot] = stale;
-      macro[append.bin][append.slot] := append.tag;
+    if macro_write.valid then
+      for h: half_t do
+        if macro_write.mask[h] then
+          n := 2 * macro_write.word + h;
+          assert "append overwrites an entry that its drain has not read"
+            macro[macro_write.bin][n] = stale;
+          macro[macro_write.bin][n] := macro_write.data[h];
+        end;
+      end;
     end;
 
     -- drain path: read sampled at this edge, data registered with slot
@@ -783,7 +948,7 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
     drain_out := read_data;
     if read.valid then
       assert "read and write of one macro word in one cycle"
-        !(append.valid & append.bin = read.bin & append.slot / 2 = read.word);
+        !(macro_write.valid & macro_write.bin = read.bin & macro_write.word = read.word);
       read_data.valid := true;
       read_data.bin := read.bin;
       read_data.word := read.word;
@@ -804,6 +969,8 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
         elsif n >= fill then
           value := entry_end;
         else
+          assert "drain reads a slot before its entry is written"
+            value != stale | (read.link & n = 7);
           macro[read.bin][n] := stale;
         end;
         if half = 0 then
@@ -817,27 +984,34 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
     end;
 
     -- stage 5
-    clear_append(append);
+    clear_macro_write(macro_write);
     clear_read(read);
     pick := true;
     popped := false;
     created := false;
+    scanned := false;
 
     -- With two bins a completing append finds every slot taken only when
     -- there is one slot, and the flush only when there are fewer than four.
-    -- A cover that a size cannot reach is made true for that size.
-    if head < head_end & !ended & !accept then
-      cover "append stall" hazard(head, bin_state[head].fill / 2);
+    -- A cover that a size cannot reach is made true for that size, and so is
+    -- every cover that needs both bins.
+    if head < head_end & !ended & action != action_write then
+      cover "entry waits on an unread word" head_waits();
       cover "entry waits behind a drain that waits for its buffer"
         exists k: drain_t do drain[k].valid & !drain[k].granted & drain[k].bin = head end;
       cover "block completion waits for a drain slot"
         drain_slots > 1
-        | (completes(head) & !slot_free() & !hazard(head, bin_state[head].fill / 2));
+        | (completes(head) & !slot_free() & !head_waits());
+      cover "block completion waits for the store"
+        completes(head) & slot_free() & !head_waits();
+      cover "entry stalls with the store full"
+        action = action_stall & !completes(head);
     end;
-    if ended & !flushed & !flush_step then
-      cover "flush waits for a drain slot"
-        drain_slots > 3 | exists j: bin_t do bin_state[j].has end;
-    end;
+    cover "spilled entries of both bins"
+      bins = 1 | drain_slots = 1 | spill_entries = 1 | (store_holds(0) & store_holds(1));
+    cover "flush waits for a drain slot"
+      bins = 1 | drain_slots > 3
+      | (ended & !flushed & !flush_step & exists j: bin_t do bin_state[j].has end);
 
     -- a waiting drain takes its buffer in the cycle in which it is free
     for k: drain_t do
@@ -850,14 +1024,22 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       end;
     end;
 
-    if accept then
+    if action = action_write then
       i := head;
       n := bin_state[i].fill;
-      append.valid := true;
-      append.bin := i;
-      append.slot := n;
       assert "tag range" issued[i] < tag_limit;
-      append.tag := issued[i];
+      macro_write.valid := true;
+      macro_write.bin := i;
+      macro_write.word := n / 2;
+      macro_write.mask[n % 2] := true;
+      macro_write.data[n % 2] := entry(issued[i], n);
+      macro_write.mask[1 - n % 2] := false;
+      if merge < spill_entries then
+        macro_write.mask[1 - n % 2] := true;
+        macro_write.data[1 - n % 2] := store[merge].value;
+        remove_spill(merge);
+        cover "spilled entry written with the head" true;
+      end;
       issued[i] := issued[i] + 1;
       bin_state[i].has := true;
       if completes(i) then
@@ -870,15 +1052,34 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
         bin_state[i].fill := n + 1;
       end;
       popped := true;
+    elsif action = action_spill then
+      i := head;
+      n := bin_state[i].fill;
+      assert "tag range" issued[i] < tag_limit;
+      store[free_entry].valid := true;
+      store[free_entry].bin := i;
+      store[free_entry].word := n / 2;
+      store[free_entry].half := n % 2;
+      store[free_entry].value := entry(issued[i], n);
+      issued[i] := issued[i] + 1;
+      bin_state[i].has := true;
+      bin_state[i].fill := n + 1;
+      popped := true;
+      cover "entry spilled" true;
     elsif head = head_end & !ended then
       ended := true;
       popped := true;
     elsif flush_step then
       for j: bin_t do
-        if !created & bin_state[j].has then
-          create_drain(pending(), j, true);
-          created := true;
-          clear_bin(j);
+        if !scanned & bin_state[j].has then
+          scanned := true;
+          if flush_waits = 0 | !store_holds(j) then
+            create_drain(pending(), j, true);
+            created := true;
+            clear_bin(j);
+          else
+            cover "flush waits for the store" true;
+          end;
         end;
       end;
     end;
@@ -886,10 +1087,26 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       head := arrival;
     end;
 
+    -- A cycle without a write of the head writes the oldest ready spilled
+    -- entry. The head spilled in this cycle sits above it, so the removal
+    -- keeps the store in arrival order.
+    if action != action_write & ready < spill_entries then
+      cover "spilled entry written alone" true;
+      cover "younger spilled entry also ready"
+        spill_entries = 1 | exists s: spill_t do s > ready & store_ready(s) end;
+      macro_write.valid := true;
+      macro_write.bin := store[ready].bin;
+      macro_write.word := store[ready].word;
+      macro_write.mask[store[ready].half] := true;
+      macro_write.data[store[ready].half] := store[ready].value;
+      macro_write.mask[1 - store[ready].half] := false;
+      remove_spill(ready);
+    end;
+
     -- a new drain whose buffer is free reads word 0 in its own cycle
     if created then
       d := pending() - 1;
-      cover "all drain slots taken" !slot_free();
+      cover "all drain slots taken" bins = 1 | !slot_free();
       cover "two drains of one bin pending"
         drain_slots = 1 | exists k: drain_t do k < d & drain[k].bin = drain[d].bin end;
       if open[drain[d].buffer] & !granted_now[drain[d].buffer] then
@@ -900,7 +1117,7 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
       else
         cover "new drain waits for its buffer" true;
         cover "guard holds a buffer that the writer shows free"
-          drain_slots = 1
+          bins = 1 | drain_slots = 1
           | (free_in[drain[d].buffer] & buffer_taken[drain[d].buffer]
             & !buffer_seen_low[drain[d].buffer]);
       end;
@@ -942,7 +1159,7 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
 
     -- end of the frame in this bank
     flushed := ended & pending() = 0 & !read.valid & !read_data.valid & !drain_out.valid
-      & !append.valid;
+      & !macro_write.valid;
     for j: bin_t do
       if bin_state[j].has then
         flushed := false;
@@ -956,3 +1173,104 @@ ruleset arrival: 0 .. head_none; stall: boolean; raise: boolean do
 end;
 
 liveness "every frame ends" check_liveness = 0 | frame_done();
+
+liveness "every spilled entry is written" check_liveness = 0 | store_empty();
+
+-- entries in the macro, the stage 6 register and the store are at their own slot
+function entries_in_place(): boolean;
+begin
+  for i: bin_t do
+    for n: slot_t do
+      if macro[i][n] >= 0 & slot_of(macro[i][n]) != n then
+        return false;
+      end;
+    end;
+  end;
+  if macro_write.valid then
+    for h: half_t do
+      if macro_write.mask[h] then
+        if slot_of(macro_write.data[h]) != 2 * macro_write.word + h then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  for s: spill_t do
+    if store[s].valid then
+      if slot_of(store[s].value) != 2 * store[s].word + store[s].half then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- each entry of a partial block is held exactly once, in the macro, the
+-- stage 6 register or the store
+function partial_entries_held(): boolean;
+var
+  low: slot_t;
+  value: value_t;
+  count: 0 .. spill_entries + 2;
+begin
+  for i: bin_t do
+    low := 0;
+    if bin_state[i].first then
+      low := start_slot(i);
+    end;
+    for n: slot_t do
+      if n >= low & n < bin_state[i].fill then
+        value := entry(issued[i] - bin_state[i].fill + n, n);
+        count := 0;
+        if macro[i][n] = value then
+          count := count + 1;
+        end;
+        if macro_write.valid then
+          if macro_write.bin = i & macro_write.word = n / 2 & macro_write.mask[n % 2] then
+            if macro_write.data[n % 2] = value then
+              count := count + 1;
+            end;
+          end;
+        end;
+        for s: spill_t do
+          if store[s].valid then
+            if store[s].bin = i & store[s].word = n / 2 & store[s].half = n % 2
+              & store[s].value = value then
+              count := count + 1;
+            end;
+          end;
+        end;
+        if count != 1 then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "spilled entry lost or written twice" partial_entries_held();
+
+invariant "entry held at a slot it was not appended to" entries_in_place();
+
+invariant "store not empty when the bank reports flushed" !flushed | store_empty();
+
+-- the store holds its entries from entry 0 up, in the order in which they arrived
+function store_in_order(): boolean;
+begin
+  for s: spill_t do
+    for k: spill_t do
+      if k > s & store[k].valid then
+        if !store[s].valid then
+          return false;
+        end;
+        if store[s].bin = store[k].bin & store[s].value > store[k].value then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "store out of arrival order" store_in_order();
