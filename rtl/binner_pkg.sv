@@ -14,6 +14,8 @@ package binner_pkg;
   localparam int WORD_WIDTH = 64;
   localparam int MAX_OUTSTANDING = 64;
   localparam int BUFFERS = 3;
+  localparam int DRAIN_SLOTS = 6;
+  localparam int SPILL_ENTRIES = 6;
   localparam int BUFFER_WIDTH = 2;
   localparam int SLOTS = BANKS * BUFFERS;
   localparam int BLOCK_ID_WIDTH = 3 + BUFFER_WIDTH;

@@ -1,7 +1,9 @@
 module list_bank
   import binner_pkg::*;
 #(
-  parameter int BANK = 0
+  parameter int BANK = 0,
+  parameter int DRAINS = DRAIN_SLOTS,
+  parameter int SPILLS = SPILL_ENTRIES
 ) (
   input  logic clk,
   input  logic rst,
@@ -29,8 +31,6 @@ module list_bank
   output logic flushed,
   output logic busy
 );
-
-  localparam int DRAINS = 4;
 
   // bin state, where an empty bin holds its start slot as its fill
   logic [BINS_PER_BANK-1:0][2:0] bin_fill;
@@ -84,9 +84,17 @@ module list_bank
   logic write_valid;
   logic [BIN_WIDTH-1:0] write_bin;
   logic [1:0] write_word;
-  logic [ENTRY_WIDTH-1:0] write_entry;
+  logic [1:0][ENTRY_WIDTH-1:0] write_half;
   logic write_low;
   logic write_high;
+
+  // spill store, entries of a bin whose word still waits for its drain's read
+  logic [SPILLS-1:0] spill_valid;
+  logic [SPILLS-1:0][BIN_WIDTH-1:0] spill_bin;
+  logic [SPILLS-1:0][1:0] spill_word;
+  logic [SPILLS-1:0] spill_high;
+  logic [SPILLS-1:0][ENTRY_WIDTH-1:0] spill_entry;
+  logic [SPILLS-1:0][SPILLS-1:0] spill_older;
 
   // bin state read
   logic [BIN_WIDTH-1:0] select_bin;
@@ -148,15 +156,54 @@ module list_bank
   logic drain_start;
   logic state_write;
 
+  // spilled entries whose word every pending drain of their bin has read
+  logic [SPILLS-1:0] spill_ready;
+  logic [SPILLS-1:0] spill_merge;
+
+  always_comb begin
+    for (int s = 0; s < SPILLS; s++) begin
+      spill_ready[s] = spill_valid[s];
+      for (int d = 0; d < DRAINS; d++) begin
+        if (pending_valid[d] && pending_bin[d] == spill_bin[s] && pending_word[d] <= spill_word[s]) begin
+          spill_ready[s] = 1'b0;
+        end
+      end
+      spill_merge[s] = spill_valid[s] && spill_bin[s] == in_data.bin && spill_word[s] == select_word;
+    end
+  end
+
+  // spill store state of the selected bin
+  logic [SPILLS-1:0] spill_match;
+  logic bin_spilled;
+  logic spill_room;
+  logic [SPILLS-1:0] spill_free;
+
+  always_comb begin
+    for (int s = 0; s < SPILLS; s++) begin
+      spill_match[s] = spill_valid[s] && spill_bin[s] == select_bin;
+    end
+  end
+
+  assign bin_spilled = |spill_match;
+  assign spill_room = !(&spill_valid);
+  assign spill_free = ~spill_valid & (spill_valid + SPILLS'(1));
+
+  // A block completes only with none of its entries left in the spill store, so a drain never
+  // waits on the store, and every spilled entry of a bin is younger than its pending drains.
+  logic take_write;
+  logic take_spill;
+
   assign in_ready = in_valid && bank_on && !flush_scan && !flush_wait && !rst;
   assign is_end = in_data.entry[31:28] == 4'b0000;
   assign take_end = in_ready && is_end;
-  assign take_entry = in_ready && !is_end && !conflict && (!complete || can_start);
+  assign take_write = in_ready && !is_end && !conflict && (!complete || (can_start && !bin_spilled));
+  assign take_spill = in_ready && !is_end && conflict && !complete && spill_room;
+  assign take_entry = take_write || take_spill;
   assign in_pop = take_end || take_entry;
 
-  assign flush_start = flush_scan && select_has && can_start;
-  assign flush_advance = flush_scan && (!select_has || can_start);
-  assign drain_start = (take_entry && complete) || flush_start;
+  assign flush_start = flush_scan && select_has && can_start && !bin_spilled;
+  assign flush_advance = flush_scan && (!select_has || (can_start && !bin_spilled));
+  assign drain_start = (take_write && complete) || flush_start;
   assign state_write = take_entry || flush_start;
 
   // next bin state
@@ -202,24 +249,115 @@ module list_bank
     end
   end
 
-  // write stage
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= take_entry;
+  // oldest spilled entry that may be written
+  logic [SPILLS-1:0] spill_pick;
+  logic [SPILLS-1:0] spill_done;
+
+  always_comb begin
+    for (int i = 0; i < SPILLS; i++) begin
+      spill_pick[i] = spill_ready[i];
+      for (int j = 0; j < SPILLS; j++) begin
+        if (j != i && spill_ready[j] && spill_older[j][i]) begin
+          spill_pick[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign spill_done = take_write ? spill_merge : spill_pick;
+
+  // The write port takes the head, together with a spilled entry of the other half of its word,
+  // or else the oldest spilled entry that may be written. A spilled entry can therefore wait for
+  // a free cycle while the bank appends, which costs no rate, and its bin's next completing
+  // append waits for it.
+  logic [BIN_WIDTH-1:0] spill_pick_bin;
+  logic [1:0] spill_pick_word;
+  logic spill_pick_high;
+  logic [ENTRY_WIDTH-1:0] spill_pick_entry;
+  logic [ENTRY_WIDTH-1:0] spill_merge_entry;
+
+  always_comb begin
+    spill_pick_bin = '0;
+    spill_pick_word = '0;
+    spill_pick_high = 1'b0;
+    spill_pick_entry = '0;
+    spill_merge_entry = '0;
+    for (int s = 0; s < SPILLS; s++) begin
+      spill_pick_bin = spill_pick_bin | (spill_bin[s] & {BIN_WIDTH{spill_pick[s]}});
+      spill_pick_word = spill_pick_word | (spill_word[s] & {2{spill_pick[s]}});
+      spill_pick_high = spill_pick_high | (spill_high[s] & spill_pick[s]);
+      spill_pick_entry = spill_pick_entry | (spill_entry[s] & {ENTRY_WIDTH{spill_pick[s]}});
+      spill_merge_entry = spill_merge_entry | (spill_entry[s] & {ENTRY_WIDTH{spill_merge[s]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    write_bin <= in_data.bin;
-    write_word <= select_word;
-    write_entry <= in_data.entry;
-    write_low <= !select_fill[0];
-    write_high <= select_fill[0];
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= take_write || (|spill_ready);
+    end
   end
 
-  assign append = write_valid;
+  always_ff @(posedge clk) begin
+    if (take_write) begin
+      write_bin <= in_data.bin;
+      write_word <= select_word;
+      write_half[select_fill[0]] <= in_data.entry;
+      write_half[!select_fill[0]] <= spill_merge_entry;
+      write_low <= !select_fill[0] || (|spill_merge);
+      write_high <= select_fill[0] || (|spill_merge);
+    end else begin
+      write_bin <= spill_pick_bin;
+      write_word <= spill_pick_word;
+      write_half <= {2{spill_pick_entry}};
+      write_low <= !spill_pick_high;
+      write_high <= spill_pick_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SPILLS; s++) begin
+      if (rst) begin
+        spill_valid[s] <= 1'b0;
+      end else if (take_spill && spill_free[s]) begin
+        spill_valid[s] <= 1'b1;
+      end else if (spill_done[s]) begin
+        spill_valid[s] <= 1'b0;
+      end
+    end
+  end
+
+  // age order, where bit j of row i is set when entry i was spilled before entry j
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SPILLS; i++) begin
+      if (take_spill && spill_free[i]) begin
+        spill_older[i] <= '0;
+      end else if (take_spill) begin
+        spill_older[i] <= spill_older[i] | spill_free;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SPILLS; s++) begin
+      if (take_spill && spill_free[s]) begin
+        spill_bin[s] <= in_data.bin;
+        spill_word[s] <= select_word;
+        spill_high[s] <= select_fill[0];
+        spill_entry[s] <= in_data.entry;
+      end
+    end
+  end
+
+  // entries taken, each counted once whether written or spilled
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      append <= 1'b0;
+    end else begin
+      append <= take_entry;
+    end
+  end
 
   // drains that may read
   logic [DRAINS-1:0] pending_unread;
@@ -379,7 +517,7 @@ module list_bank
   logic [WORD_WIDTH-1:0] write_data;
   logic [WORD_WIDTH-1:0] write_mask;
 
-  assign write_data = {write_entry, write_entry};
+  assign write_data = write_half;
   assign write_mask = {{ENTRY_WIDTH{write_high}}, {ENTRY_WIDTH{write_low}}};
 
   bank_ram u_ram (
@@ -507,7 +645,7 @@ module list_bank
         end
       end
 
-      if (flush_wait && !drain_busy) begin
+      if (flush_wait && !drain_busy && !(|spill_valid)) begin
         flush_wait <= 1'b0;
         flushed <= 1'b1;
       end
@@ -519,6 +657,6 @@ module list_bank
   end
 
   // clock enable demand
-  assign busy = in_valid || write_valid || drain_busy || flush_scan || flush_wait || (|(buffer_taken & ~buffer_seen_busy));
+  assign busy = in_valid || write_valid || drain_busy || (|spill_valid) || flush_scan || flush_wait || (|(buffer_taken & ~buffer_seen_busy));
 
 endmodule

@@ -13,18 +13,22 @@ rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['fi
 
 # run-time copy of the RTL
 # Icarus 13 cannot index the outer dimension of a packed two-dimensional array with a loop
-# variable, so the copy declares the list bank's drain age matrix unpacked, which simulates the
-# same; synthesis needs it packed to keep its register names
+# variable, so the copy declares the list bank's two age matrices unpacked, which simulates the
+# same; synthesis needs them packed to keep their register names
 copy="$build/rtl_copy"
 rm -rf "$copy"
 mkdir -p "$copy/rtl"
 cp rtl/*.sv "$copy/rtl/"
-sed -i 's/^\( *\)logic \[DRAINS-1:0\]\[DRAINS-1:0\] pending_older;$/\1logic [DRAINS-1:0] pending_older [DRAINS];/' \
-  "$copy/rtl/list_bank.sv"
-if cmp -s rtl/list_bank.sv "$copy/rtl/list_bank.sv"; then
-  echo "FOURSTATE FAIL the drain age matrix declaration was not found in list_bank.sv"
-  exit 1
-fi
+for matrix in pending_older:DRAINS spill_older:SPILLS; do
+  name=${matrix%:*}
+  size=${matrix#*:}
+  sed -i "s/^\( *\)logic \[$size-1:0\]\[$size-1:0\] $name;\$/\1logic [$size-1:0] $name [$size];/" \
+    "$copy/rtl/list_bank.sv"
+  if ! grep -q "logic \[$size-1:0\] $name \[$size\];" "$copy/rtl/list_bank.sv"; then
+    echo "FOURSTATE FAIL the age matrix $name was not found in list_bank.sv"
+    exit 1
+  fi
+done
 
 # a copy with a known fault must fail
 case "${1:-}" in
