@@ -41,9 +41,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 
-# keep 10 ps of setup margin before routing, because run P7 lost 2.1 ps between global and
-# detailed route
-export SETUP_SLACK_MARGIN = 10
+# keep 30 ps of setup margin before routing, because detailed route lost 13.9 ps against global
+# route in run P8 and 20.9 ps in run P11, where an 85-sink net alone lost 13 ps
+export SETUP_SLACK_MARGIN = 30
 
 # aim repair_design 20% below the slew limits, because run P7's scan and fanout nets reached
 # 341 ps after routing where global route had estimated less than the 320 ps limit

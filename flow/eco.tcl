@@ -15,7 +15,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-source $::env(PROJECT_DIR)/flow/eco_skew.tcl
+# ECO_SKEW=0 skips the leaf balance and ECO_SWAP=0 the threshold swap, to run the full repair on a
+# database whose miss the swap alone would close
+set leaf_balance [expr {[info exists ::env(ECO_SKEW)] ? $::env(ECO_SKEW) : 1}]
+if {$leaf_balance} {
+  source $::env(PROJECT_DIR)/flow/eco_skew.tcl
+}
 
 if {[corner_slacks routed] == 0} {
   puts "eco: timing met at every corner, the database passes on as routed"
@@ -29,9 +34,10 @@ if {[corner_slacks routed] == 0} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
 set swap_margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 3}]
+set threshold_swap [expr {[info exists ::env(ECO_SWAP)] ? $::env(ECO_SWAP) : 1}]
 set db [ord::get_db]
 set swapped 0
-for {set pass 0} {$pass < 8} {incr pass} {
+for {set pass 0} {$threshold_swap && $pass < 8} {incr pass} {
   set candidates [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $swap_margin -group_path_count 1000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
@@ -77,7 +83,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
 }
 puts "eco: $swapped cells swapped to a faster threshold"
-if {[corner_slacks swapped] == 0} {
+if {$swapped > 0 && [corner_slacks swapped] == 0} {
   puts "eco: timing met at every corner after the threshold swap, no net is rerouted"
   orfs_write_db $::env(ECO_REPAIRED)
   exit
@@ -106,13 +112,24 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# parasitics for the repair
+# estimate the placement again first, because the swaps above leave their nets marked stale and
+# the repair commands refuse to start on that (EST-0104)
+# load the global routes from the guides that the database keeps, because repair_timing on a
+# routed design builds its buffer trees from them and a new session has none (RSZ-0074)
 remove_fillers
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 global_route -start_incremental
 
 # design and timing repair
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+corner_slacks repaired
 
 # legalize changed cells only
 # pad changed cells by two sites on each side, so that none abuts a cell whose pins are

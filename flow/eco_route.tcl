@@ -16,27 +16,31 @@ if {$unrouted == 0} {
 }
 puts "eco: $unrouted nets to route"
 
-# unwire a net whose pin has lost its access point and route again, because the router can stop
-# on such a pin (DRT-1231)
+# unwire the nets whose pins have lost their access points and route again, because the router
+# can stop on such a pin (DRT-1231) and one attempt can report several
 set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
 set attempts 0
 while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
   seek $log 0
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  set pin [lindex $pins end]
+  set unwired 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: [$net getName] unwired after DRT-1231 on $pin"
+    incr unwired
+  }
   incr attempts
-  if {$pin eq "" || $attempts > 5} {
+  if {$unwired == 0 || $attempts > 5} {
     error $message
   }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    error $message
-  }
-  odb::dbWire_destroy $wire
-  puts "eco: [$net getName] unwired after DRT-1231 on $pin"
 }
 close $log
 
