@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency fourstate scan idle-power clock-skew cell-report grid-share gds-layers views views-read signoff ci ci-function ci-flow
+.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers views views-read signoff ci ci-function ci-flow
 
 all: bench
 
@@ -21,6 +21,10 @@ coverage:
 # entry latency
 latency:
 	sh tests/latency/run.sh
+
+# directed stages of the spill store and the drain protocol
+directed:
+	sh tests/directed/run.sh
 
 # four-state reset check
 fourstate:
@@ -64,7 +68,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 CI_FLOW = FLOW_WORK=build/ci-flow FLOW_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow directed
 	signoff run $(CONFIG) --early build/ci-flow/results/asap7/tile_binner/base/3_3_place_gp.odb --out build/signoff/early
 
 ci-function:

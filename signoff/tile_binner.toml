@@ -64,6 +64,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# directed stages for the list bank's spill store, at the ports only
+[[extra_bench]]
+top = "directed_tb"
+files = ["tb/binner_model.sv", "tb/axi_monitor.sv", "tb/axi_lite_monitor.sv", "tests/directed/directed_stimulus.sv", "tests/directed/directed_tb.sv"]
+plusargs = ["+stage=starve", "+stage=merge", "+stage=store_full", "+stage=complete_wait", "+stage=flush_spill", "+stage=drain_wrap", "+stage=core_reset", "+stage=ctl_reset", "+stage=gate", "+stage=two_frames"]
+
 # stress rates at eight entries a primitive, held to the workload's bar
 [[goal]]
 figure = "bench_full_primitives_per_kcycle"
