@@ -532,7 +532,11 @@ from 16 lanes, and the block writer's buffers and their selection dominate its a
 ``QUEUE_DEPTH`` 4, the bottom of its range, the first routed layout (run P7) had 72,174 placed
 cells from 69,863 synthesized. The third assembly buffer of each bank adds 8,739 synthesized
 cells (78,602 in run P8), so the planned size is about 81,000 placed cells. The outline stays as
-fixed, and utilization rises from 46% to 51.5% at the floorplan.
+fixed, and utilization rises from 46% to 51.5% at the floorplan. The spill store and the two
+further drain slots of each bank take a list bank synthesized on its own from 2,068 to 4,165
+cells, and the block from 79,031 to 97,903 synthesized cells (run P14). The planned size is
+therefore about 100,000 placed cells, and utilization is 61.0% at the floorplan and 65.8% after
+placement (run P14).
 
 Timing is closed at SS (0.63 V, 100 C), TT and FF for both setup and hold. LVT is used first, which
 gives the flip-flops and the clock tree, SLVT on at most 35% of the cells, and RVT where slack
