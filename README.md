@@ -14,19 +14,27 @@ from a clean checkout of commit 3f7cac2, every stage from that commit. Its verdi
 
     SIGNOFF OPEN tile_binner (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels
 
-Every check of the sign-off command passes except one rate goal, which is open in
-signoff/pending, and all eight of the project's own checks pass (placed cells and SLVT, core skew, grid tracks,
-shapes above M7, scan flush, idle power, four-state reset, entry latency).
+The one open item of release 1.0 was the rate at eight entries a primitive at random positions
+(881.7 against 990). The RTL has since changed for release 1.1, and no full build of it has run
+yet, so no layout figure of the current RTL exists beyond placement and the clock tree (run P14):
 
-The design is described in [doc/specification.rst](doc/specification.rst), its ports and
-registers in [doc/interface.rst](doc/interface.rst), the review findings in
-[doc/design_review.rst](doc/design_review.rst), the protocol models in
-[doc/models.rst](doc/models.rst) and the notes for chip integration in
-[doc/integration.rst](doc/integration.rst). The runs are recorded in [runs/](runs/).
+- Each list bank has a six-entry spill store and six drain slots (Tile binner specification,
+  Append and drain). The bench's `test=full` gives 993.4 (seeds 1, 2 and 3: 993.4, 993.4, 992.1),
+  and signoff/pending is empty. The specification, the protocol model, a design review (findings
+  U1 to U11) and an own directed bench (`make directed`) cover the change.
+- The clock tree is balanced at the tree stage (run P12 on release 1.0's placement: 61.6, 52.5 and
+  49.1 ps of core skew after routing at SS, TT and FF, against 86.2, 77.5 and 77.0), and the
+  repairs keep 30 ps of setup margin (run P12: +13.4 ps at SS after detailed route, where run P11
+  had -10.3).
+- The ECO stage's full repair no longer stops on EST-0104 or RSZ-0074.
+- The Liberty models have early and late arcs, compared with the netlist and SPEF at SS and FF
+  (`make views`, on run P11's database).
+
+The figures below are those of run P11 (release 1.0, commit 3f7cac2) unless a row names another
+run or commit. Function figures of the current RTL come from a clean clone of commit 706018a.
 
 ## Targets and results
 
-All figures come from run P11 unless a row names another source.
 
 | Target | Requirement | Measured (run P11) | Source |
 |---|---|---|---|
@@ -35,7 +43,7 @@ All figures come from run P11 unless a row names another source.
 | Control clock | 500 MHz | met, within the figures above | `signoff run`, slack |
 | Scan shift | 100 MHz | setup +6,444 ps at SS; hold as in functional mode | `signoff run`, slack |
 | Slew and load | within Liberty's limits | 0 pins over; worst slew 296.7 ps SS, 286.7 TT, 295.4 FF (limit 320) | `signoff run`, electrical |
-| Core skew | within 80 ps | 69.4 ps at SS, 69.7 at TT, 72.1 at FF, both modes | `make clock-skew` |
+| Core skew | within 80 ps | 69.4 ps at SS, 69.7 at TT, 72.1 at FF, both modes; run P12 61.6, 52.5 and 49.1 ps with no ECO swap | `make clock-skew` |
 | Port skew | within 50 ps | `clk` 29.2 ps at SS | `signoff run`, clocks |
 | SLVT share | at most 35% of cells | 15.9% of 82,299 placed cells | `make cell-report` |
 | Idle standard-cell power | at most 15% of full load | 1.97 mW against 51.07 mW, 3.86% at TT, no clock gate toggling while idle | `make idle-power` |
@@ -43,60 +51,70 @@ All figures come from run P11 unless a row names another source.
 | Static IR drop | within 3% | VDD 1.38%, VSS 1.64% | `signoff run`, ir |
 | Shapes above M7 | none | none among 1,089,533 shapes | `make gds-layers` |
 | Grid share of M6 and M7 tracks | at most 20% | M6 7.7%, M7 12.5% | `make grid-share` |
-| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 51.6% at the floorplan, 55.9% placed, 59.3% routed | `signoff run`, placement and goals |
-| Placed cells | about 81,000 planned | 82,299 (taps, fill and decap left out), 79,031 synthesized | `signoff run`, placement and size |
+| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 51.6% at the floorplan, 55.9% placed, 59.3% routed in release 1.0; 61.0% and 65.8% in run P14 | `signoff run`, placement and goals; `make place-check` |
+| Placed cells | about 100,000 planned for release 1.1 | 82,299 routed in release 1.0 (taps, fill and decap left out), 79,031 synthesized; 97,903 synthesized and 93,058 placed in run P14 | `signoff run`, placement and size; `make place-check` |
 | DRC, LVS, routing | clean | 0 DRC violations (26,989 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
 | RTL against the final netlist | proved | 342 of 342 outputs and 16,427 of 16,433 registers proved, the other 6 in 64 random runs with no difference | `signoff run`, rtl |
 | Scan | 16 chains, flushed | 14 chains of 1,050 flops and one of 1,051 on `clk`, one of 170 on `ctl_clk`, all pass | `make scan` |
 | Four-state reset | no control output unknown | none in 279 cycles (on a run-time copy of the RTL, see Open items) | `make fourstate` |
 | Sustained rate, workload | 990 primitives per 1,000 cycles | 1,000 | `signoff run`, bench |
-| Rate at eight entries a primitive at random positions | 990 | 881.7, open | `signoff run`, goals |
-| Rate with all banks completing pairs, aligned pairs | 990 | 998.3 and 996.7 | `signoff run`, goals |
+| Rate at eight entries a primitive at random positions | 990 | 881.7 in release 1.0; 993.4 on commit 706018a (992.1 and 993.4 at seeds 2 and 3) | `signoff run`, goals; `tests/stall/run.sh` for the seeds |
+| Rate with all banks completing pairs, aligned pairs | 990 | 998.3 and 996.7 in release 1.0; 1,000 and 997.3 on commit 706018a | `signoff run`, goals |
 | Rate in grid sweeps, row and column order | 990 | 1,000 and 1,000 | `signoff run`, bench |
-| Entry latency without contention | at most 9 cycles | at most 9 cycles over 15,736 entries | `make latency` |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% | `signoff run`, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | `signoff run`, mutants |
+| Entry latency without contention | at most 9 cycles | at most 9 cycles over 15,736 entries, also on commit 706018a | `make latency` |
+| Coverage | 90% of lines and branches | 99.8% and 99.5%, also on commit 706018a | `signoff run`, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% in release 1.0; 86.7% and 90% on commit 706018a (see Open items) | `signoff run`, mutants |
 
 ## Open items
 
-- goals: 881.7 primitives per 1,000 cycles at eight entries a primitive at random positions,
-  against 990 (review finding S8, signoff/pending). Three assembly buffers a bank raised it from
-  802.1 and the all-bank-pairs rate from 816.3 to 998.3. Four and six buffers reach 935.2 and 973.2
-  in the bench, which the block's budget does not allow (Tile binner specification, Sizes and
-  margins, Block storage).
-- `signoff run --release` on run P11's build: `SIGNOFF FAIL tile_binner (not signed off): 28
-  passed; failed: goals` (runs/P11/release.txt). A release counts the pending goal as failed;
-  every other check passes, and all nine faults were planted and caught.
-- Detailed route lost 21.5 ps of setup against global route in runs P9 and P11 (13.9 ps in run
-  P8), more than the 10 ps margin of the repairs before it. The ECO stage's threshold swap closed it, but the
-  margin is to be raised at the next rebuild.
-- The clock tree builder's spread reaches 86.2 ps at SS before the ECO stage (runs P9 and P11).
-  The ECO stage balances the leaves by a threshold swap of their drivers (69.4 ps in run P11);
-  the tree itself was not changed.
-- The ECO stage's full repair (buffers and an incremental route) stops with RSZ-0074 on run P8's
-  routed database, also with the parasitics read again after the incremental global route starts;
-  runs P8 to P11 needed only its threshold swaps.
-- The four-state check simulates a run-time copy of the RTL with the drain age matrix declared
-  unpacked, because Icarus 13 cannot index the outer dimension of a packed two-dimensional array with a loop
-  variable.
-- The Liberty models give each output one clock-to-output arc along the latest path, so the min
-  clock-to-output that the read-back prints is not an earliest time (for `desc_ready` at SS it
-  reads 389.0 ps against a max of 321.6 ps). Hold across the block's edge must be checked with the
-  netlist and SPEF views (doc/integration.rst, Port timing).
-- Four mutants survive: the pointer-window select inverted in its hold path and the pointer data
-  reloaded every cycle, which change no port in a cycle that reads them, and two clock-gate
-  enable terms (the front gate held open, the head-table wait in the writer's busy term), which
-  change only power. The bench may not reach inside the design, so no bench test catches them.
+- Release 1.1 has not been built. One `make signoff` from a clean checkout of the current RTL,
+  its `signoff run --release`, a renewed runs/signoff.csv and `make views` on its database are
+  the next work. Until then no routing, timing, power, DRC or LVS figure of the spill-store RTL
+  exists. Run P14 placed it at 65.8% utilization with -45.7 ps of setup at SS and took it through
+  the clock tree (spread 62.1 ps before repair, +16.2 ps of setup after it); its global and
+  detailed routes did not finish before this record. The planned size rises to about 100,000
+  placed cells.
+- Mutants on commit 706018a: 86.7% of all (26 of 30) and 90% in control, against 93.3% in release
+  1.0. Two new survivors lie in single banks: the spill decision with `is_end` inverted in bank 3,
+  and the store's bin compare with bit 1 stuck at 1 in bank 5. The directed bench's fault patches
+  of both changes in every bank are caught, but its stages exercise only banks 0 and 1, so the
+  instance mutants survive; the stages are to run in every bank. The earlier four survivors stand
+  (the pointer-window select inverted in its hold path and the pointer data reloaded every cycle,
+  which change no port in a cycle that reads them, and two clock-gate enable terms, the front gate
+  held open and the head-table wait in the writer's busy term, which change only power).
+- A spilled entry whose word has been read waits for a free write cycle while its bank appends
+  into other bins, up to 295 cycles in `test=full` (design review finding U1). The wait ends at its
+  bin's next completion or the END flush. Giving the store the write port first costs rate
+  (971.9 to 983.0 in `test=full`), so it is not done. This is contention, outside the 9-cycle
+  latency bound.
+- The ECO stage's full repair path now runs through its repair on run P11's routed database with
+  the threshold swap off (SS setup -10.3 to +12.6 ps in the session's estimate), but its detailed
+  route of the changed nets stopped on DRT-1231 at untouched scan flops' SE pins. The stage now
+  unwires the net of every such pin that an attempt reports. A routed, extracted and signed-off
+  result of that path is still to be shown. Runs P8 to P12 needed no full repair.
+- The bank model's run with three buffers covers one spill entry only, and the run with the
+  partner bin one model bin only, to stay within five minutes (Tile binner protocol models, Left
+  out).
+- The four-state check simulates a run-time copy of the RTL with the two age matrices of the list
+  bank declared unpacked, because Icarus 13 cannot index the outer dimension of a packed
+  two-dimensional array with a loop variable.
+- The hand-off views of release 1.0 (run P11) carried one clock-to-output arc per output. The view
+  script now writes early and late arcs and compares them with the netlist and SPEF
+  (doc/integration.rst, Port timing), shown on run P11's database. Views of release 1.1 follow its
+  build.
 
 ## Closed
 
-The specification, interface document and review tables (findings R, S and T); both Murphi
-models with three buffers a bank; the RTL at full size with all twelve bench runs, coverage and
-mutants in CI; the check rtl against the final netlist; scan in 16 chains with a flush
-simulation; the balanced clock tree and core skew; repair at every sign-off corner; routing with
+The specification, interface document and review tables (findings R, S, T and U); both Murphi
+models, the bank model with the spill store; the RTL at full size with all twelve bench runs,
+coverage and mutants in CI, and the rate goal at eight entries a primitive in the bench; the own
+directed bench of the spill store; the check rtl against the final netlist; scan in 16 chains with
+a flush simulation; the clock tree balanced at the tree stage and core skew; repair at every
+sign-off corner with a setup margin that covers the detailed route's loss (run P12); routing with
 no overflow and no router, DRC or LVS violation; IR drop; power; SLVT share, grid tracks, shapes
 above M7, four-state reset and entry latency; a [[fault]] entry for each own check; the hand-off
-views with their read-back.
+views with early and late arcs and their read-back. Everything after synthesis was last shown
+together on release 1.0's RTL (run P11).
 
 ## Size
 
@@ -105,12 +123,15 @@ each of its 592 output bits from 16 lanes, and the block writer's buffers and th
 dominate its area. At `QUEUE_DEPTH` 4, the bottom of its range, the first routed layout (run P7)
 had 72,174 placed cells, which became the planned size of about 72,000. The third assembly
 buffer of each bank (review finding S8) added 8,739 synthesized cells, and run P11 routes
-82,299. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
+82,299. The spill store and six drain slots of each bank take a list bank synthesized on its own
+from 2,068 to 4,165 cells and the block to 97,903 synthesized cells (run P14), so the planned
+size of release 1.1 is about 100,000 placed cells. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
 129.600 um, given to the flow as `CORE_AREA` and `DIE_AREA`), so utilization follows the cells.
 
 The RTL was frozen at commit 5004731. Commit 25379f4 changed it for review findings S8 and S10
 and for the rtl check of run P7, and commit ea339d5 for the rtl check of run P8, with no change
-of function.
+of function. Commit 9e290a2 adds the spill store and two drain slots to each list bank for the
+rate at eight entries a primitive.
 
 ## Tools
 
@@ -125,9 +146,11 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | What CI runs on every landing: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` beside the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check, then `signoff run --early` on that database |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` and `make directed` beside the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check, then `signoff run --early` on that database |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff run --only` |
 | `make latency` | The project's own entry-latency bench |
+| `make directed` | The own directed bench of the spill store and drain protocol, with its memory-port probe (`tests/directed/run.sh --fault NAME` runs one fault patch) |
+| `sh tests/stall/run.sh 1 2 3` | `test=full` at the given seeds with a probe that charges every refused intake cycle to its first cause |
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make model` | The Murphi models (needs `rumur`) |
 | `make platform` | The run-time copy of the ASAP7 platform without M8, M9, V7, V8 and the pad layer |
@@ -135,7 +158,7 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make place-check` | Holds the placed design to the floorplan and scan targets |
 | `make scan`, `idle-power`, `clock-skew`, `cell-report`, `grid-share`, `gds-layers` | The project's own checks of the final layout |
 | `make signoff` | The level from this checkout to GDS, `signoff run` with every check in both modes, and the own checks; misses listed in signoff/pending leave it open |
-| `make views` | Hand-off views in build/views (GDS, LEF, Liberty and SPEF at SS, TT and FF one session a corner, netlist, SDC of both modes, trimmed technology LEF), then reads each back |
+| `make views` | Hand-off views in build/views (GDS, LEF, Liberty with early and late arcs and SPEF at SS, TT and FF one session a corner, netlist, SDC of both modes, trimmed technology LEF), then reads each back and compares the Liberty models with the netlist and SPEF at SS and FF |
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
 
 `build/` is scratch and is not committed. A full `make signoff` takes about four hours at eight threads
@@ -152,3 +175,15 @@ FF (one session a corner), the netlist with scan, the SDC of both modes and the 
 technology LEF, and read each back with no unmatched object and no error
 (runs/P11/views_read.txt). The port timing of the SS model against each budget is in the
 integration notes.
+
+Release 1.0 stays buildable: `git checkout 3f7cac2`, then `make signoff` from that clean checkout
+with an empty build folder rebuilds run P11 (about four hours at eight threads), and `make views`
+its views.
+
+## Release 1.1
+
+Release 1.1 carries the spill store, the tree balanced at the tree stage, the 30 ps setup margin,
+the ECO stage's repaired full path and the views with early and late arcs. It has not been built:
+its `make signoff` from one clean checkout, `signoff run --release`, the renewed
+runs/signoff.csv (`SIGNOFF_RECORD=1`) and `make views` on its database are open, and the figures
+above that name release 1.0 still stand for the layout.
