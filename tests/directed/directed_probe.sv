@@ -13,8 +13,8 @@ module directed_probe
   input logic [63:0] write_mask
 );
 
-  localparam int X_BIN = 0;
-  localparam int C_BIN = 8;
+  localparam int X_BIN = bank_bin(BANK, 0);
+  localparam int C_BIN = bank_bin(BANK, 2);
 
   // macro history of this bank's bins in the current frame
   longint unsigned written_at [BINS][$];
@@ -469,7 +469,7 @@ module directed_probe
     end
   endfunction
 
-  function automatic void point(string name);
+  function automatic void point(string name, int focus_bank);
     string stage;
     stage = directed_tb.stage;
     if (name == "frame_start") begin
@@ -478,17 +478,17 @@ module directed_probe
       frame_end();
     end
 
-    if (BANK == 0) begin
+    if (BANK == focus_bank) begin
       case ({stage, ".", name})
         "starve.end": starve_end();
-        "merge.end": merge_end();
+        "merge.bank_end": merge_end();
         "store_full.held": store_full_held();
         "store_full.released": store_full_released();
         "store_full.burst": store_full_burst();
-        "store_full.end": store_full_end();
+        "store_full.bank_end": store_full_end();
         "complete_wait.c_done": complete_wait_c();
         "flush_spill.held": flush_spill_held();
-        "flush_spill.end": flush_spill_end();
+        "flush_spill.bank_end": flush_spill_end();
         "drain_wrap.held": expect_drains(10, 4);
         "drain_wrap.end": note($sformatf("%0d drains with six waiting at once", drains_started));
         "gate.held": expect_drains(5, 4);
@@ -502,10 +502,10 @@ module directed_probe
         default: ;
       endcase
     end
-    if (BANK == 1) begin
+    if (BANK == (focus_bank + 1) % BANKS) begin
       case ({stage, ".", name})
         "complete_wait.link_held": complete_wait_link_held();
-        "complete_wait.end": complete_wait_end();
+        "complete_wait.bank_end": complete_wait_end();
         default: ;
       endcase
     end
@@ -520,7 +520,7 @@ module directed_probe
     forever begin
       @(directed_tb.point_marked);
       while (points_seen < directed_tb.points.size()) begin
-        point(directed_tb.points[points_seen]);
+        point(directed_tb.points[points_seen], directed_tb.point_banks[points_seen]);
         points_seen++;
       end
     end

@@ -3,9 +3,11 @@ module directed_tb;
   import binner_model::*;
   import directed_stimulus::*;
 
-  localparam int X_BIN = 0;
-  localparam int Y_BIN = 4;
-  localparam int C_BIN = 8;
+  // bank of the running scenario, with its bins 0, 1 and 2 as X, Y and C
+  int focus_bank;
+  int x_bin;
+  int y_bin;
+  int c_bin;
 
   // queue depth of the design as built
   localparam int QUEUE_DEPTH = 4;
@@ -300,11 +302,20 @@ module directed_tb;
   // Named points of a stage, at which the macro probe of the directed build runs its checks.
   // Every name is kept, so that the probe of each bank handles each point once.
   string points [$];
+  int point_banks [$];
   event point_marked;
 
   function automatic void mark(string name);
     points.push_back(name);
+    point_banks.push_back(focus_bank);
     -> point_marked;
+  endfunction
+
+  function automatic void focus(int bank);
+    focus_bank = bank;
+    x_bin = bank_bin(bank, 0);
+    y_bin = bank_bin(bank, 1);
+    c_bin = bank_bin(bank, 2);
   endfunction
 
   // descriptor source
@@ -683,16 +694,16 @@ module directed_tb;
     core_resetting = 0;
   endtask
 
-  // X, Y and C of bank 0 filled to slot 7, then quiet
+  // X, Y and C filled to slot 7, then quiet
   task automatic preload();
     for (int n = 0; n < 7; n++) begin
-      void'(send_single(X_BIN));
+      void'(send_single(x_bin));
     end
     for (int n = 0; n < 5; n++) begin
-      void'(send_single(Y_BIN));
+      void'(send_single(y_bin));
     end
     for (int n = 0; n < 3; n++) begin
-      void'(send_single(C_BIN));
+      void'(send_single(c_bin));
     end
     wait_sent();
     step(30);
@@ -702,16 +713,16 @@ module directed_tb;
   task automatic complete_and_follow(int count_into_c);
     p.delete();
     p.push_back(0);
-    p.push_back(send_single(X_BIN));
-    p.push_back(send_single(Y_BIN));
-    p.push_back(send_single(C_BIN));
+    p.push_back(send_single(x_bin));
+    p.push_back(send_single(y_bin));
+    p.push_back(send_single(c_bin));
     for (int n = 0; n < count_into_c; n++) begin
-      p.push_back(send_single(C_BIN));
+      p.push_back(send_single(c_bin));
     end
   endtask
 
-  function automatic int other_bank0_bin(int n);
-    return bank_bin(0, 3 + n % 29);
+  function automatic int other_bin(int n);
+    return bank_bin(focus_bank, 3 + n % 29);
   endfunction
 
   // stages
@@ -721,13 +732,13 @@ module directed_tb;
     complete_and_follow(3);
     stream.delete();
     for (int n = 0; n < 100; n++) begin
-      stream.push_back(send_single(other_bank0_bin(n), n == 99));
+      stream.push_back(send_single(other_bin(n), n == 99));
     end
     wait_sent();
     close_frame();
   endtask
 
-  task automatic stage_merge();
+  task automatic merge_bank();
     open_frame(40'h01_0000_0000);
     preload();
     complete_and_follow(8);
@@ -738,14 +749,14 @@ module directed_tb;
     close_frame();
   endtask
 
-  task automatic stage_store_full();
+  task automatic store_full_bank();
     int taken;
     x.delete();
     burst.delete();
     l2_hold = 1;
     open_frame(40'h01_0000_0000);
     for (int n = 0; n < 60; n++) begin
-      x.push_back(send_single(X_BIN));
+      x.push_back(send_single(x_bin));
     end
     step(300);
     mark("held");
@@ -777,7 +788,7 @@ module directed_tb;
     step(40);
     mark("released");
     for (int n = 0; n < 24; n++) begin
-      burst.push_back(send_single(X_BIN));
+      burst.push_back(send_single(x_bin));
     end
     wait_sent();
     step(30);
@@ -787,7 +798,7 @@ module directed_tb;
     close_frame();
   endtask
 
-  task automatic stage_complete_wait();
+  task automatic complete_wait_bank();
     open_frame(40'h01_0000_0000);
 
     // slot 6 of C spilled, and slot 7 arriving after word 3 has been read
@@ -795,18 +806,18 @@ module directed_tb;
     complete_and_follow(7);
     stream.delete();
     for (int n = 0; n < 20; n++) begin
-      stream.push_back(send_single(other_bank0_bin(n)));
+      stream.push_back(send_single(other_bin(n)));
     end
-    p.push_back(send_single(C_BIN));
+    p.push_back(send_single(c_bin));
     for (int n = 20; n < 30; n++) begin
-      stream.push_back(send_single(other_bank0_bin(n)));
+      stream.push_back(send_single(other_bin(n)));
     end
     wait_sent();
     step(40);
     mark("c_done");
 
     // block 31 of a chunk completing at slot 6 with slots 0 to 5 in the store
-    link_bin = bank_bin(1, 0);
+    link_bin = bank_bin((focus_bank + 1) % BANKS, 0);
     w.delete();
     for (int n = 0; n < 208; n++) begin
       w.push_back(send_single(link_bin));
@@ -833,12 +844,12 @@ module directed_tb;
     close_frame();
   endtask
 
-  task automatic stage_flush_spill();
+  task automatic flush_spill_bank();
     x.delete();
     l2_hold = 1;
     open_frame(40'h01_0000_0000);
     for (int n = 0; n < 42; n++) begin
-      x.push_back(send_single(X_BIN, n == 41));
+      x.push_back(send_single(x_bin, n == 41));
     end
     wait_sent();
     step(60);
@@ -846,6 +857,26 @@ module directed_tb;
     release_edge = edge_count;
     l2_hold = 0;
     close_frame();
+  endtask
+
+  // The spill store's scenarios run in every bank, one frame each, because a fault in one bank's
+  // instance shows nowhere else.
+  task automatic every_bank();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      focus(bank);
+      case (stage)
+        "merge": merge_bank();
+        "store_full": store_full_bank();
+        "complete_wait": complete_wait_bank();
+        "flush_spill": flush_spill_bank();
+        default: ;
+      endcase
+      // The probe reads the stage's queues at this point, so they must not be cleared for the
+      // next bank in the same time step.
+      mark("bank_end");
+      step();
+    end
+    focus(0);
   endtask
 
   task automatic stage_drain_wrap();
@@ -887,12 +918,12 @@ module directed_tb;
   task automatic stall_bank0(bit with_end);
     x.delete();
     for (int n = 0; n < 32; n++) begin
-      x.push_back(send_single(X_BIN));
+      x.push_back(send_single(x_bin));
     end
     void'(send_single(bin_with_start(0, 7, 0)));
     void'(send_single(bin_with_start(0, 7, 1)));
     for (int n = 32; n < 52; n++) begin
-      x.push_back(send_single(X_BIN));
+      x.push_back(send_single(x_bin));
     end
     if (with_end) begin
       send_end();
@@ -1056,6 +1087,7 @@ module directed_tb;
     core_resetting = 1;
     reset_window_end = 0;
     errors = 0;
+    focus(0);
     l2_hold = 0;
     b_latency = 10;
     b_hold_from = 32'h7FFF_FFFF;
@@ -1089,10 +1121,7 @@ module directed_tb;
 
     case (stage)
       "starve": stage_starve();
-      "merge": stage_merge();
-      "store_full": stage_store_full();
-      "complete_wait": stage_complete_wait();
-      "flush_spill": stage_flush_spill();
+      "merge", "store_full", "complete_wait", "flush_spill": every_bank();
       "drain_wrap": stage_drain_wrap();
       "core_reset": stage_core_reset();
       "ctl_reset": stage_ctl_reset();

@@ -34,6 +34,8 @@ if [ "${1:-}" = "--fault" ]; then
     flush_start_slot) stages=two_frames ;;
     spill_stalls) stages=store_full ;;
     spill_wrong_bin) stages="store_full flush_spill" ;;
+    spill_stalls_bank3) stages=store_full ;;
+    spill_wrong_bin_bank5) stages="store_full flush_spill" ;;
     *)
       echo "no fault named $fault"
       exit 2
