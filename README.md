@@ -63,7 +63,7 @@ run or commit. Function figures of the current RTL come from a clean clone of co
 | Rate in grid sweeps, row and column order | 990 | 1,000 and 1,000 | `signoff run`, bench |
 | Entry latency without contention | at most 9 cycles | at most 9 cycles over 15,736 entries, also on commit 706018a | `make latency` |
 | Coverage | 90% of lines and branches | 99.8% and 99.5%, also on commit 706018a | `signoff run`, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% in release 1.0; 86.7% and 90% on commit 706018a (see Open items) | `signoff run`, mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% in release 1.0; 93.3% and 90% on commit b3a9d18 with the directed bench as extra bench, 86.7% and 90% by the locked bench alone, which binds at a release | `signoff run`, mutants |
 
 ## Open items
 
@@ -74,14 +74,15 @@ run or commit. Function figures of the current RTL come from a clean clone of co
   the clock tree (spread 62.1 ps before repair, +16.2 ps of setup after it); its global and
   detailed routes did not finish before this record. The planned size rises to about 100,000
   placed cells.
-- Mutants on commit 706018a: 86.7% of all (26 of 30) and 90% in control, against 93.3% in release
-  1.0. Two new survivors lie in single banks: the spill decision with `is_end` inverted in bank 3,
-  and the store's bin compare with bit 1 stuck at 1 in bank 5. The directed bench's fault patches
-  of both changes in every bank are caught, but its stages exercise only banks 0 and 1, so the
-  instance mutants survive; the stages are to run in every bank. The earlier four survivors stand
-  (the pointer-window select inverted in its hold path and the pointer data reloaded every cycle,
-  which change no port in a cycle that reads them, and two clock-gate enable terms, the front gate
-  held open and the head-table wait in the writer's busy term, which change only power).
+- Mutants on commit b3a9d18: 93.3% of all (28 of 30) and 90% in control with the directed bench
+  counted as an extra bench, as in release 1.0. By the locked bench alone, which binds at a
+  release, the score over all modules is 86.7% (at least 85): two mutants of the spill store in
+  single banks (the spill decision with `is_end` inverted in bank 3, the store's bin compare with
+  bit 1 stuck at 1 in bank 5) are caught only by the directed bench's stages, which now run in
+  every bank. The earlier four survivors stand: the pointer-window select inverted in its hold
+  path and the pointer data reloaded every cycle, which change no port in a cycle that reads them,
+  and two clock-gate enable terms, the front gate held open and the head-table wait in the
+  writer's busy term, which change only power.
 - A spilled entry whose word has been read waits for a free write cycle while its bank appends
   into other bins, up to 295 cycles in `test=full` (design review finding U1). The wait ends at its
   bin's next completion or the END flush. Giving the store the write port first costs rate
