@@ -71,8 +71,9 @@ run or commit. Function figures of the current RTL come from a clean clone of co
   its `signoff run --release`, a renewed runs/signoff.csv and `make views` on its database are
   the next work. Until then no routing, timing, power, DRC or LVS figure of the spill-store RTL
   exists. Run P14 placed it at 65.8% utilization with -45.7 ps of setup at SS and took it through
-  the clock tree (spread 62.1 ps before repair, +16.2 ps of setup after it); its global and
-  detailed routes did not finish before this record. The planned size rises to about 100,000
+  the clock tree (spread 62.1 ps before repair, +16.2 ps of setup after it) and global route (no
+  overflow, M2 56.6%, +18.5 ps of setup after repair against the 30 ps margin); its detailed route
+  did not finish before this record. The planned size rises to about 100,000
   placed cells.
 - Mutants on commit b3a9d18: 93.3% of all (28 of 30) and 90% in control with the directed bench
   counted as an extra bench, as in release 1.0. By the locked bench alone, which binds at a
