@@ -89,11 +89,12 @@ run or commit. Function figures of the current RTL come from a clean clone of co
   bin's next completion or the END flush. Giving the store the write port first costs rate
   (971.9 to 983.0 in `test=full`), so it is not done. This is contention, outside the 9-cycle
   latency bound.
-- The ECO stage's full repair path now runs through its repair on run P11's routed database with
-  the threshold swap off (SS setup -10.3 to +12.6 ps in the session's estimate), but its detailed
-  route of the changed nets stopped on DRT-1231 at untouched scan flops' SE pins. The stage now
-  unwires the net of every such pin that an attempt reports. A routed, extracted and signed-off
-  result of that path is still to be shown. Runs P8 to P12 needed no full repair.
+- The ECO stage's full repair path now runs to GDS (run P15, on run P11's routed database with
+  the threshold swap off): EST-0104 and RSZ-0074 no longer stop it, and its detailed route no
+  longer stops on DRT-1231. Routing, DRC, LVS and electrical pass in sign-off, but setup at SS ends
+  at -29.2 ps against -10.3 before it, because the rerouted 85-sink select net of the crossbar's
+  skid lost 27 ps. The threshold swap stays the stage's first step; the full path is not yet
+  a net gain on a routed database.
 - The bank model's run with three buffers covers one spill entry only, and the run with the
   partner bin one model bin only, to stay within five minutes (Tile binner protocol models, Left
   out).
