@@ -16,7 +16,8 @@ from a clean checkout of commit 3f7cac2, every stage from that commit. Its verdi
 
 The one open item of release 1.0 was the rate at eight entries a primitive at random positions
 (881.7 against 990). The RTL has since changed for release 1.1, and no full build of it has run
-yet, so no layout figure of the current RTL exists beyond placement and the clock tree (run P14):
+yet, so no layout figure of the current RTL exists beyond placement, the clock tree and global
+route (run P14):
 
 - Each list bank has a six-entry spill store and six drain slots (Tile binner specification,
   Append and drain). The bench's `test=full` gives 993.4 (seeds 1, 2 and 3: 993.4, 993.4, 992.1),
@@ -26,7 +27,9 @@ yet, so no layout figure of the current RTL exists beyond placement and the cloc
   49.1 ps of core skew after routing at SS, TT and FF, against 86.2, 77.5 and 77.0), and the
   repairs keep 30 ps of setup margin (run P12: +13.4 ps at SS after detailed route, where run P11
   had -10.3).
-- The ECO stage's full repair no longer stops on EST-0104 or RSZ-0074.
+- The ECO stage's full repair no longer stops on EST-0104, RSZ-0074 or DRT-1231 and runs to GDS
+  with routing, DRC and LVS clean (run P15), but ends below its start at SS (-29.2 ps against
+  -10.3), so the threshold swap stays its first step.
 - The Liberty models have early and late arcs, compared with the netlist and SPEF at SS and FF
   (`make views`, on run P11's database).
 
@@ -56,7 +59,7 @@ run or commit. Function figures of the current RTL come from a clean clone of co
 | DRC, LVS, routing | clean | 0 DRC violations (26,989 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
 | RTL against the final netlist | proved | 342 of 342 outputs and 16,427 of 16,433 registers proved, the other 6 in 64 random runs with no difference | `signoff run`, rtl |
 | Scan | 16 chains, flushed | 14 chains of 1,050 flops and one of 1,051 on `clk`, one of 170 on `ctl_clk`, all pass | `make scan` |
-| Four-state reset | no control output unknown | none in 279 cycles (on a run-time copy of the RTL, see Open items) | `make fourstate` |
+| Four-state reset | no control output unknown | none in 279 cycles (on a run-time copy of the RTL, see Open items), also on commit 706018a | `make fourstate` |
 | Sustained rate, workload | 990 primitives per 1,000 cycles | 1,000 | `signoff run`, bench |
 | Rate at eight entries a primitive at random positions | 990 | 881.7 in release 1.0; 993.4 on commit 706018a (992.1 and 993.4 at seeds 2 and 3) | `signoff run`, goals; `tests/stall/run.sh` for the seeds |
 | Rate with all banks completing pairs, aligned pairs | 990 | 998.3 and 996.7 in release 1.0; 1,000 and 997.3 on commit 706018a | `signoff run`, goals |
