@@ -23,7 +23,7 @@ const
   flush_waits: 1;
   merge_match: 1;
 
-  -- The bank has eight drain slots. With two bins at most four drains are
+  -- The bank has six drain slots. With two bins at most four drains are
   -- pending, one block drain a bin and one final drain a bin, because a block
   -- completes only after the drain of the block before has read word 3. Four
   -- slots therefore leave out nothing.
