@@ -96,8 +96,8 @@ run or commit. Function figures of the current RTL come from a clean clone of co
   the threshold swap off): EST-0104 and RSZ-0074 no longer stop it, and its detailed route no
   longer stops on DRT-1231. Routing, DRC, LVS and electrical pass in sign-off, but setup at SS ends
   at -29.2 ps against -10.3 before it, because the rerouted 85-sink select net of the crossbar's
-  skid lost 27 ps. The threshold swap stays the stage's first step; the full path is not yet
-  a net gain on a routed database.
+  skid lost 27 ps; with a 30 ps repair margin it ends at -19.2 ps (run P16). The threshold swap
+  stays the stage's first step; the full path is not yet a net gain on a routed database.
 - The bank model's run with three buffers covers one spill entry only, and the run with the
   partner bin one model bin only, to stay within five minutes (Tile binner protocol models, Left
   out).
