@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers views views-read signoff ci ci-function ci-flow
+.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers views views-read signoff ci ci-function ci-flow ci-place-check ci-early
 
 all: bench
 
@@ -69,10 +69,17 @@ CI_FLOW = FLOW_WORK=build/ci-flow FLOW_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILIT
 
 ci:
 	$(MAKE) -j3 ci-function ci-flow directed
-	signoff run $(CONFIG) --early build/ci-flow/results/asap7/tile_binner/base/3_3_place_gp.odb --out build/signoff/early
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# the placement check and the early sign-off side by side on the placed database
 ci-flow:
+	$(MAKE) global-place $(CI_FLOW)
+	$(MAKE) -j2 ci-place-check ci-early
+
+ci-place-check:
 	$(MAKE) global-place-check $(CI_FLOW)
+
+ci-early:
+	signoff run $(CONFIG) --early build/ci-flow/results/asap7/tile_binner/base/3_3_place_gp.odb --out build/signoff/early
