@@ -90,6 +90,31 @@ if {$swapped > 0 && [corner_slacks swapped] == 0} {
 }
 
 # routed pins of every net
+# a pin is recorded by its shapes rather than its master, so that a threshold swap, which keeps
+# every shape, leaves the net as routed
+proc pin_layout {master} {
+  set name [$master getName]
+  if {![dict exists $::pin_layouts $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set shapes [lsort $shapes]
+    if {![dict exists $::layout_ids $shapes]} {
+      dict set ::layout_ids $shapes [dict size $::layout_ids]
+    }
+    dict set ::pin_layouts $name [dict get $::layout_ids $shapes]
+  }
+  return [dict get $::pin_layouts $name]
+}
+set ::pin_layouts [dict create]
+set ::layout_ids [dict create]
+
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -100,7 +125,7 @@ proc net_pins {block} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        [pin_layout [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -111,6 +136,23 @@ set routed_cells [dict create]
 foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# hold wide nets
+# the router rebuilds a net whole once one of its pins changes, and the 85-sink skid select net
+# lost 27 ps when it was routed again in run P15, so routed nets of more than 32 loads get no
+# buffer, clone or split and keep their pins through the repair
+set wide_loads 32
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getITermCount] + [$net getBTermCount] - 1 > $wide_loads} {
+    $net setDoNotTouch 1
+    lappend wide_nets $net
+  }
+}
+puts "eco: [llength $wide_nets] routed nets of more than $wide_loads loads held"
 
 # parasitics for the repair
 # estimate the placement again first, because the swaps above leave their nets marked stale and
@@ -123,30 +165,79 @@ estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# set the wide nets' wires aside
+# the global router unwires every net that a repair move touches, a threshold swap of one sink
+# included, so the wires are taken off before and put back once the pins are known to be unchanged
+set wide_wires [dict create]
+foreach net $wide_nets {
+  set wire [$net getWire]
+  $wire detach
+  dict set wide_wires [$net getName] $wire
+}
 global_route -start_incremental
 
 # design and timing repair
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# restore resized cells on wide nets
+# a threshold swap keeps every pin and stays, while a cell of another size goes back to its
+# routed master and is held, and the repair runs again around it
+set restored 0
+foreach net $wide_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name]} {
+      continue
+    }
+    set master [$db findMaster [lindex [dict get $routed_cells $name] 0]]
+    if {[pin_layout [$inst getMaster]] != [pin_layout $master]} {
+      puts "eco: $name on [$net getName] back from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      $inst setDoNotTouch 1
+      incr restored
+    }
+  }
+}
+puts "eco: $restored cells on wide nets restored to their routed size"
+if {$restored > 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
 corner_slacks repaired
+foreach net $wide_nets {
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+  }
+}
 
 # legalize changed cells only
-# pad changed cells by two sites on each side, so that none abuts a cell whose pins are
-# already wired
+# cells swapped in threshold only stay in place, and new or resized cells are padded by two sites
+# on each side, so that none abuts a cell whose pins are already wired
 set locked {}
+set swapped_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[dict exists $routed_cells $name]
-      && [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    dpl::set_padding_inst $inst 2 2
+  if {[dict exists $routed_cells $name]} {
+    lassign [dict get $routed_cells $name] master_name x y
+    if {[list $x $y] eq [$inst getLocation]
+        && [pin_layout [$db findMaster $master_name]] == [pin_layout [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      if {$master_name ne [[$inst getMaster] getName]} {
+        lappend swapped_cells $inst
+      }
+      continue
+    }
   }
+  dpl::set_padding_inst $inst 2 2
 }
 detailed_placement
 foreach inst $locked {
@@ -160,15 +251,30 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-puts "eco: $changed cells added, resized or moved"
+puts "eco: $changed cells added, resized or moved, [llength $swapped_cells] of them swapped in\
+  threshold only"
 
 # ripup of changed nets
+# a wide net whose pins changed gets its wire back before the incremental global route, so that
+# the router unwires it and frees its tracks, and the others get theirs back after it
+set repaired_pins [net_pins $block]
+dict for {name wire} $wide_wires {
+  if {[dict get $routed_pins $name] ne [dict get $repaired_pins $name]} {
+    $wire attach [$block findNet $name]
+    dict unset wide_wires $name
+  }
+}
+
 # unwire other nets with changed pins only after the incremental global route, which unwires
 # those that it found itself, because a wire removed earlier leaves its tracks counted as used
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+dict for {name wire} $wide_wires {
+  $wire attach [$block findNet $name]
+}
+puts "eco: [dict size $wide_wires] of [llength $wide_nets] wide nets keep their wires"
 set changed_nets 0
 set unwired 0
-dict for {name pins} [net_pins $block] {
+dict for {name pins} $repaired_pins {
   if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $pins} {
     continue
   }
@@ -180,5 +286,10 @@ dict for {name pins} [net_pins $block] {
   }
 }
 puts "eco: $changed_nets nets changed, $unwired of them unwired after the global route"
+foreach net $wide_nets {
+  if {[$net getWire] eq "NULL"} {
+    puts "eco: wide net [$net getName] is routed again"
+  }
+}
 
 orfs_write_db $::env(ECO_REPAIRED)
