@@ -5,7 +5,7 @@ Integration notes
 primitive descriptors from the geometry engine on ``clk``, writes per-bin lists to L2 through an
 AXI4 write master on ``clk``, and is controlled through an AXI4-Lite slave on ``ctl_clk``. The ports
 and registers are specified in the interface document (Tile binner interface). Every figure below
-names the run that gave it. Run P11 is the run of release 1.0.
+names the run that gave it. Run P17 is the run of release 1.1, and run P11 that of release 1.0.
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ Outline and pins
 The die is 213.354 um x 133.920 um, and the LEF macro has exactly this size. Data flows from west
 to east. The signal pins sit on three edges, and the north edge has none.
 
-.. list-table:: Signal pins (run P11, LEF)
+.. list-table:: Signal pins (run P17, LEF)
    :header-rows: 1
    :widths: 14 12 10 24 40
 
@@ -63,7 +63,7 @@ to east. The signal pins sit on three edges, and the north edge has none.
      - x = 3.180 to 107.628 um
      - ``csr_*``, ``scan_*``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
 
-The pin placer may use M4 and M6 on the west and east edges, and run P11 has every one of those
+The pin placer may use M4 and M6 on the west and east edges, and run P17 has every one of those
 pins on M4.
 
 Power
@@ -72,7 +72,7 @@ Power
 The supply pins are the M7 straps of the block's grid. They are vertical, 0.544 um wide, and run
 from y = 2.151 um to 131.769 um. The grid below them uses M1 and M2 rails and M5 and M6 straps.
 
-.. list-table:: Supply pins (run P11, LEF)
+.. list-table:: Supply pins (run P17, LEF)
    :header-rows: 1
    :widths: 14 12 14 20 40
 
@@ -98,7 +98,7 @@ block through the cut above M7 at the chip level, and no chip wiring can pass ov
 LEF obstructs M1 to M7 over the whole outline.
 
 The static IR drop inside the block, measured from the M7 pins with 1.5 mW for each list-bank
-macro and 1.0 mW for each pointer macro, is 1.38% on VDD and 1.64% on VSS (run P11) against a
+macro and 1.0 mW for each pointer macro, is 1.51% on VDD and 1.73% on VSS (run P17) against a
 limit of 3% per rail. The chip's own drop down to the M7 pins adds to these figures, so the chip
 must keep its share within the rest of its budget.
 
@@ -115,7 +115,7 @@ must therefore deliver both clocks to the block's pins with their edges aligned.
 delay is the mean clock arrival at the block's registers, measured on the final layout with the
 extracted parasitics of each corner.
 
-.. list-table:: Insertion delay (run P11, sign-off report)
+.. list-table:: Insertion delay (run P17, sign-off report)
    :header-rows: 1
    :widths: 20 20 20 20
 
@@ -124,21 +124,21 @@ extracted parasitics of each corner.
      - TT
      - FF
    * - ``clk``
-     - 336 ps
-     - 256 ps
-     - 211 ps
+     - 371 ps
+     - 282 ps
+     - 233 ps
    * - ``ctl_clk``
-     - 352 ps
-     - 262 ps
-     - 209 ps
+     - 374 ps
+     - 278 ps
+     - 223 ps
 
 The timing models carry the clock tree path of each clock, which the chip's clock tree uses to
-balance its own registers against the block's. The port registers of ``clk`` spread by 29 ps at
-SS, and the core skew is 69.4 ps at SS, 69.7 ps at TT and 72.1 ps at FF (run P11).
+balance its own registers against the block's. The port registers of ``clk`` spread by 20 ps at
+SS, and the core skew is 66.0 ps at SS, 69.6 ps at TT and 71.6 ps at FF (run P17).
 
 The skew between ``clk`` and ``ctl_clk`` at the pins that the block tolerates is not measured on
-its own. It is bounded by the worst hold slack of the block in the functional mode, 9.6 ps at SS
-and 7.8 ps at FF (run P11), and the chip should hold the two pins to within 7 ps of each other
+its own. It is bounded by the worst hold slack of the block in the functional mode, 31.8 ps at SS
+and 13.9 ps at FF (run P17), and the chip should hold the two pins to within 13 ps of each other
 until the crossing paths are measured separately.
 
 Resets
@@ -193,7 +193,7 @@ worst slack of a port group differs between the two by more than 3 ps, or when a
 path in either. The figures count from clock edges at the block's pins, without the chip's
 insertion delay, so they serve only this comparison.
 
-.. list-table:: Model against netlist with SPEF (run P11)
+.. list-table:: Model against netlist with SPEF (run P17)
    :header-rows: 1
    :widths: 12 24 16 16 16 16
 
@@ -205,106 +205,106 @@ insertion delay, so they serve only this comparison.
      - FF netlist
    * - ``desc_*``
      - Input setup slack
-     - 422.0 ps
-     - 422.0 ps
-     - 531.3 ps
-     - 531.3 ps
+     - 416.2 ps
+     - 416.2 ps
+     - 541.2 ps
+     - 541.2 ps
    * -
      - Input hold slack
-     - -169.4 ps
-     - -169.4 ps
-     - -157.9 ps
-     - -157.9 ps
+     - -220.7 ps
+     - -220.7 ps
+     - -176.3 ps
+     - -176.3 ps
    * -
      - Clock to output, max
-     - 676.3 ps
-     - 676.3 ps
-     - 400.5 ps
-     - 400.5 ps
+     - 646.2 ps
+     - 646.2 ps
+     - 383.0 ps
+     - 383.0 ps
    * -
      - Clock to output, min
-     - 406.8 ps
-     - 406.8 ps
-     - 257.6 ps
-     - 257.6 ps
+     - 458.1 ps
+     - 458.1 ps
+     - 277.3 ps
+     - 277.3 ps
    * - ``l2_*``
      - Input setup slack
-     - 358.1 ps
-     - 358.1 ps
-     - 348.9 ps
-     - 348.9 ps
+     - 382.2 ps
+     - 382.2 ps
+     - 419.9 ps
+     - 419.9 ps
    * -
      - Input hold slack
-     - -240.2 ps
-     - -240.2 ps
+     - -228.7 ps
+     - -228.7 ps
      - -173.1 ps
      - -173.1 ps
    * -
      - Clock to output, max
-     - 609.1 ps
-     - 609.1 ps
-     - 353.1 ps
-     - 353.1 ps
+     - 674.2 ps
+     - 674.2 ps
+     - 398.1 ps
+     - 398.1 ps
    * -
      - Clock to output, min
-     - 379.8 ps
-     - 379.8 ps
-     - 234.8 ps
-     - 234.8 ps
+     - 390.5 ps
+     - 390.5 ps
+     - 242.1 ps
+     - 242.1 ps
    * - ``csr_*``
      - Input setup slack
-     - 1111.7 ps
-     - 1111.7 ps
-     - 1179.8 ps
-     - 1179.8 ps
+     - 1,136.1 ps
+     - 1,136.1 ps
+     - 1,189.5 ps
+     - 1,189.5 ps
    * -
      - Input hold slack
-     - -279.8 ps
-     - -279.8 ps
-     - -181.9 ps
-     - -181.9 ps
+     - -311.2 ps
+     - -311.2 ps
+     - -198.8 ps
+     - -198.8 ps
    * -
      - Clock to output, max
-     - 548.8 ps
-     - 548.8 ps
-     - 305.1 ps
-     - 305.1 ps
+     - 634.1 ps
+     - 634.1 ps
+     - 348.1 ps
+     - 348.1 ps
    * -
      - Clock to output, min
-     - 424.8 ps
-     - 424.8 ps
-     - 245.1 ps
-     - 245.1 ps
+     - 469.8 ps
+     - 469.8 ps
+     - 273.8 ps
+     - 273.8 ps
    * - ``scan_*``
      - Input setup slack
-     - 365.4 ps
-     - 365.4 ps
-     - 443.6 ps
-     - 443.6 ps
+     - 401.8 ps
+     - 401.8 ps
+     - 466.5 ps
+     - 466.5 ps
    * -
      - Input hold slack
-     - -272.8 ps
-     - -272.8 ps
-     - -180.1 ps
-     - -180.1 ps
+     - -290.5 ps
+     - -290.5 ps
+     - -195.7 ps
+     - -195.7 ps
    * -
      - Clock to output, max
-     - 680.5 ps
-     - 680.5 ps
-     - 436.7 ps
-     - 436.7 ps
+     - 641.9 ps
+     - 641.9 ps
+     - 398.5 ps
+     - 398.5 ps
    * -
      - Clock to output, min
-     - 414.2 ps
-     - 414.2 ps
-     - 262.9 ps
-     - 262.9 ps
+     - 435.0 ps
+     - 435.0 ps
+     - 270.1 ps
+     - 270.1 ps
 
 The model at SS was also read back with ideal clocks and the constraints' derates, so its figures
 count from the clock at the block's registers, and each port group was held to its budget. A
 negative hold means that the input may change that long before the register clock.
 
-.. list-table:: Port timing at SS (run P11, Liberty model)
+.. list-table:: Port timing at SS (run P17, Liberty model)
    :header-rows: 1
    :widths: 12 10 10 18 18 16 16
 
@@ -318,31 +318,31 @@ negative hold means that the input may change that long before the register cloc
    * - ``desc_*``
      - ``clk``
      - 350 ps
-     - 441.4 ps, -161.7 ps
-     - 355.3 ps, 163.5 ps
-     - 528.6 ps
-     - 614.7 ps
+     - 491.3 ps, -154.1 ps
+     - 281.4 ps, 170.5 ps
+     - 478.7 ps
+     - 688.6 ps
    * - ``l2_*``
      - ``clk``
      - 550 ps
-     - 305.3 ps, -90.9 ps
-     - 288.0 ps, 136.4 ps
-     - 664.7 ps
-     - 682.0 ps
+     - 325.3 ps, -146.2 ps
+     - 309.3 ps, 103.0 ps
+     - 644.7 ps
+     - 660.7 ps
    * - ``csr_*``
      - ``ctl_clk``
      - 800 ps
-     - 396.5 ps, -88.5 ps
-     - 190.5 ps, 86.7 ps
-     - 1,573.5 ps
-     - 1,779.5 ps
+     - 393.0 ps, -78.0 ps
+     - 255.0 ps, 110.7 ps
+     - 1,577.0 ps
+     - 1,715.0 ps
    * - ``scan_*``
      - ``clk``
      - 300 ps
-     - 548.0 ps, -58.2 ps
-     - 359.4 ps, 123.6 ps
-     - 422.0 ps
-     - 610.6 ps
+     - 555.8 ps, -111.8 ps
+     - 277.1 ps, 103.2 ps
+     - 414.2 ps
+     - 692.9 ps
 
 ``desc_ready`` and ``csr_irq`` leave flip-flops. ``l2_awready`` and ``l2_wready`` reach the
 output registers' load enables in the same cycle. Some outputs are constant and have no arc in
@@ -388,7 +388,7 @@ Scan
 and 0 in functional operation. ``scan_en`` at 1 shifts. The tester drives ``clk`` and ``ctl_clk``
 at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
 
-.. list-table:: Scan chains (run P11)
+.. list-table:: Scan chains (run P17)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -398,8 +398,8 @@ at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
      - Length
    * - 0 to 14
      - ``clk``
-     - 15,751
-     - 1,050 (chains 0 to 13) or 1,051 (chain 14)
+     - 18,623
+     - 1,241 (even chains 0 to 12) or 1,242 (odd chains 1 to 13, and chain 14)
    * - 15
      - ``ctl_clk``
      - 170

@@ -1,26 +1,26 @@
 name,figure,value
-tile_binner,bench_aligned_bank_pairs_primitives_per_kcycle,996.7
-tile_binner,bench_all_bank_pairs_primitives_per_kcycle,998.3
+tile_binner,bench_aligned_bank_pairs_primitives_per_kcycle,997.3
+tile_binner,bench_all_bank_pairs_primitives_per_kcycle,1000
 tile_binner,bench_bank_pair_entries_per_kcycle,1000
 tile_binner,bench_burst_entries_per_kcycle,1000
 tile_binner,bench_cycles,5025
-tile_binner,bench_full_primitives_per_kcycle,881.7
+tile_binner,bench_full_primitives_per_kcycle,993.4
 tile_binner,bench_max_outstanding,48
 tile_binner,bench_primitives_per_kcycle,1000
 tile_binner,bench_sweep_column_primitives_per_kcycle,1000
 tile_binner,bench_sweep_raster_primitives_per_kcycle,1000
 tile_binner,bench_workload_steady_end_ns,3554
 tile_binner,bench_workload_steady_start_ns,554
-tile_binner,cell_area_um2,13114.7
+tile_binner,cell_area_um2,16034.9
 tile_binner,core_area_um2,27090.8
 tile_binner,die_area_um2,28572.4
 tile_binner,excepted_endpoints,8
 tile_binner,exceptions,12
-tile_binner,hold_slack_ns,0.004023
+tile_binner,hold_slack_ns,0.013856
 tile_binner,max_delays_ns,13
 tile_binner,period_ns,1
-tile_binner,power_mw,106.026
-tile_binner,setup_slack_ns,0.003946
-tile_binner,synth_cells,78602
-tile_binner,timed_endpoints,67305
-tile_binner,wire_length_um,675572
+tile_binner,power_mw,112.825
+tile_binner,setup_slack_ns,0.014485
+tile_binner,synth_cells,97893
+tile_binner,timed_endpoints,78753
+tile_binner,wire_length_um,733593
