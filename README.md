@@ -16,7 +16,10 @@ that commit. Its verdict is
     SIGNOFF PASS tile_binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 and all eight own checks pass. `record` is not applicable because the run wrote the renewed
-runs/signoff.csv (`SIGNOFF_RECORD=1`). @@RELEASE@@
+runs/signoff.csv (`SIGNOFF_RECORD=1`).
+`signoff run --release` on the same build gives `SIGNOFF PASS tile_binner: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`: all nine faults were planted and caught, and the
+record check passes 27 of 27 figures against the renewed file (runs/P17/release.txt).
 
 Commits after 47cec23 add the run records and change two things. CI runs the early sign-off
 beside the placement check (ef474a6). The ECO stage's full repair, which run P17 used, now keeps
@@ -154,7 +157,7 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | What CI runs on every landing: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` and `make directed` beside the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check, then `signoff run --early` on that database |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` and `make directed` beside the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff run --only` |
 | `make latency` | The project's own entry-latency bench |
 | `make directed` | The own directed bench of the spill store and drain protocol, with its memory-port probe (`tests/directed/run.sh --fault NAME` runs one fault patch) |
@@ -183,8 +186,7 @@ FAIL tile_binner (not signed off): 28 passed; failed: goals`, since a release co
 goal as failed; all nine faults were caught (runs/P11/release.txt). `make views` on that database built the GDS, the LEF abstract, Liberty and SPEF at SS, TT and
 FF (one session a corner), the netlist with scan, the SDC of both modes and the trimmed
 technology LEF, and read each back with no unmatched object and no error
-(runs/P11/views_read.txt). The port timing of the SS model against each budget is in the
-integration notes.
+(runs/P11/views_read.txt). The integration notes now give release 1.1's port timing.
 
 Release 1.0 stays buildable: `git checkout 3f7cac2`, then `make signoff` from that clean checkout
 with an empty build folder rebuilds run P11 (about four hours at eight threads), and `make views`
@@ -196,7 +198,12 @@ Release 1.1 is the layout of run P17: one `make signoff` from a clean checkout o
 beside the locked files, every stage from that commit (runs/README.rst, P17). It carries the spill
 store, the tree balanced at the tree stage, the 30 ps setup margin, the ECO stage's repaired full
 path and the views with early and late arcs. Its verdict is SIGNOFF PASS with all own checks
-passing, and it renewed runs/signoff.csv. @@RELEASE2@@ @@VIEWS@@
+passing, and it renewed runs/signoff.csv. `signoff run --release` on the same build also gives
+SIGNOFF PASS, with all nine faults caught (runs/P17/release.txt). `make views` on that database
+built the GDS, the LEF abstract, Liberty with early and late arcs and SPEF at SS, TT and FF (one
+session a corner), the netlist with scan, the SDC of both modes and the trimmed technology LEF. It
+read each back with no unmatched object and no error, and the models agree with the netlist and
+SPEF within 0.05 ps in all 16 port groups at SS and FF (runs/P17/views_read.txt).
 
 Release 1.1 stays buildable: `git checkout 47cec23`, then `make signoff` from that clean checkout
 with an empty build folder rebuilds run P17, and `make views` its views.
