@@ -8,8 +8,7 @@ module bin_walker
   output logic in_take,
   output logic window_valid,
   output logic [LANES-1:0] lane_valid,
-  output logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_entry,
-  output logic [LANES-1:0][2:0] lane_bank,
+  output logic [1:0][ENTRY_WIDTH-1:0] group_entry,
   output logic [LANES-1:0][BIN_WIDTH-1:0] lane_bin,
   input  logic hold,
   output logic busy
@@ -52,18 +51,14 @@ module bin_walker
   logic scattered;
   logic frame_end;
 
+  stream_t [1:0] window;
   logic [1:0][3:0] x_room;
   logic [1:0][3:0] y_room;
-  logic [1:0][3:0] column_on;
-  logic [1:0][3:0][3:0] column_x;
-  logic [1:0][1:0] row_on;
-  logic [1:0][1:0][3:0] row_y;
   logic [1:0][ENTRY_WIDTH-1:0] view_entry;
   logic [ENTRY_WIDTH-1:0] escape_entry;
 
   logic [LANES-1:0] valid_next;
-  logic [LANES-1:0][ENTRY_WIDTH-1:0] entry_next;
-  logic [LANES-1:0][2:0] bank_next;
+  logic [1:0][ENTRY_WIDTH-1:0] entry_next;
   logic [LANES-1:0][BIN_WIDTH-1:0] bin_next;
 
   stream_t [1:0] stepped;
@@ -139,34 +134,26 @@ module bin_walker
     end
   end
 
-  // columns and rows of each stream's window, and its next window in raster order
+  // windows on the lanes
+  // A scattered window puts its one view's bins on both lane groups, the ESCAPE below.
+  assign window[0] = current[0];
+  assign window[1] = scattered ? current[0] : current[1];
+
+  // next window of each stream in raster order
   for (genvar s = 0; s < 2; s++) begin : g_stream
-    assign x_room[s] = current[s].x_end - current[s].x;
-    assign y_room[s] = current[s].y_end - current[s].y;
-
-    assign column_on[s][0] = current[s].on;
-    assign column_x[s][0] = current[s].x;
-
-    for (genvar dx = 1; dx < 4; dx++) begin : g_column
-      assign column_on[s][dx] = current[s].on & (x_room[s] >= 4'(dx));
-      assign column_x[s][dx] = current[s].x + 4'(dx);
-    end
-
-    assign row_on[s][0] = 1'b1;
-    assign row_on[s][1] = y_room[s] != 4'd0;
-    assign row_y[s][0] = current[s].y;
-    assign row_y[s][1] = current[s].y + 4'd1;
+    assign x_room[s] = window[s].x_end - window[s].x;
+    assign y_room[s] = window[s].y_end - window[s].y;
 
     assign view_entry[s] = {current[s].kind, first_layer, last_layer, prim};
 
     always_comb begin
-      stepped[s] = current[s];
+      stepped[s] = window[s];
       if (x_room[s] >= 4'd4) begin
-        stepped[s].x = current[s].x + 4'd4;
+        stepped[s].x = window[s].x + 4'd4;
       end else begin
-        stepped[s].x = current[s].x_start;
-        stepped[s].y = current[s].y + 4'd2;
-        stepped[s].on = current[s].on & (y_room[s] >= 4'd2);
+        stepped[s].x = window[s].x_start;
+        stepped[s].y = window[s].y + 4'd2;
+        stepped[s].on = window[s].on & (y_room[s] >= 4'd2);
       end
     end
   end
@@ -187,28 +174,29 @@ module bin_walker
 
   assign escape_entry = ENTRY_ESCAPE | {16'd0, mask};
 
-  // lanes
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam int VIEW = lane / 8;
-    localparam int DX = lane % 4;
-    localparam int DY = (lane / 4) % 2;
-    localparam int SCATTERED_DX = (lane / 2) % 4;
-    localparam int SCATTERED_DY = lane / 8;
-    logic [3:0] x;
-    logic [3:0] y;
+  // lanes by bank
+  // Lane 8 s + k carries window s's bin in bank k. The window covers that bin at column
+  // (k mod 4 - x) mod 4 and row (k div 4 - y) mod 2 from its anchor, because the bank map
+  // places every bank exactly once in a 4 x 2 window.
+  for (genvar s = 0; s < 2; s++) begin : g_group
+    for (genvar k = 0; k < BANKS; k++) begin : g_bank
+      localparam int LANE = s * BANKS + k;
+      logic [1:0] dx;
+      logic dy;
+      logic [3:0] x;
+      logic [3:0] y;
 
-    assign valid_next[lane] = scattered ? column_on[0][SCATTERED_DX] & row_on[0][SCATTERED_DY] : column_on[VIEW][DX] & row_on[VIEW][DY];
-    assign x = scattered ? column_x[0][SCATTERED_DX] : column_x[VIEW][DX];
-    assign y = scattered ? row_y[0][SCATTERED_DY] : row_y[VIEW][DY];
-    assign bank_next[lane] = {y[0], x[1:0]};
-    assign bin_next[lane] = {y[3:1], x[3:2]};
-
-    if (lane % 2 == 0) begin : g_escape
-      assign entry_next[lane] = scattered ? escape_entry : view_entry[VIEW];
-    end else begin : g_entry
-      assign entry_next[lane] = scattered ? view_entry[0] : view_entry[VIEW];
+      assign dx = 2'(k % 4) - window[s].x[1:0];
+      assign dy = 1'(k / 4) ^ window[s].y[0];
+      assign x = window[s].x + 4'(dx);
+      assign y = window[s].y + 4'(dy);
+      assign valid_next[LANE] = window[s].on & (x_room[s] >= 4'(dx)) & (~dy | (y_room[s] != 4'd0));
+      assign bin_next[LANE] = {y[3:1], x[3:2]};
     end
   end
+
+  assign entry_next[0] = scattered ? escape_entry : view_entry[0];
+  assign entry_next[1] = scattered ? view_entry[0] : view_entry[1];
 
   // walk state
   always_ff @(posedge clk) begin
@@ -247,8 +235,7 @@ module bin_walker
 
   always_ff @(posedge clk) begin
     if (load) begin
-      lane_entry <= entry_next;
-      lane_bank <= bank_next;
+      group_entry <= entry_next;
       lane_bin <= bin_next;
     end
   end

@@ -5,8 +5,7 @@ module crossbar
   input  logic rst,
   input  logic window_valid,
   input  logic [LANES-1:0] lane_valid,
-  input  logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_entry,
-  input  logic [LANES-1:0][2:0] lane_bank,
+  input  logic [1:0][ENTRY_WIDTH-1:0] group_entry,
   input  logic [LANES-1:0][BIN_WIDTH-1:0] lane_bin,
   output logic hold,
   output logic [BANKS-1:0][1:0] queue_write,
@@ -17,44 +16,25 @@ module crossbar
 
   logic hold_q;
   logic [LANES-1:0] skid_valid;
-  logic [LANES-1:0][2:0] skid_bank;
-  queue_entry_t [LANES-1:0] skid_data;
+  logic [1:0][ENTRY_WIDTH-1:0] skid_entry;
+  logic [LANES-1:0][BIN_WIDTH-1:0] skid_bin;
 
   // source lanes
   logic [LANES-1:0] source_valid;
-  logic [LANES-1:0][2:0] source_bank;
-  queue_entry_t [LANES-1:0] source_data;
+  logic [1:0][ENTRY_WIDTH-1:0] source_entry;
+  logic [LANES-1:0][BIN_WIDTH-1:0] source_bin;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      if (hold_q) begin
-        source_valid[i] = skid_valid[i];
-        source_bank[i] = skid_bank[i];
-        source_data[i] = skid_data[i];
-      end else begin
-        source_valid[i] = window_valid & lane_valid[i];
-        source_bank[i] = lane_bank[i];
-        source_data[i] = {lane_bin[i], lane_entry[i]};
-      end
-    end
-  end
+  assign source_valid = hold_q ? skid_valid : lane_valid & {LANES{window_valid}};
+  assign source_entry = hold_q ? skid_entry : group_entry;
+  assign source_bin = hold_q ? skid_bin : lane_bin;
 
-  // requests by bank
-  logic [BANKS-1:0][LANES-1:0] request;
-
-  for (genvar k = 0; k < BANKS; k++) begin : g_request
-    for (genvar i = 0; i < LANES; i++) begin : g_lane
-      assign request[k][i] = source_valid[i] & (source_bank[i] == 3'(k));
-    end
-  end
-
-  // concentrators
-  logic [BANKS-1:0][LANES-1:0] grant;
+  // concentrators, lane k and lane 8 + k for bank k
+  logic [BANKS-1:0][1:0] grant;
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     concentrator u_concentrator (
-      .request   (request[k]),
-      .lane_data (source_data),
+      .request   ({source_valid[BANKS+k], source_valid[k]}),
+      .lane_data ({{source_bin[BANKS+k], source_entry[1]}, {source_bin[k], source_entry[0]}}),
       .space     (queue_space[k]),
       .grant     (grant[k]),
       .write     (queue_write[k]),
@@ -66,11 +46,9 @@ module crossbar
   logic [LANES-1:0] granted;
   logic [LANES-1:0] refused;
 
-  always_comb begin
-    granted = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      granted = granted | grant[k];
-    end
+  for (genvar k = 0; k < BANKS; k++) begin : g_granted
+    assign granted[k] = grant[k][0];
+    assign granted[BANKS+k] = grant[k][1];
   end
 
   assign refused = source_valid & ~granted;
@@ -88,8 +66,8 @@ module crossbar
 
   // The skid reloads its own contents while hold is set, so it needs no load enable.
   always_ff @(posedge clk) begin
-    skid_bank <= source_bank;
-    skid_data <= source_data;
+    skid_entry <= source_entry;
+    skid_bin <= source_bin;
   end
 
   // hold is set exactly while a skid lane is valid

@@ -154,8 +154,7 @@ module tile_binner
   // walker to crossbar
   logic window_valid;
   logic [LANES-1:0] lane_valid;
-  logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_entry;
-  logic [LANES-1:0][2:0] lane_bank;
+  logic [1:0][ENTRY_WIDTH-1:0] group_entry;
   logic [LANES-1:0][BIN_WIDTH-1:0] lane_bin;
   logic crossbar_hold;
   logic walker_busy;
@@ -168,8 +167,7 @@ module tile_binner
     .in_take     (walker_take),
     .window_valid(window_valid),
     .lane_valid  (lane_valid),
-    .lane_entry  (lane_entry),
-    .lane_bank   (lane_bank),
+    .group_entry (group_entry),
     .lane_bin    (lane_bin),
     .hold        (crossbar_hold),
     .busy        (walker_busy)
@@ -186,8 +184,7 @@ module tile_binner
     .rst         (core_rst),
     .window_valid(window_valid),
     .lane_valid  (lane_valid),
-    .lane_entry  (lane_entry),
-    .lane_bank   (lane_bank),
+    .group_entry (group_entry),
     .lane_bin    (lane_bin),
     .hold        (crossbar_hold),
     .queue_write (queue_write),

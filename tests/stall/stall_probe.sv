@@ -309,7 +309,6 @@ module stall_probe
   input  logic hold,
   input  logic [LANES-1:0] skid_valid,
   input  logic [LANES-1:0] refused,
-  input  logic [LANES-1:0][2:0] source_bank,
   input  logic [BANKS-1:0][1:0] queue_space,
 
   // banks
@@ -508,11 +507,11 @@ module stall_probe
         now.front = 3'(FRONT_UNKNOWN);
       end
 
-      // lanes refused now, by bank
+      // lanes refused now, by bank, lane i serving bank i mod 8
       for (int i = 0; i < LANES; i++) begin
         if (refused[i]) begin
-          now.refused_mask[source_bank[i]] = 1'b1;
-          now.refused_count[source_bank[i]] = now.refused_count[source_bank[i]] + 2'd1;
+          now.refused_mask[i % BANKS] = 1'b1;
+          now.refused_count[i % BANKS] = now.refused_count[i % BANKS] + 2'd1;
         end
       end
 
@@ -1047,7 +1046,6 @@ bind tile_binner stall_probe probe (
   .hold            (crossbar_hold),
   .skid_valid      (u_crossbar.skid_valid),
   .refused         (u_crossbar.refused),
-  .source_bank     (u_crossbar.source_bank),
   .queue_space     (queue_space),
   .bank_report     ({g_bank[7].u_bank.tap.report, g_bank[6].u_bank.tap.report,
                      g_bank[5].u_bank.tap.report, g_bank[4].u_bank.tap.report,
