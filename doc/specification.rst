@@ -40,7 +40,8 @@ full. The block writer assigns each block its place in the bin's list and writes
      - Layer mask to range code or escape, pixel boxes to bin ranges, coincidence test
    * - 2
      - bin walker
-     - One 4 x 2 window of each view onto 16 lanes, each with its entry, bank and bin within bank
+     - One 4 x 2 window of each view onto 16 lanes, lanes k and 8 + k for bank k, each with its
+       bin within bank
    * - 3
      - crossbar
      - Each bank's concentrator grants up to two lanes against its queue's free space, and the
@@ -65,7 +66,9 @@ Bins and banks
 The grid has 16 x 16 bins. Bin (x, y) belongs to bank x[1:0] + 4 y[0] and is bin {y[3:1],
 x[3:2]} of that bank. Any 4 x 2 window then reaches each bank at most once, so one view sends at
 most one entry to a bank in each cycle and two views, or an ESCAPE and its entry, at most two.
-Each bank holds 32 bins.
+Each bank holds 32 bins. In a window anchored at bin (x, y), the bin of bank k lies in column
+(k mod 4 - x) mod 4 and row (k div 4 - y) mod 2 of the window, so the anchor alone gives each
+bank's bin.
 
 A bin's first block of a frame starts at slot (y[3:1] + 2 x[3:2]) mod 8. Bins swept in the same
 order, by rows or by columns, then complete their blocks in eight phases. Without the stagger, a
@@ -93,13 +96,25 @@ Bin walker
    needs more windows. After the frame's last primitive it issues a flush window that carries an
    END to every bank.
 
+   The lanes are indexed by bank. Lane k carries bank k's bin of view 0, or of both views when
+   they coincide, and lane 8 + k carries bank k's bin of view 1. In a scattered window lane k
+   carries the ESCAPE and lane 8 + k the entry of the one view issued. A lane's valid bit and bin
+   within bank follow from its view's anchor and box at the column and row of bank k (Bins and
+   banks). Lanes 0 to 7 thus carry one entry and lanes 8 to 15 another, and the window register
+   holds two 32-bit entries, 16 valid bits and 16 bins. The flush window is a window at bin
+   (0, 0) whose entry is END, so lane k is valid for every bank k with bin 0.
+
 Crossbar
-   Sixteen lanes in, eight banks out, two queue write ports a bank. Each bank's concentrator
-   grants requests in lane order up to the queue's free space at the start of the cycle. Refused
-   lanes wait in a one-window skid register and set a registered hold bit. The hold bit is the
-   crossbar's ready: the walker's window is taken only in a cycle in which the bit is clear, and
-   while it is set only the skid is granted. A window is never taken while older lanes wait, so
-   one skid window is enough, and no entry overtakes an older one for the same bank.
+   Sixteen lanes in, eight banks out, two queue write ports a bank. Since the lanes are indexed
+   by bank, the concentrator of bank k takes requests only from lanes k and 8 + k. Port 0 takes
+   lane k when it is valid and otherwise lane 8 + k, and port 1 takes lane 8 + k when both are
+   valid, up to the queue's free space at the start of the cycle. This is lane order, so view 0
+   goes before view 1 in one bank and an ESCAPE before its entry. Refused lanes wait in a
+   one-window skid register, which holds the same two entries, valid bits and bins as the window
+   register, and set a registered hold bit. The hold bit is the crossbar's ready: the walker's
+   window is taken only in a cycle in which the bit is clear, and while it is set only the skid
+   is granted. A window is never taken while older lanes wait, so one skid window is enough, and
+   no entry overtakes an older one for the same bank.
 
 Bank queue
    ``QUEUE_DEPTH`` entries of 37 bits (entry and bin within bank), two writes and one read a
@@ -454,6 +469,13 @@ Sizes and margins
        leaves 1,200 ps of the 2,000 ps ``ctl_clk`` period.
    * - Landing buffer
      - Two entries: one cycle across, one cycle for the registered ready
+   * - Crossbar selection
+     - A window reaches each bank at most once per view, and the walker places bank k's bins on
+       lanes k and 8 + k. Each of the 592 queue write bits (8 banks x 2 ports x 37 bits) is then
+       chosen from two lanes, where a selection by bank from any lane would take 16. A window
+       carries at most two distinct entries (each view's, or an ESCAPE and its entry), so the
+       window register and the skid each hold 2 x 32 entry bits, 16 valid bits and 16 x 5 bin
+       bits. With the hold bit the crossbar has 161 flip-flops.
    * - Outstanding writes
      - 64: a response 48 cycles after its data at one block a cycle needs 48, and a W beat that
        lags its address beat holds its place for a few more
@@ -527,7 +549,7 @@ A queue entry of depth adds about 8 x 37 flip-flops and their ports, about 1,100
 ``QUEUE_DEPTH`` is set from the first synthesis to bring the placed cells nearest 50,000. The
 choice and the counts by unit are recorded in the run records.
 
-The units came out larger than these estimates: the crossbar selects each of its 592 output bits
+The units came out larger than these estimates: the crossbar selected each of its 592 output bits
 from 16 lanes, and the block writer's buffers and their selection dominate its area. At
 ``QUEUE_DEPTH`` 4, the bottom of its range, the first routed layout (run P7) had 72,174 placed
 cells from 69,863 synthesized. The third assembly buffer of each bank adds 8,739 synthesized
@@ -537,6 +559,28 @@ further drain slots of each bank take a list bank synthesized on its own from 2,
 cells, and the block from 79,031 to 97,903 synthesized cells (run P14). The planned size is
 therefore about 100,000 placed cells, and utilization is 61.0% at the floorplan and 65.8% after
 placement (run P14).
+
+With the lanes indexed by bank (Crossbar selection above), the crossbar with its concentrators
+falls from 8,487 cells and 657 flip-flops to 1,205 and 161, the walker from 1,320 cells and 252
+flip-flops to 1,162 and 204, and the whole block from 79,224 cells and 18,793 flip-flops to 72,415
+and 18,249, with the same behaviour at every port in every cycle. These counts come from the
+script below, not from the flow, whose synthesis gave 97,893 cells for the same block in run P17,
+so they compare versions rather than predict the placed size. It maps onto the kit's LVT Liberty
+files at SS (the AO, INVBUF, OA, SIMPLE and SEQ sets, decompressed into the build folder), with
+the flow's do-not-use cells left out and the macro as a black box:
+
+.. code-block:: tcl
+
+   foreach file $liberty { read_liberty -lib -overwrite $file }
+   read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $top \
+     --blackboxed-module fakeregfile_128x64 {*}$design_files
+   setattr -unset init
+   hierarchy -check -top $top
+   synth -top $top -flatten
+   dfflibmap -liberty $seq_liberty {*}$dont_use
+   abc -D 1000 {*}$abc_liberty {*}$dont_use
+   opt_clean -purge
+   stat {*}$abc_liberty
 
 Timing is closed at SS (0.63 V, 100 C), TT and FF for both setup and hold. LVT is used first, which
 gives the flip-flops and the clock tree, SLVT on at most 35% of the cells, and RVT where slack
