@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers views views-read signoff ci ci-function ci-flow ci-place-check ci-early
+.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff ci ci-function ci-flow ci-place-check ci-early
 
 all: bench
 
@@ -45,6 +45,16 @@ cell-report: $(FLOW_RESULTS)/6_final.odb
 
 grid-share: $(FLOW_RESULTS)/6_final.odb
 	GRID_ODB=$< openroad -no_init -no_splash -exit -threads 2 scripts/grid_share_final.tcl
+
+# cells by unit and by class, and power by class, for the specification's budget
+# the idle power run must come first, since its workload activity is reused
+budget: $(FLOW_RESULTS)/6_final.odb
+	sh scripts/budget/run.sh build . build/budget
+
+# synthesized cells by unit alone, from a synthesis that keeps the hierarchy
+unit-cells:
+	sh scripts/budget/synth_hier.sh . build/hier
+	python3 scripts/budget/unit_budget.py build/hier/results/asap7/tile_binner/base/1_2_yosys.v build/platform/asap7_m7/lib/NLDM
 
 gds-layers: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_layers.py $<
