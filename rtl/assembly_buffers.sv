@@ -3,6 +3,7 @@ module assembly_buffers
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic frame_clear,
 
   // word writes, one port a bank
@@ -106,12 +107,27 @@ module assembly_buffers
         end
       end
 
+      // Each buffer's words, index, bin and link flag run on a clock gate of their own, which
+      // opens only in the cycles that write or clear them, because a buffer holds its block far
+      // longer than it is written and these flip-flops are most of the writer's clock load.
+      logic buffer_enable;
+      logic buffer_clk;
+
+      assign buffer_enable = !keep[k][b] || (|word_write[k][b]) || link_write[k][b] || index_write[k][b];
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (buffer_enable),
+        .test_enable(test_enable),
+        .gated_clk  (buffer_clk)
+      );
+
       // A buffer is cleared at reset and at its release, and its words and index are then ORed
       // in once, so a bit costs one AND-OR gate instead of a hold multiplexer. The release comes
       // from flops a cycle after the block was copied out, and no drain reaches the buffer before
       // the bank has seen it free. On a link block the drain leaves slot 7 clear for the LINK,
       // which goes in at the pointer grant, before or after the drain's last word.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge buffer_clk) begin
         for (int w = 0; w < 3; w++) begin
           data[k][b][w] <= (data[k][b][w] & {WORD_WIDTH{keep[k][b]}})
                          | (write_data[k] & {WORD_WIDTH{word_write[k][b][w]}});
@@ -126,7 +142,7 @@ module assembly_buffers
       end
 
       // bin and link flag of each block
-      always_ff @(posedge clk) begin
+      always_ff @(posedge buffer_clk) begin
         if (word_write[k][b][0]) begin
           bin[k][b] <= write_bin[k];
           link[k][b] <= write_link[k];
