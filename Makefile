@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff ci ci-function ci-flow ci-place-check ci-early
+.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff ci ci-function ci-flow ci-directed ci-place-check ci-early
 
 all: bench
 
@@ -77,16 +77,21 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 # and constraint checks unchanged (that database never feeds the layout stages)
 CI_FLOW = FLOW_WORK=build/ci-flow FLOW_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
 
+# each branch prints its own time, so that the longest one is known from the log
+CI_TIMED = start=$$(date +%s); trap 'echo "ci branch $@: $$(($$(date +%s) - start)) s"' EXIT;
+
 ci:
-	$(MAKE) -j3 ci-function ci-flow directed
+	$(MAKE) -j3 ci-function ci-flow ci-directed
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	@$(CI_TIMED) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # the placement check and the early sign-off side by side on the placed database
 ci-flow:
-	$(MAKE) global-place $(CI_FLOW)
-	$(MAKE) -j2 ci-place-check ci-early
+	@$(CI_TIMED) $(MAKE) global-place $(CI_FLOW) && $(MAKE) -j2 ci-place-check ci-early
+
+ci-directed:
+	@$(CI_TIMED) sh tests/directed/run.sh
 
 ci-place-check:
 	$(MAKE) global-place-check $(CI_FLOW)

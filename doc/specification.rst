@@ -370,6 +370,18 @@ for the edge at which its first input arrives. Signals that cross into a gated u
 levels held until taken or come with such a look-ahead. Every gate closes once its units are idle,
 and at idle every gate is closed.
 
+Below the writer's gate each of the 24 assembly buffers has a gate of its own
+(``u_writer.u_buffers.g_bank[k].g_buffer[b].u_gate``) for its 256 data bits, its 32-bit index,
+its bin and its link flag. These 7,208 flip-flops are about 39% of the block's, and a buffer is
+written in at most seven cycles of each block that it holds (four words, the LINK, the index and
+the clear at its release), while a block holds its buffer about 15 cycles on average at eight
+entries a primitive (``test=full``, seed 1, counted by the stall probe). The gate's enable is the buffer's own
+write or clear in the same cycle (a word write, the LINK, the index, reset or release), since a
+gate this close to its flip-flops needs no look-ahead. A buffer gate changes no cycle of the
+behaviour, because a buffer's flip-flops hold their value in every cycle that the gate skips. The
+buffer's state bits (free, pointed, indexed, complete, sent) stay on the writer's clock. In scan
+mode every buffer gate is open like the others.
+
 Idle is the state between frames: both resets done, the registers written as for a frame, no
 START, no descriptor, and both clocks running. Its standard-cell power may be at most 15% of that
 of the workload at TT. ``scripts/idle_power/run.sh`` simulates both on the final netlist, takes the
@@ -506,44 +518,113 @@ Sizes and margins
        four entries and six slots 985.5 to 993.4, and four entries and four slots 963 to 979 (run
        records, Stall budget). Each bank grows from about 2,100 to 4,200 cells, mostly for the
        store's compares against the drain slots and its selection of entries.
+       Blocks that wait in the macro behind the drain slots do not make the third buffer
+       unnecessary. A block holds its buffer in the writer about 15 cycles on average in
+       ``test=full``, seed 1 (3.8 filling, 3.9 waiting for the pointer arbiter, 2.6 in the pointer
+       pipeline, 3.6 waiting for the L2 port and 1 loading, and 3 more from the bank's claim to
+       its first word), and both the pointer pipeline and the L2 port take one block a
+       cycle. With two buffers a bank ``test=full`` gives 984.7, 983.8 and 986.8 at seeds 1 to 3
+       and the two bank-pair runs 894.2 and 888.6. Claiming the buffer in the writer at the
+       drain's word-0 read, so that the pointer pipeline runs while the words are in flight,
+       saves only 0.3 cycles a block (987.7 to 989.4, pairs 914.6 and 915.8), and eight drain
+       slots and eight spill entries a bank lift ``test=full`` to 995.1, 990.8 and 991.6 but
+       leave the pairs at 894.2 and 888.6 for 8,200 more cells than the third buffer saves. In
+       the pair case 16 aligned blocks leave over 16 cycles, so a bank's second block holds its
+       buffer up to about 26 cycles while the bank needs two buffers again after 16, which takes
+       about 23 to 24 buffers over the block, three a bank or a shared pool of the same size
+       (run records, Two buffers a bank).
    * - Hold on macro inputs
      - 1,440 inputs with 50 ps of hold each, about one delay cell an input, placed in the 4 um halo
        on the pin side
 
-.. list-table:: Cell budget (estimates)
+.. list-table:: Cell budget
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 13 13 13 13 14
 
    * - Unit
-     - Flip-flops
-     - Cells
+     - Flip-flops, estimate
+     - Cells, estimate
+     - Flip-flops, release 1.1
+     - Cells, release 1.1
+     - Cells, release 1.2
    * - intake
      - 260
      - 700
+     - 261
+     - 1,302
+     - 
    * - entry coder
      - 150
      - 1,200
+     - 84
+     - 632
+     - 
    * - bin walker
      - 900
      - 5,000
+     - 252
+     - 2,083
+     - 
    * - crossbar with skid
      - 700
      - 8,000
-   * - bank queues (depth 8)
+     - 657
+     - 11,858
+     - 
+   * - bank queues (depth 8 estimated, 4 built)
      - 2,400
      - 9,000
-   * - list banks with landing buffers
+     - 1,256
+     - 6,928
+     - 
+   * - landing buffers
+     - 
+     - 
+     - 616
+     - 2,488
+     - 
+   * - list banks (estimated with landing buffers)
      - 3,200
      - 11,500
-   * - block writer
+     - 7,112
+     - 43,357
+     - 
+   * - block writer with its buffers
      - 5,000
      - 12,000
+     - 7,657
+     - 34,577
+     - 
+   * - table and pipeline (estimated in the block writer)
+     - 
+     - 
+     - 576
+     - 4,579
+     - 
    * - control
      - 500
      - 2,000
+     - 334
+     - 2,167
+     - 
+   * - clock gates and resets
+     - 
+     - 
+     - 14
+     - 54
+     - 
    * - synthesized
      - about 12,900
      - about 49,400
+     - 18,819
+     - 110,047
+     - 
+
+The release columns are measured with ``make unit-cells`` (``scripts/budget``), which runs the
+flow's synthesis with every module kept, so that each unit's cells stay in its own module. That
+synthesis has about 12% more cells than the flow's flat one (110,047 against 97,893 for release
+1.1), mostly buffers, which placement removes, and inverters at module ports. Cells other than
+buffers and inverters differ by 1%.
 
 A queue entry of depth adds about 8 x 37 flip-flops and their ports, about 1,100 cells, so
 ``QUEUE_DEPTH`` is set from the first synthesis to bring the placed cells nearest 50,000. The

@@ -359,6 +359,17 @@ module stall_probe
 
   cycle_t record[$];
 
+  // buffer cycles by state over the whole run, for the block storage budget
+  longint buffer_phase[BUFFER_CAUSES];
+
+  initial buffer_phase = '{default: 0};
+
+  final begin
+    for (int c = 0; c < BUFFER_CAUSES; c++) begin
+      $display("STALL buffer cycles %-30s %0d", buffer_name(c), buffer_phase[c]);
+    end
+  end
+
   // buffer state in the writer
   function automatic int buffer_cause(int k, int b, logic handoff);
     int slot;
@@ -527,6 +538,7 @@ module stall_probe
         now.waiting_bins[k] = bank_report[k].waiting_bins;
         for (int b = 0; b < BUFFERS; b++) begin
           now.buffers_held[k] = now.buffers_held[k] + 2'(!buffer_free[k][b]);
+          buffer_phase[buffer_cause(k, b, 1'b0)]++;
         end
 
         // root of the current stall of this bank's entry
