@@ -156,18 +156,19 @@ module list_bank
   logic drain_start;
   logic state_write;
 
-  // spilled entries whose word every pending drain of their bin has read
+  // A bin with a spilled entry has no pending drain other than the one whose unread word caused
+  // the spill, because a completing append needs no pending drain of its bin and no drain starts
+  // for a bin with spilled entries. The entry may therefore be written from the cycle after that
+  // drain reads its word, which is the first cycle in which the read stage holds its bin and word.
   logic [SPILLS-1:0] spill_ready;
   logic [SPILLS-1:0] spill_merge;
+  logic [SPILLS-1:0] spill_reading;
+  logic [SPILLS-1:0] spill_read;
 
   always_comb begin
     for (int s = 0; s < SPILLS; s++) begin
-      spill_ready[s] = spill_valid[s];
-      for (int d = 0; d < DRAINS; d++) begin
-        if (pending_valid[d] && pending_bin[d] == spill_bin[s] && pending_word[d] <= spill_word[s]) begin
-          spill_ready[s] = 1'b0;
-        end
-      end
+      spill_reading[s] = read_valid && read_bin == spill_bin[s] && read_word == spill_word[s];
+      spill_ready[s] = spill_valid[s] && (spill_read[s] || spill_reading[s]);
       spill_merge[s] = spill_valid[s] && spill_bin[s] == in_data.bin && spill_word[s] == select_word;
     end
   end
@@ -187,6 +188,17 @@ module list_bank
   assign bin_spilled = |spill_match;
   assign spill_room = !(&spill_valid);
   assign spill_free = ~spill_valid & (spill_valid + SPILLS'(1));
+
+  // a free entry is cleared in every cycle, so the late spill decision stays off this flag
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SPILLS; s++) begin
+      if (spill_free[s]) begin
+        spill_read[s] <= 1'b0;
+      end else if (spill_reading[s]) begin
+        spill_read[s] <= 1'b1;
+      end
+    end
+  end
 
   // A block completes only with none of its entries left in the spill store, so a drain never
   // waits on the store, and every spilled entry of a bin is younger than its pending drains.
