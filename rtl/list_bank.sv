@@ -32,6 +32,14 @@ module list_bank
   output logic busy
 );
 
+  // age orders keep one bit for each pair of entries
+  localparam int DRAIN_PAIRS = DRAINS * (DRAINS - 1) / 2;
+  localparam int SPILL_PAIRS = SPILLS * (SPILLS - 1) / 2;
+
+  function automatic int pair(input int size, input int lower, input int upper);
+    return lower * size - lower * (lower + 1) / 2 + upper - lower - 1;
+  endfunction
+
   // bin state, where an empty bin holds its start slot as its fill
   logic [BINS_PER_BANK-1:0][2:0] bin_fill;
   logic [BINS_PER_BANK-1:0][4:0] bin_block;
@@ -51,6 +59,7 @@ module list_bank
   logic [DRAINS-1:0] pending_link;
   logic [DRAINS-1:0] pending_final;
   logic [DRAINS-1:0][2:0] pending_fill;
+  logic [DRAIN_PAIRS-1:0] pending_age;
   logic [DRAINS-1:0][DRAINS-1:0] pending_older;
   logic [BUFFER_WIDTH-1:0] next_buffer;
 
@@ -94,6 +103,7 @@ module list_bank
   logic [SPILLS-1:0][1:0] spill_word;
   logic [SPILLS-1:0] spill_high;
   logic [SPILLS-1:0][ENTRY_WIDTH-1:0] spill_entry;
+  logic [SPILL_PAIRS-1:0] spill_age;
   logic [SPILLS-1:0][SPILLS-1:0] spill_older;
 
   // bin state read
@@ -261,6 +271,21 @@ module list_bank
     end
   end
 
+  // row i, bit j set when entry i is older than entry j, for valid entries
+  always_comb begin
+    for (int i = 0; i < SPILLS; i++) begin
+      for (int j = 0; j < SPILLS; j++) begin
+        if (i < j) begin
+          spill_older[i][j] = spill_age[pair(SPILLS, i, j)];
+        end else if (i > j) begin
+          spill_older[i][j] = !spill_age[pair(SPILLS, j, i)];
+        end else begin
+          spill_older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
   // oldest spilled entry that may be written
   logic [SPILLS-1:0] spill_pick;
   logic [SPILLS-1:0] spill_done;
@@ -340,13 +365,15 @@ module list_bank
     end
   end
 
-  // age order, where bit j of row i is set when entry i was spilled before entry j
+  // age order, where the bit of entries i < j is set when entry i was spilled before entry j
   always_ff @(posedge clk) begin
     for (int i = 0; i < SPILLS; i++) begin
-      if (take_spill && spill_free[i]) begin
-        spill_older[i] <= '0;
-      end else if (take_spill) begin
-        spill_older[i] <= spill_older[i] | spill_free;
+      for (int j = i + 1; j < SPILLS; j++) begin
+        if (take_spill && spill_free[i]) begin
+          spill_age[pair(SPILLS, i, j)] <= 1'b0;
+        end else if (take_spill && spill_free[j]) begin
+          spill_age[pair(SPILLS, i, j)] <= 1'b1;
+        end
       end
     end
   end
@@ -379,6 +406,21 @@ module list_bank
     for (int d = 0; d < DRAINS; d++) begin
       pending_unread[d] = pending_word[d] == 2'd0;
       eligible[d] = pending_valid[d] && (!pending_unread[d] || buffer_ready[pending_buffer[d]]);
+    end
+  end
+
+  // row i, bit j set when drain i is older than drain j, for valid drains
+  always_comb begin
+    for (int i = 0; i < DRAINS; i++) begin
+      for (int j = 0; j < DRAINS; j++) begin
+        if (i < j) begin
+          pending_older[i][j] = pending_age[pair(DRAINS, i, j)];
+        end else if (i > j) begin
+          pending_older[i][j] = !pending_age[pair(DRAINS, j, i)];
+        end else begin
+          pending_older[i][j] = 1'b0;
+        end
+      end
     end
   end
 
@@ -449,13 +491,15 @@ module list_bank
     end
   end
 
-  // age order, where bit j of row i is set when drain i started before drain j
+  // age order, where the bit of slots i < j is set when drain i started before drain j
   always_ff @(posedge clk) begin
     for (int i = 0; i < DRAINS; i++) begin
-      if (free_slot[i]) begin
-        pending_older[i] <= '0;
-      end else begin
-        pending_older[i] <= pending_older[i] | free_slot;
+      for (int j = i + 1; j < DRAINS; j++) begin
+        if (free_slot[i]) begin
+          pending_age[pair(DRAINS, i, j)] <= 1'b0;
+        end else if (free_slot[j]) begin
+          pending_age[pair(DRAINS, i, j)] <= 1'b1;
+        end
       end
     end
   end
