@@ -56,7 +56,6 @@ module list_bank
   logic [DRAINS-1:0][1:0] pending_word;
   logic [DRAINS-1:0][BUFFER_WIDTH-1:0] pending_buffer;
   logic [DRAINS-1:0] pending_first;
-  logic [DRAINS-1:0] pending_link;
   logic [DRAINS-1:0] pending_final;
   logic [DRAINS-1:0][2:0] pending_fill;
   logic [DRAIN_PAIRS-1:0] pending_age;
@@ -74,7 +73,6 @@ module list_bank
   logic [1:0] read_word;
   logic [BUFFER_WIDTH-1:0] read_buffer;
   logic read_first;
-  logic read_link;
   logic read_final;
   logic [2:0] read_fill;
 
@@ -482,7 +480,6 @@ module list_bank
         pending_word[d] <= {1'b0, start_read};
         pending_buffer[d] <= next_buffer;
         pending_first[d] <= select_first;
-        pending_link[d] <= complete_link && !flush_scan;
         pending_final[d] <= flush_scan;
         pending_fill[d] <= select_fill;
       end else if (advance[d]) begin
@@ -509,7 +506,6 @@ module list_bank
   logic [1:0] pick_word;
   logic [BUFFER_WIDTH-1:0] pick_buffer;
   logic pick_first;
-  logic pick_link;
   logic pick_final;
   logic [2:0] pick_fill;
 
@@ -518,7 +514,6 @@ module list_bank
     pick_word = '0;
     pick_buffer = '0;
     pick_first = 1'b0;
-    pick_link = 1'b0;
     pick_final = 1'b0;
     pick_fill = '0;
     for (int d = 0; d < DRAINS; d++) begin
@@ -526,7 +521,6 @@ module list_bank
       pick_word = pick_word | (pending_word[d] & {2{pick[d]}});
       pick_buffer = pick_buffer | (pending_buffer[d] & {BUFFER_WIDTH{pick[d]}});
       pick_first = pick_first | (pending_first[d] & pick[d]);
-      pick_link = pick_link | (pending_link[d] & pick[d]);
       pick_final = pick_final | (pending_final[d] & pick[d]);
       pick_fill = pick_fill | (pending_fill[d] & {3{pick[d]}});
     end
@@ -547,7 +541,6 @@ module list_bank
       read_word <= 2'd0;
       read_buffer <= '0;
       read_first <= 1'b0;
-      read_link <= 1'b0;
       read_final <= 1'b0;
       read_fill <= 3'd0;
     end else if (issue_start) begin
@@ -555,7 +548,6 @@ module list_bank
       read_word <= 2'd0;
       read_buffer <= next_buffer;
       read_first <= select_first;
-      read_link <= complete_link && !flush_scan;
       read_final <= flush_scan;
       read_fill <= select_fill;
     end else if (|pick) begin
@@ -563,7 +555,6 @@ module list_bank
       read_word <= pick_word;
       read_buffer <= pick_buffer;
       read_first <= pick_first;
-      read_link <= pick_link;
       read_final <= pick_final;
       read_fill <= pick_fill;
     end
@@ -615,7 +606,8 @@ module list_bank
     fetch_word <= read_word;
     fetch_buffer <= read_buffer;
     fetch_first <= read_first;
-    fetch_link <= read_link;
+    // only a chunk's last block completes at slot 6
+    fetch_link <= !read_final && read_fill == 3'd6;
     fetch_pad <= slot_pad;
     fetch_keep <= ~slot_pad & ~slot_end;
   end
