@@ -131,8 +131,10 @@ List bank
    Per bin it keeps the next slot (0 to 7), the block in chunk (0 to 31), whether the bin has
    entries in the frame, and whether its partial block is the first block. Bin b's partial block
    is words 4b to 4b + 3 of the macro, entry n in half n mod 2 of word n / 2. The bank has six
-   drain slots and a spill store of six entries, each entry held with its bin, word and half. The
-   append and drain protocol is given below (Append and drain).
+   drain slots and a spill store of six entries, each entry held with its bin, word and half and a
+   flag that is set once its word has been read. The age orders of the drain slots and of the
+   store keep one bit for each pair of entries. The append and drain protocol is given below
+   (Append and drain).
 
 Block writer
    Twenty-four 256-bit assembly buffers, three a bank, at the east edge. A buffer is held from
@@ -222,6 +224,13 @@ is overwritten, and a read and a write of one word never share a cycle. The entr
 half of a written word can only be the partial block's, so the merged write needs no check of its
 own. A completing head whose other half is still in the store stalls like any completing head of
 a bin with spilled entries.
+
+A bin with a spilled entry has no pending drain other than the one whose unread word caused the
+spill, because an append that completes a block needs word 3 to be read, so no drain of its bin may
+be pending, and no drain starts for a bin with spilled entries. That drain reads the word exactly
+once, so the entry may be written from the cycle after the read is selected. This is the first
+cycle in which the read address register holds the entry's bin and word, and the bank compares
+each entry with that register and keeps the result in the entry's flag until the entry is written.
 
 Drains. The append that completes a block, and each final drain of the END flush, takes a free
 drain slot in the same cycle. Drain n of a bank goes into assembly buffer n mod 3, and a drain may
@@ -504,8 +513,8 @@ Sizes and margins
        20 bits each rather than buffers of 256. With the store writing its oldest ready entry, six
        spill entries and six drain slots a bank give 993.4, 993.4 and 992.1 at seeds 1, 2 and 3,
        four entries and six slots 985.5 to 993.4, and four entries and four slots 963 to 979 (run
-       records, Stall budget). Each bank grows from about 2,100 to 4,200 cells, mostly for the
-       store's compares against the drain slots and its selection of entries.
+       records, Stall budget). Each bank grows from about 2,100 to 3,900 cells, mostly for the
+       store's entries and their selection.
    * - Hold on macro inputs
      - 1,440 inputs with 50 ps of hold each, about one delay cell an input, placed in the 4 um halo
        on the pin side
