@@ -591,6 +591,12 @@ the flow's do-not-use cells left out and the macro as a black box:
    opt_clean -purge
    stat {*}$abc_liberty
 
+With each spilled entry's readiness taken from the read address register, age orders of one bit a
+pair and the LINK flag of a drain taken from its fill, a list bank synthesized on its own falls
+from 4,448 cells and 889 flip-flops to 3,853 and 858, and the whole block from 72,415 cells and
+18,249 flip-flops to 69,183 and 18,001, counted with the same script and with the same behaviour
+at every port in every cycle.
+
 Timing is closed at SS (0.63 V, 100 C), TT and FF for both setup and hold. LVT is used first, which
 gives the flip-flops and the clock tree, SLVT on at most 35% of the cells, and RVT where slack
 allows.
