@@ -32,6 +32,14 @@ module list_bank
   output logic busy
 );
 
+  // age orders keep one bit for each pair of entries
+  localparam int DRAIN_PAIRS = DRAINS * (DRAINS - 1) / 2;
+  localparam int SPILL_PAIRS = SPILLS * (SPILLS - 1) / 2;
+
+  function automatic int pair(input int size, input int lower, input int upper);
+    return lower * size - lower * (lower + 1) / 2 + upper - lower - 1;
+  endfunction
+
   // bin state, where an empty bin holds its start slot as its fill
   logic [BINS_PER_BANK-1:0][2:0] bin_fill;
   logic [BINS_PER_BANK-1:0][4:0] bin_block;
@@ -48,9 +56,9 @@ module list_bank
   logic [DRAINS-1:0][1:0] pending_word;
   logic [DRAINS-1:0][BUFFER_WIDTH-1:0] pending_buffer;
   logic [DRAINS-1:0] pending_first;
-  logic [DRAINS-1:0] pending_link;
   logic [DRAINS-1:0] pending_final;
   logic [DRAINS-1:0][2:0] pending_fill;
+  logic [DRAIN_PAIRS-1:0] pending_age;
   logic [DRAINS-1:0][DRAINS-1:0] pending_older;
   logic [BUFFER_WIDTH-1:0] next_buffer;
 
@@ -65,7 +73,6 @@ module list_bank
   logic [1:0] read_word;
   logic [BUFFER_WIDTH-1:0] read_buffer;
   logic read_first;
-  logic read_link;
   logic read_final;
   logic [2:0] read_fill;
 
@@ -94,6 +101,7 @@ module list_bank
   logic [SPILLS-1:0][1:0] spill_word;
   logic [SPILLS-1:0] spill_high;
   logic [SPILLS-1:0][ENTRY_WIDTH-1:0] spill_entry;
+  logic [SPILL_PAIRS-1:0] spill_age;
   logic [SPILLS-1:0][SPILLS-1:0] spill_older;
 
   // bin state read
@@ -156,18 +164,19 @@ module list_bank
   logic drain_start;
   logic state_write;
 
-  // spilled entries whose word every pending drain of their bin has read
+  // A bin with a spilled entry has no pending drain other than the one whose unread word caused
+  // the spill, because a completing append needs no pending drain of its bin and no drain starts
+  // for a bin with spilled entries. The entry may therefore be written from the cycle after that
+  // drain reads its word, which is the first cycle in which the read stage holds its bin and word.
   logic [SPILLS-1:0] spill_ready;
   logic [SPILLS-1:0] spill_merge;
+  logic [SPILLS-1:0] spill_reading;
+  logic [SPILLS-1:0] spill_read;
 
   always_comb begin
     for (int s = 0; s < SPILLS; s++) begin
-      spill_ready[s] = spill_valid[s];
-      for (int d = 0; d < DRAINS; d++) begin
-        if (pending_valid[d] && pending_bin[d] == spill_bin[s] && pending_word[d] <= spill_word[s]) begin
-          spill_ready[s] = 1'b0;
-        end
-      end
+      spill_reading[s] = read_valid && read_bin == spill_bin[s] && read_word == spill_word[s];
+      spill_ready[s] = spill_valid[s] && (spill_read[s] || spill_reading[s]);
       spill_merge[s] = spill_valid[s] && spill_bin[s] == in_data.bin && spill_word[s] == select_word;
     end
   end
@@ -187,6 +196,17 @@ module list_bank
   assign bin_spilled = |spill_match;
   assign spill_room = !(&spill_valid);
   assign spill_free = ~spill_valid & (spill_valid + SPILLS'(1));
+
+  // a free entry is cleared in every cycle, so the late spill decision stays off this flag
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SPILLS; s++) begin
+      if (spill_free[s]) begin
+        spill_read[s] <= 1'b0;
+      end else if (spill_reading[s]) begin
+        spill_read[s] <= 1'b1;
+      end
+    end
+  end
 
   // A block completes only with none of its entries left in the spill store, so a drain never
   // waits on the store, and every spilled entry of a bin is younger than its pending drains.
@@ -245,6 +265,21 @@ module list_bank
         bin_fill[i] <= next_fill;
         bin_block[i] <= next_block;
         bin_first[i] <= next_first;
+      end
+    end
+  end
+
+  // row i, bit j set when entry i is older than entry j, for valid entries
+  always_comb begin
+    for (int i = 0; i < SPILLS; i++) begin
+      for (int j = 0; j < SPILLS; j++) begin
+        if (i < j) begin
+          spill_older[i][j] = spill_age[pair(SPILLS, i, j)];
+        end else if (i > j) begin
+          spill_older[i][j] = !spill_age[pair(SPILLS, j, i)];
+        end else begin
+          spill_older[i][j] = 1'b0;
+        end
       end
     end
   end
@@ -328,13 +363,15 @@ module list_bank
     end
   end
 
-  // age order, where bit j of row i is set when entry i was spilled before entry j
+  // age order, where the bit of entries i < j is set when entry i was spilled before entry j
   always_ff @(posedge clk) begin
     for (int i = 0; i < SPILLS; i++) begin
-      if (take_spill && spill_free[i]) begin
-        spill_older[i] <= '0;
-      end else if (take_spill) begin
-        spill_older[i] <= spill_older[i] | spill_free;
+      for (int j = i + 1; j < SPILLS; j++) begin
+        if (take_spill && spill_free[i]) begin
+          spill_age[pair(SPILLS, i, j)] <= 1'b0;
+        end else if (take_spill && spill_free[j]) begin
+          spill_age[pair(SPILLS, i, j)] <= 1'b1;
+        end
       end
     end
   end
@@ -367,6 +404,21 @@ module list_bank
     for (int d = 0; d < DRAINS; d++) begin
       pending_unread[d] = pending_word[d] == 2'd0;
       eligible[d] = pending_valid[d] && (!pending_unread[d] || buffer_ready[pending_buffer[d]]);
+    end
+  end
+
+  // row i, bit j set when drain i is older than drain j, for valid drains
+  always_comb begin
+    for (int i = 0; i < DRAINS; i++) begin
+      for (int j = 0; j < DRAINS; j++) begin
+        if (i < j) begin
+          pending_older[i][j] = pending_age[pair(DRAINS, i, j)];
+        end else if (i > j) begin
+          pending_older[i][j] = !pending_age[pair(DRAINS, j, i)];
+        end else begin
+          pending_older[i][j] = 1'b0;
+        end
+      end
     end
   end
 
@@ -428,7 +480,6 @@ module list_bank
         pending_word[d] <= {1'b0, start_read};
         pending_buffer[d] <= next_buffer;
         pending_first[d] <= select_first;
-        pending_link[d] <= complete_link && !flush_scan;
         pending_final[d] <= flush_scan;
         pending_fill[d] <= select_fill;
       end else if (advance[d]) begin
@@ -437,13 +488,15 @@ module list_bank
     end
   end
 
-  // age order, where bit j of row i is set when drain i started before drain j
+  // age order, where the bit of slots i < j is set when drain i started before drain j
   always_ff @(posedge clk) begin
     for (int i = 0; i < DRAINS; i++) begin
-      if (free_slot[i]) begin
-        pending_older[i] <= '0;
-      end else begin
-        pending_older[i] <= pending_older[i] | free_slot;
+      for (int j = i + 1; j < DRAINS; j++) begin
+        if (free_slot[i]) begin
+          pending_age[pair(DRAINS, i, j)] <= 1'b0;
+        end else if (free_slot[j]) begin
+          pending_age[pair(DRAINS, i, j)] <= 1'b1;
+        end
       end
     end
   end
@@ -453,7 +506,6 @@ module list_bank
   logic [1:0] pick_word;
   logic [BUFFER_WIDTH-1:0] pick_buffer;
   logic pick_first;
-  logic pick_link;
   logic pick_final;
   logic [2:0] pick_fill;
 
@@ -462,7 +514,6 @@ module list_bank
     pick_word = '0;
     pick_buffer = '0;
     pick_first = 1'b0;
-    pick_link = 1'b0;
     pick_final = 1'b0;
     pick_fill = '0;
     for (int d = 0; d < DRAINS; d++) begin
@@ -470,7 +521,6 @@ module list_bank
       pick_word = pick_word | (pending_word[d] & {2{pick[d]}});
       pick_buffer = pick_buffer | (pending_buffer[d] & {BUFFER_WIDTH{pick[d]}});
       pick_first = pick_first | (pending_first[d] & pick[d]);
-      pick_link = pick_link | (pending_link[d] & pick[d]);
       pick_final = pick_final | (pending_final[d] & pick[d]);
       pick_fill = pick_fill | (pending_fill[d] & {3{pick[d]}});
     end
@@ -491,7 +541,6 @@ module list_bank
       read_word <= 2'd0;
       read_buffer <= '0;
       read_first <= 1'b0;
-      read_link <= 1'b0;
       read_final <= 1'b0;
       read_fill <= 3'd0;
     end else if (issue_start) begin
@@ -499,7 +548,6 @@ module list_bank
       read_word <= 2'd0;
       read_buffer <= next_buffer;
       read_first <= select_first;
-      read_link <= complete_link && !flush_scan;
       read_final <= flush_scan;
       read_fill <= select_fill;
     end else if (|pick) begin
@@ -507,7 +555,6 @@ module list_bank
       read_word <= pick_word;
       read_buffer <= pick_buffer;
       read_first <= pick_first;
-      read_link <= pick_link;
       read_final <= pick_final;
       read_fill <= pick_fill;
     end
@@ -559,7 +606,8 @@ module list_bank
     fetch_word <= read_word;
     fetch_buffer <= read_buffer;
     fetch_first <= read_first;
-    fetch_link <= read_link;
+    // only a chunk's last block completes at slot 6
+    fetch_link <= !read_final && read_fill == 3'd6;
     fetch_pad <= slot_pad;
     fetch_keep <= ~slot_pad & ~slot_end;
   end
