@@ -58,7 +58,8 @@ full. The block writer assigns each block its place in the bin's list and writes
 
 An entry is written 6 cycles after its descriptor is accepted, and each later window of the
 same primitive adds one cycle. The path has no further stage, so that every entry of a primitive
-of up to four windows is written within 9 cycles.
+of up to four windows with at most one entry for each bank in a window is written within 9
+cycles (Latency below).
 
 Bins and banks
 --------------
@@ -97,9 +98,10 @@ Bin walker
    END to every bank.
 
    The lanes are indexed by bank. Lane k carries bank k's bin of view 0, or of both views when
-   they coincide, and lane 8 + k carries bank k's bin of view 1. In a scattered window lane k
-   carries the ESCAPE and lane 8 + k the entry of the one view issued. A lane's valid bit and bin
-   within bank follow from its view's anchor and box at the column and row of bank k (Bins and
+   they coincide, and lane 8 + k carries bank k's bin of view 1. In a scattered window both
+   lanes of bank k take the issued view's anchor and box, lane k with the ESCAPE and lane 8 + k
+   with that view's entry (kind 11 when the views coincide). A lane's valid bit and bin within
+   bank follow from its window's anchor and box at the column and row of bank k (Bins and
    banks). Lanes 0 to 7 thus carry one entry and lanes 8 to 15 another, and the window register
    holds two 32-bit entries, 16 valid bits and 16 bins. The flush window is a window at bin
    (0, 0) whose entry is END, so lane k is valid for every bank k with bin 0.
@@ -242,7 +244,9 @@ append, unless an older drain reads its word 0 in that cycle. The drain path rep
 unused slots of a final block by END, because the macro holds stale words.
 
 LINK and chunk start. The chunk's last block completes at slot 6 and takes the LINK in slot 7 in
-the block writer. That append follows the rule of every completing append, so the LINK block is
+the block writer. Its drain writes only the low half of word 3 into the buffer, which is clear
+from its release, and the LINK is ORed into slot 7 at the pointer grant, before or after that
+word arrives. That append follows the rule of every completing append, so the LINK block is
 read only after all its entries are in the macro. The first block of a bin starts at its start
 slot, and its spilled entries carry their slot like any other.
 
@@ -354,7 +358,9 @@ Clock gating
 ------------
 
 Clock gating is the power plan. The binner waits through most of each frame while the bins
-render, so its idle clock power must be small, and the gates sit at the root of the ``clk`` tree.
+render, so its idle clock power must be small, and the gates that close at idle sit at the root
+of the ``clk`` tree. Below the writer's gate the assembly buffers have gates of their own, which
+cut the workload's clock power and play no part at idle.
 
 .. list-table::
    :header-rows: 1
@@ -372,22 +378,31 @@ render, so its idle clock power must be small, and the gates sit at the root of 
    * - ``u_gate_writer``
      - block writer, head and tail macros
      - a bank drain in flight, the writer busy, or a pointer-window request
+   * - ``u_writer.u_buffers.g_bank[k].g_buffer[b].u_gate``
+     - data, index, bin and link flag of one assembly buffer, below ``u_gate_writer``
+     - same cycle: a write through the buffer's port (a drain word or a head-table word), the
+       LINK, the index, reset or release
 
 Only the intake, the enable flip-flops, the frame control and the control domain run free. Each
-enable is registered one cycle ahead of the first clocked event that it allows, so a gate opens
+root gate's enable is registered one cycle ahead of the first clocked event that it allows, so a gate opens
 for the edge at which its first input arrives. Signals that cross into a gated unit are either
 levels held until taken or come with such a look-ahead. Every gate closes once its units are idle,
 and at idle every gate is closed.
 
-Below the writer's gate each of the 24 assembly buffers has a gate of its own
-(``u_writer.u_buffers.g_bank[k].g_buffer[b].u_gate``) for its 256 data bits, its 32-bit index,
-its bin and its link flag. These 7,208 flip-flops are about 39% of the block's, and a buffer is
+Below the writer's gate each of the 24 assembly buffers has a gate of its own for its 256 data
+bits, its 32-bit index, its 5-bit bin and its link flag. These 24 x 294 = 7,056 flip-flops are
+about 39% of the block's, and a buffer is
 written in at most seven cycles of each block that it holds (four words, the LINK, the index and
 the clear at its release), while a block holds its buffer about 15 cycles on average at eight
 entries a primitive (``test=full``, seed 1, counted by the stall probe). The gate's enable is the buffer's own
-write or clear in the same cycle (a word write, the LINK, the index, reset or release), since a
-gate this close to its flip-flops needs no look-ahead. A buffer gate changes no cycle of the
-behaviour, because a buffer's flip-flops hold their value in every cycle that the gate skips. The
+write or clear in the same cycle, since a gate this close to its flip-flops needs no look-ahead.
+Every term of it comes from flip-flops of the writer or of the bank's drain registers: the write
+port (which also carries the head table's words through bank 0's buffers), the pointer grant of
+the LINK, the index from the pointer pipeline, reset, and the release, which is registered a
+cycle after the block was loaded into the L2 output registers. Each field keeps its own load
+enable as before, so a cycle in which the gate opens for one word holds the other words, and the
+gate only stops the clock in cycles in which every field would hold. A buffer gate therefore
+changes no cycle of the behaviour. The
 buffer's state bits (free, pointed, indexed, complete, sent) stay on the writer's clock. In scan
 mode every buffer gate is open like the others.
 
@@ -400,7 +415,8 @@ parasitics extracted from the layout.
 Clock tree
 ----------
 
-The flow's tree builder builds each net of the tree on its own: the ten gated nets, the
+The flow's tree builder builds each net of the tree on its own: the ten root-gated nets, the 24
+assembly buffer gates' nets below the writer's gate, the
 free-running registers and ``ctl_clk``. The project's scripts then make one tree of them
 (``flow/clock_tree_pre.tcl``, ``flow/clock_tree_post.tcl``, ``flow/clock_balance.tcl``).
 
@@ -492,8 +508,9 @@ Sizes and margins
      - Two entries: one cycle across, one cycle for the registered ready
    * - Crossbar selection
      - A window reaches each bank at most once per view, and the walker places bank k's bins on
-       lanes k and 8 + k. Each of the 592 queue write bits (8 banks x 2 ports x 37 bits) is then
-       chosen from two lanes, where a selection by bank from any lane would take 16. A window
+       lanes k and 8 + k. Of the 592 queue write bits (8 banks x 2 ports x 37 bits), port 0's 296 are
+       then chosen from two lanes and port 1's come from lane 8 + k alone, where a selection by
+       bank from any lane would take 16 for each. A window
        carries at most two distinct entries (each view's, or an ESCAPE and its entry), so the
        window register and the skid each hold 2 x 32 entry bits, 16 valid bits and 16 x 5 bin
        bits. With the hold bit the crossbar has 161 flip-flops.
