@@ -245,8 +245,9 @@ unused slots of a final block by END, because the macro holds stale words.
 
 LINK and chunk start. The chunk's last block completes at slot 6 and takes the LINK in slot 7 in
 the block writer. Its drain writes only the low half of word 3 into the buffer, which is clear
-from its release, and the LINK is ORed into slot 7 at the pointer grant, before or after that
-word arrives. That append follows the rule of every completing append, so the LINK block is
+from its release, and the LINK is ORed into slot 7 a cycle after the pointer grant, before or
+after that word arrives, and always before the block's index, which comes at least two cycles
+after the grant. That append follows the rule of every completing append, so the LINK block is
 read only after all its entries are in the macro. The first block of a bin starts at its start
 slot, and its spilled entries carry their slot like any other.
 
@@ -397,8 +398,9 @@ the clear at its release), while a block holds its buffer about 15 cycles on ave
 entries a primitive (``test=full``, seed 1, counted by the stall probe). The gate's enable is the buffer's own
 write or clear in the same cycle, since a gate this close to its flip-flops needs no look-ahead.
 Every term of it comes from flip-flops of the writer or of the bank's drain registers: the write
-port (which also carries the head table's words through bank 0's buffers), the pointer grant of
-the LINK, the index from the pointer pipeline, reset, and the release, which is registered a
+port (which also carries the head table's words through bank 0's buffers), the LINK registered a
+cycle after its pointer grant (the grant itself comes too late in the cycle), the index from the
+pointer pipeline, reset, and the release, which is registered a
 cycle after the block was loaded into the L2 output registers. Each field keeps its own load
 enable as before, so a cycle in which the gate opens for one word holds the other words, and the
 gate only stops the clock in cycles in which every field would hold. A buffer gate therefore
