@@ -392,6 +392,11 @@ free-running registers and ``ctl_clk``. The project's scripts then make one tree
 * The constraints are read again on the built tree, so the port budgets are taken against the
   mean arrival of the registers at the ports, and setup and hold are repaired on it.
 
+Setup is repaired before hold at the tree stage, at global route and in the ECO. The kit's hold
+cells (``HB1xp67`` to ``HB4xp67``) fall under the do-not-use pattern ``*xp*`` and are allowed for
+the hold repair alone, which needs fewer of them than of ``BUFx2``. Setup repair and every other
+step never use them.
+
 Core skew is the spread of the clock arrival over all ``clk`` sinks, flip-flops and macro clock
 pins, at one corner, each sink at its late arrival. ``scripts/clock_skew.sh`` measures it on the
 final layout at SS, TT and FF in both modes against 80 ps. The SDC sets no clock slew limit of its

@@ -155,6 +155,7 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_unrepaired.sdc
 
 # setup and hold repair on the built tree
+source $::env(PROJECT_DIR)/flow/repair_timing.tcl
 repair_timing_helper
 set result [catch {detailed_placement} message]
 if {$result != 0} {

@@ -88,5 +88,8 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # skip the stock stage reports, which take minutes at this size (the hooks print slack and skew)
 export SKIP_REPORT_METRICS = 1
+# global route repairs setup, then hold with the kit's hold cells
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/repair_timing.tcl
+
 # constraints under a name of their own, because the flow unsets SDC_FILE after synthesis
 export BINNER_SDC = $(PROJECT_DIR)/constraints/func.sdc

@@ -178,9 +178,13 @@ foreach net $wide_nets {
 global_route -start_incremental
 
 # design and timing repair
+# the kit's hold cells fall under the do-not-use pattern *xp* and are allowed for hold repair only
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use $hold_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
 
 # restore resized cells on wide nets
 # a threshold swap keeps every pin and stays, while a cell of another size goes back to its
@@ -205,7 +209,9 @@ foreach net $wide_nets {
 puts "eco: $restored cells on wide nets restored to their routed size"
 if {$restored > 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  unset_dont_use $hold_cells
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  set_dont_use $hold_cells
 }
 corner_slacks repaired
 foreach net $wide_nets {

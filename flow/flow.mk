@@ -34,7 +34,8 @@ $(eval $(call flow_stamp,platform,flow/make_platform.tcl))
 $(eval $(call flow_stamp,synth,$(FLOW_RTL) constraints/func.sdc flow/config.mk design.json))
 $(eval $(call flow_stamp,floorplan,flow/outline.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_share.tcl))
 $(eval $(call flow_stamp,place,flow/scan_stitch.tcl flow/repair_test_nets.tcl flow/connect_supplies.tcl))
-$(eval $(call flow_stamp,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl))
+$(eval $(call flow_stamp,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl flow/repair_timing.tcl))
+$(eval $(call flow_stamp,grt,flow/repair_timing.tcl))
 $(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_skew.tcl flow/clock_leaves.tcl))
 
 .PHONY: FORCE platform synth floorplan place place-check global-place global-place-check early
@@ -90,7 +91,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 # global route with timing repair and antenna repair
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
 # detailed route and filler cells in every row
