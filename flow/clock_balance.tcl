@@ -245,64 +245,141 @@ proc clock_balance::run {} {
 }
 
 # macro leaf buffers
-# move an early one a level down, and a late one a level up only when 1.5 steps late, because
-# a level up takes a whole buffer stage out of its path
+# aim every macro clock pin at the earliest flip-flop of its branch, because each macro input has
+# 50 ps of hold from a staging register one inverter away
+# a late pin steps down a ladder of feeds and thresholds, and a step that takes it below the
+# latest sink less the target is undone, so that the spread stays within the target. An early pin
+# steps up the ladder until it is within the target. Where the flip-flops alone fill the target, a
+# pin may lead the earliest of its branch by up to 10 ps.
 proc clock_balance::macros {target} {
-  variable step_estimate
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  set roots [branch_roots [[$block findBTerm clk] getNet]]
+
+  # leaf buffers by branch, each with its rung on the ladder
+  set leaves [dict create]
+  foreach root $roots {
+    set sinks {}
+    set gates {}
+    walk $root sinks gates
+    foreach iterm $sinks {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set inst [$driver getInst]
+        set feed [[$inst findITerm A] getNet]
+        set upper ""
+        foreach feed_driver [$feed getITerms] {
+          if {[$feed_driver getIoType] eq "OUTPUT" && [clock_buffer [$feed_driver getInst]]} {
+            set upper [[[$feed_driver getInst] findITerm A] getNet]
+          }
+        }
+        dict set leaves [$inst getName] [dict create root $root pin $iterm feed $feed upper $upper \
+          rung 3 direction 0 done 0]
+      }
+    }
+  }
+
   set moves 0
-  foreach inst [$block getInsts] {
-    if {![string match clock_macro_* [$inst getName]]} {
-      continue
-    }
-    set leaf [output_net $inst]
-    set total 0.0
-    set count 0
-    foreach iterm [loads $leaf] {
-      set total [expr {$total + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
-      incr count
-    }
-    set mean [expr {$total / $count}]
-    set feed [[$inst findITerm A] getNet]
-    set offset [expr {$mean - $target}]
-    set moved ""
-    if {$offset > 1.5 * $step_estimate} {
-      foreach iterm [$feed getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [clock_buffer [$iterm getInst]]} {
-          set moved [[[$iterm getInst] findITerm A] getNet]
-        }
-      }
-    } elseif {$offset < -0.6 * $step_estimate} {
-      lassign [$inst getLocation] x y
-      set best_distance ""
-      foreach iterm [loads $feed] {
-        set below [$iterm getInst]
-        if {$below eq $inst || ![clock_buffer $below]} {
+  for {set round 1} {$round <= 10} {incr round} {
+    estimate_parasitics -placement
+    set latest -1e9
+    set earliest [dict create]
+    foreach root $roots {
+      set sinks {}
+      set gates {}
+      walk $root sinks gates
+      set early 1e9
+      foreach iterm $sinks {
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
           continue
         }
-        set net [output_net $below]
-        if {$net eq "NULL"} {
-          continue
-        }
-        lassign [$below getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set moved $net
-          set best_distance $distance
+        set latest [expr {max($latest, $arrival)}]
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          set early [expr {min($early, $arrival)}]
         }
       }
+      dict set earliest [$root getName] $early
     }
-    puts [format "clock balance: %s mean %.1f ps against %.1f ps%s" [$inst getName] $mean $target \
-      [expr {$moved eq "" ? "" : ", fed from [$moved getName] instead"}]]
-    if {$moved ne ""} {
-      set input [$inst findITerm A]
-      $input disconnect
-      $input connect $moved
-      incr moves
+
+    set changed 0
+    dict for {name leaf} $leaves {
+      if {[dict get $leaf done]} {
+        continue
+      }
+      set arrival [get_property [get_pins [[dict get $leaf pin] getName]] arrival_max_rise]
+      set aim [dict get $earliest [[dict get $leaf root] getName]]
+      set floor [expr {min($latest - $target, $aim - 10.0)}]
+      set rung [dict get $leaf rung]
+      set direction [dict get $leaf direction]
+      set last [expr {[dict get $leaf upper] eq "" ? 4 : 8}]
+      if {$arrival < $floor && $direction > 0} {
+        incr rung -1
+        dict set leaf done 1
+      } elseif {$arrival < $floor && $rung > 0} {
+        incr rung -1
+        dict set leaf direction -1
+      } elseif {$arrival > $aim && $direction >= 0 && $rung < $last} {
+        incr rung
+        dict set leaf direction 1
+      } else {
+        dict set leaf done 1
+      }
+      puts [format "clock balance round %d: %s at %.1f ps, branch earliest %.1f ps, floor %.1f ps, rung %d" \
+        $round [[dict get $leaf pin] getName] $arrival $aim $floor $rung]
+      if {$rung != [dict get $leaf rung]} {
+        macro_rung $name $leaf $rung
+        dict set leaf rung $rung
+        incr changed
+        incr moves
+      }
+      dict set leaves $name $leaf
+    }
+    if {$changed == 0} {
+      break
     }
   }
   return $moves
+}
+
+# ladder of a macro leaf buffer, latest first
+# rungs 0 to 4 feed it like the leaf buffers nearby and 5 to 8 from one level up, through a step
+# buffer at rungs 0, 1, 5 and 6, each in the threshold given below
+proc clock_balance::macro_rung {name leaf rung} {
+  variable buffer_master
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set inst [$block findInst $name]
+  set flavour [lindex {R L R L SL L SL L SL} $rung]
+  regexp {^(.*_ASAP7_75t_)} [[$inst getMaster] getName] -> stem
+  $inst swapMaster [$db findMaster $stem$flavour]
+
+  [$inst findITerm A] disconnect
+  set step [$block findInst ${name}_step]
+  if {$step ne "NULL"} {
+    set step_net [[$step findITerm Y] getNet]
+    odb::dbInst_destroy $step
+    odb::dbNet_destroy $step_net
+  }
+  set source [dict get $leaf [expr {$rung <= 4 ? "feed" : "upper"}]]
+  if {$rung in {0 1 5 6}} {
+    regexp {^(.*_ASAP7_75t_)} $buffer_master -> step_stem
+    set step [odb::dbInst_create $block [$db findMaster $step_stem$flavour] ${name}_step]
+    $step setLocation {*}[$inst getLocation]
+    $step setPlacementStatus PLACED
+    $step setSourceType TIMING
+    set step_net [odb::dbNet_create $block ${name}_step_net]
+    $step_net setSigType CLOCK
+    [$step findITerm A] connect $source
+    [$step findITerm Y] connect $step_net
+    [$inst findITerm A] connect $step_net
+  } else {
+    [$inst findITerm A] connect $source
+  }
 }
 
 # sink arrival spread at the slow corner

@@ -56,8 +56,10 @@ foreach entry $macro_clock_pins {
 
 set moved 0
 set buffer_index 0
-# hang each held-back macro on a leaf buffer beside its clock pins, fed like the nearest leaf
-# buffer of its branch, so that it is clocked like the flip-flops there
+# hang each clock pin of a held-back macro on a leaf buffer of its own beside the pin, fed like
+# the nearest leaf buffer of its branch
+# a copy of the leaf driver on both pins (a BUFx24 with 50 fF) clocked the macros 15 to 35 ps after
+# the earliest flip-flop of their branch in run P17, and a BUFx12f on one pin is the fastest size
 dict for {inst_name pins} $macro_pins {
   set inst [$block findInst $inst_name]
   set net_name [lindex $pins 0 1]
@@ -65,58 +67,52 @@ dict for {inst_name pins} $macro_pins {
   if {$root eq "NULL"} {
     utl::error FLW 791 "clock net $net_name of $inst_name is gone after the tree"
   }
-  set pin_x 0
-  set pin_y 0
   foreach pin $pins {
-    lassign [[$inst findITerm [lindex $pin 0]] getAvgXY] ok x y
+    set pin_name [lindex $pin 0]
+    lassign [[$inst findITerm $pin_name] getAvgXY] ok pin_x pin_y
     if {!$ok} {
-      utl::error FLW 792 "$inst_name/[lindex $pin 0] has no pin shape"
+      utl::error FLW 792 "$inst_name/$pin_name has no pin shape"
     }
-    set pin_x [expr {$pin_x + $x / [llength $pins]}]
-    set pin_y [expr {$pin_y + $y / [llength $pins]}]
-  }
-  set best ""
-  set best_distance 0
-  foreach net [tree_nets $root] {
-    if {![leaf_net $net]} {
-      continue
+    set best ""
+    set best_distance 0
+    foreach net [tree_nets $root] {
+      if {![leaf_net $net]} {
+        continue
+      }
+      lassign [driver_xy $net] found x y
+      if {$found ne "1"} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    lassign [driver_xy $net] found x y
-    if {$found ne "1"} {
-      continue
+    if {$best eq ""} {
+      utl::error FLW 793 "no leaf net below $net_name for $inst_name"
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set leaf_driver [$iterm getInst]
+      }
     }
-  }
-  if {$best eq ""} {
-    utl::error FLW 793 "no leaf net below $net_name for $inst_name"
-  }
-  # leaf buffer fed like the nearest leaf
-  set leaf_driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set leaf_driver [$iterm getInst]
-    }
-  }
-  set feed [[$leaf_driver findITerm A] getNet]
-  incr buffer_index
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clock_macro_$buffer_index"]
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  $buffer setSourceType TIMING
-  set leaf [odb::dbNet_create $block "clock_macro_${buffer_index}_net"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $leaf
-  foreach pin $pins {
-    [$inst findITerm [lindex $pin 0]] connect $leaf
+    set feed [[$leaf_driver findITerm A] getNet]
+    incr buffer_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "clock_macro_$buffer_index"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set leaf [odb::dbNet_create $block "clock_macro_${buffer_index}_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    [$inst findITerm $pin_name] connect $leaf
     incr moved
+    puts [format "clock tree: %s/%s on its own leaf buffer from %s, whose nearest leaf driver was %.1f um away" \
+      $inst_name $pin_name [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
-  puts [format "clock tree: %s on its own leaf buffer from %s, whose nearest leaf driver was %.1f um away" \
-    $inst_name [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 if {$moved != 20} {
   utl::error FLW 794 "hung $moved of 20 macro clock pins on the tree"
@@ -130,8 +126,7 @@ read_sdc $::env(BINNER_SDC)
 
 # branch balance
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-set target [clock_balance::run]
-clock_balance::macros $target
+clock_balance::run
 
 # scan chains by leaf
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
@@ -143,6 +138,7 @@ clock_balance::report_spread
 # subtree and leaf balance at the slow corner
 # aim 25 ps below the 80 ps limit, to leave room for routing and for the typical and fast corners
 clock_balance::subtrees 55
+clock_balance::macros 55
 source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
 clock_leaves::balance "clock leaves" 55 10 {estimate_parasitics -placement}
 detailed_placement
