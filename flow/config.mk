@@ -83,6 +83,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export SCAN_CHAINS = 16
 
 # clock tree, repaired by the post-tree hook on the balanced tree
+# no dummy loads, because the branch and leaf balance below the builder keeps the spread
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
