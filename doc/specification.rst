@@ -384,8 +384,8 @@ free-running registers and ``ctl_clk``. The project's scripts then make one tree
 (``flow/clock_tree_pre.tcl``, ``flow/clock_tree_post.tcl``, ``flow/clock_balance.tcl``).
 
 * The macros' clock pins are kept from the builder, which would give them a tree of their own.
-  Each macro then gets a leaf buffer of its own beside its pins, fed from the net that feeds the
-  nearest leaf buffer of its unit's tree.
+  Each clock pin then gets a leaf buffer of its own (``BUFx12f``) beside it, fed from the net that
+  feeds the nearest leaf buffer of its unit's tree.
 * A branch is the tree below a clock gate, the free-running tree, or the ``ctl_clk`` tree. Each is
   delayed to the latest branch mean at the slow corner by a chain of buffers at its root, so that
   ``ctl_clk``, which is timed with ``clk``, arrives with it rather than 235 ps earlier.
@@ -396,6 +396,14 @@ Setup is repaired before hold at the tree stage, at global route and in the ECO.
 cells (``HB1xp67`` to ``HB4xp67``) fall under the do-not-use pattern ``*xp*`` and are allowed for
 the hold repair alone, which needs fewer of them than of ``BUFx2``. Setup repair and every other
 step never use them.
+
+Every macro input has 50 ps of hold from a staging register one inverter away, so each macro
+clock pin is aimed at the earliest flip-flop of its branch at the slow corner once the branches
+and subtrees are balanced. A late pin is fed through a faster threshold, then from one level up
+through a step buffer, then from that level itself, and an early pin through a step buffer or a
+slower threshold. A pin stays no more than 55 ps before the latest sink, the target that the
+subtree and leaf balance also use, and where the flip-flops alone fill that target it leads the
+earliest flip-flop of its branch by at most 10 ps.
 
 Core skew is the spread of the clock arrival over all ``clk`` sinks, flip-flops and macro clock
 pins, at one corner, each sink at its late arrival. ``scripts/clock_skew.sh`` measures it on the
