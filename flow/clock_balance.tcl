@@ -164,11 +164,88 @@ proc clock_balance::shrink {inst} {
   }
 }
 
+# mean wire length of one stage on the way from the clk port to its sinks
+proc clock_balance::stage_wire {net x y wire stages totals_name} {
+  upvar 1 $totals_name totals
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] load_x load_y
+    set length [expr {$wire + abs($load_x - $x) + abs($load_y - $y)}]
+    if {[clock_buffer $inst] || [clock_gate $inst]} {
+      set below [output_net $inst]
+      if {$below ne "NULL"} {
+        stage_wire $below $load_x $load_y $length [expr {$stages + 1}] totals
+      }
+    } elseif {[sink $inst]} {
+      lset totals 0 [expr {[lindex $totals 0] + $length}]
+      lset totals 1 [expr {[lindex $totals 1] + $stages + 1}]
+    }
+  }
+}
+
+proc clock_balance::clk_stage_wire {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set box [$port getBBox]
+  set totals {0.0 0}
+  stage_wire [$port getNet] [$box xCenter] [$box yCenter] 0.0 0 totals
+  return [expr {[lindex $totals 0] / [lindex $totals 1]}]
+}
+
+# lay the ctl_clk chain out from the port to the tree root, one stage a pitch apart, with a detour
+# into the core when the straight way is too short
+# the chain was stacked at the port in run P17, where its stages drove almost no wire, and after
+# routing the wire-heavy clk tree arrived 27 ps earlier against it than global route had estimated
+proc clock_balance::lay_out {chain pitch} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[$block findBTerm ctl_clk] getBBox]
+  set from_x [$box xCenter]
+  set from_y [$box yCenter]
+  set root [loads [[[lindex $chain end] findITerm Y] getNet]]
+  set to_x 0
+  set to_y 0
+  foreach iterm $root {
+    lassign [[$iterm getInst] getLocation] x y
+    set to_x [expr {$to_x + $x / [llength $root]}]
+    set to_y [expr {$to_y + $y / [llength $root]}]
+  }
+  set segments [expr {[llength $chain] + 1}]
+  set straight [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set length [expr {max($straight, $segments * $pitch)}]
+  set top [expr {max($from_y, $to_y) + ($length - $straight) / 2.0}]
+  set top [expr {min($top, [$core yMax])}]
+  set corners [list $from_x $from_y $from_x $top $to_x $top $to_x $to_y]
+  set index 1
+  foreach inst $chain {
+    set left [expr {$index * $length / $segments}]
+    set x $to_x
+    set y $to_y
+    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+      set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$left <= $part} {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * min($left, abs($x1 - $x0))}]
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * max(0, $left - abs($x1 - $x0))}]
+        break
+      }
+      set left [expr {$left - $part}]
+    }
+    set x [expr {int(max([$core xMin], min([$core xMax], $x)))}]
+    set y [expr {int(max([$core yMin], min([$core yMax], $y)))}]
+    $inst setLocation $x $y
+    incr index
+  }
+}
+
 # delay every branch to the latest one by a buffer chain at its root, because the tree builder
 # balances each gated net on its own and builds ctl_clk apart from clk, which it is timed with
 proc clock_balance::run {} {
   variable step_estimate
   set block [ord::get_db_block]
+  set pitch [clk_stage_wire]
+  puts [format "clock balance: clk stages drive %.1f um of wire each on average" \
+    [expr {$pitch / double([$block getDbUnitsPerMicron])}]]
+  set control [[$block findBTerm ctl_clk] getNet]
   set roots {}
   foreach port {clk ctl_clk} {
     set net [[$block findBTerm $port] getNet]
@@ -229,6 +306,9 @@ proc clock_balance::run {} {
         }
       }
       dict set branch chain $chain
+      if {[dict get $branch root] eq $control && [llength $chain] > 0} {
+        lay_out $chain $pitch
+      }
       puts [format "clock balance round %d: %-28s %5d sinks, mean %6.1f ps, target %6.1f ps, %+d buffers, chain %d" \
         $round [[dict get $branch root] getName] $count $mean $target $buffers [llength $chain]]
       if {$buffers != 0} {
@@ -245,64 +325,141 @@ proc clock_balance::run {} {
 }
 
 # macro leaf buffers
-# move an early one a level down, and a late one a level up only when 1.5 steps late, because
-# a level up takes a whole buffer stage out of its path
+# aim every macro clock pin at the earliest flip-flop of its branch, because each macro input has
+# 50 ps of hold from a staging register one inverter away
+# a late pin steps down a ladder of feeds and thresholds, and a step that takes it below the
+# latest sink less the target is undone, so that the spread stays within the target. An early pin
+# steps up the ladder until it is within the target. Where the flip-flops alone fill the target, a
+# pin may lead the earliest of its branch by up to 10 ps.
 proc clock_balance::macros {target} {
-  variable step_estimate
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  set roots [branch_roots [[$block findBTerm clk] getNet]]
+
+  # leaf buffers by branch, each with its rung on the ladder
+  set leaves [dict create]
+  foreach root $roots {
+    set sinks {}
+    set gates {}
+    walk $root sinks gates
+    foreach iterm $sinks {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set inst [$driver getInst]
+        set feed [[$inst findITerm A] getNet]
+        set upper ""
+        foreach feed_driver [$feed getITerms] {
+          if {[$feed_driver getIoType] eq "OUTPUT" && [clock_buffer [$feed_driver getInst]]} {
+            set upper [[[$feed_driver getInst] findITerm A] getNet]
+          }
+        }
+        dict set leaves [$inst getName] [dict create root $root pin $iterm feed $feed upper $upper \
+          rung 3 direction 0 done 0]
+      }
+    }
+  }
+
   set moves 0
-  foreach inst [$block getInsts] {
-    if {![string match clock_macro_* [$inst getName]]} {
-      continue
-    }
-    set leaf [output_net $inst]
-    set total 0.0
-    set count 0
-    foreach iterm [loads $leaf] {
-      set total [expr {$total + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
-      incr count
-    }
-    set mean [expr {$total / $count}]
-    set feed [[$inst findITerm A] getNet]
-    set offset [expr {$mean - $target}]
-    set moved ""
-    if {$offset > 1.5 * $step_estimate} {
-      foreach iterm [$feed getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [clock_buffer [$iterm getInst]]} {
-          set moved [[[$iterm getInst] findITerm A] getNet]
-        }
-      }
-    } elseif {$offset < -0.6 * $step_estimate} {
-      lassign [$inst getLocation] x y
-      set best_distance ""
-      foreach iterm [loads $feed] {
-        set below [$iterm getInst]
-        if {$below eq $inst || ![clock_buffer $below]} {
+  for {set round 1} {$round <= 10} {incr round} {
+    estimate_parasitics -placement
+    set latest -1e9
+    set earliest [dict create]
+    foreach root $roots {
+      set sinks {}
+      set gates {}
+      walk $root sinks gates
+      set early 1e9
+      foreach iterm $sinks {
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
           continue
         }
-        set net [output_net $below]
-        if {$net eq "NULL"} {
-          continue
-        }
-        lassign [$below getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set moved $net
-          set best_distance $distance
+        set latest [expr {max($latest, $arrival)}]
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          set early [expr {min($early, $arrival)}]
         }
       }
+      dict set earliest [$root getName] $early
     }
-    puts [format "clock balance: %s mean %.1f ps against %.1f ps%s" [$inst getName] $mean $target \
-      [expr {$moved eq "" ? "" : ", fed from [$moved getName] instead"}]]
-    if {$moved ne ""} {
-      set input [$inst findITerm A]
-      $input disconnect
-      $input connect $moved
-      incr moves
+
+    set changed 0
+    dict for {name leaf} $leaves {
+      if {[dict get $leaf done]} {
+        continue
+      }
+      set arrival [get_property [get_pins [[dict get $leaf pin] getName]] arrival_max_rise]
+      set aim [dict get $earliest [[dict get $leaf root] getName]]
+      set floor [expr {min($latest - $target, $aim - 10.0)}]
+      set rung [dict get $leaf rung]
+      set direction [dict get $leaf direction]
+      set last [expr {[dict get $leaf upper] eq "" ? 4 : 8}]
+      if {$arrival < $floor && $direction > 0} {
+        incr rung -1
+        dict set leaf done 1
+      } elseif {$arrival < $floor && $rung > 0} {
+        incr rung -1
+        dict set leaf direction -1
+      } elseif {$arrival > $aim && $direction >= 0 && $rung < $last} {
+        incr rung
+        dict set leaf direction 1
+      } else {
+        dict set leaf done 1
+      }
+      puts [format "clock balance round %d: %s at %.1f ps, branch earliest %.1f ps, floor %.1f ps, rung %d" \
+        $round [[dict get $leaf pin] getName] $arrival $aim $floor $rung]
+      if {$rung != [dict get $leaf rung]} {
+        macro_rung $name $leaf $rung
+        dict set leaf rung $rung
+        incr changed
+        incr moves
+      }
+      dict set leaves $name $leaf
+    }
+    if {$changed == 0} {
+      break
     }
   }
   return $moves
+}
+
+# ladder of a macro leaf buffer, latest first
+# rungs 0 to 4 feed it like the leaf buffers nearby and 5 to 8 from one level up, through a step
+# buffer at rungs 0, 1, 5 and 6, each in the threshold given below
+proc clock_balance::macro_rung {name leaf rung} {
+  variable buffer_master
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set inst [$block findInst $name]
+  set flavour [lindex {R L R L SL L SL L SL} $rung]
+  regexp {^(.*_ASAP7_75t_)} [[$inst getMaster] getName] -> stem
+  $inst swapMaster [$db findMaster $stem$flavour]
+
+  [$inst findITerm A] disconnect
+  set step [$block findInst ${name}_step]
+  if {$step ne "NULL"} {
+    set step_net [[$step findITerm Y] getNet]
+    odb::dbInst_destroy $step
+    odb::dbNet_destroy $step_net
+  }
+  set source [dict get $leaf [expr {$rung <= 4 ? "feed" : "upper"}]]
+  if {$rung in {0 1 5 6}} {
+    regexp {^(.*_ASAP7_75t_)} $buffer_master -> step_stem
+    set step [odb::dbInst_create $block [$db findMaster $step_stem$flavour] ${name}_step]
+    $step setLocation {*}[$inst getLocation]
+    $step setPlacementStatus PLACED
+    $step setSourceType TIMING
+    set step_net [odb::dbNet_create $block ${name}_step_net]
+    $step_net setSigType CLOCK
+    [$step findITerm A] connect $source
+    [$step findITerm Y] connect $step_net
+    [$inst findITerm A] connect $step_net
+  } else {
+    [$inst findITerm A] connect $source
+  }
 }
 
 # sink arrival spread at the slow corner
