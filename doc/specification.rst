@@ -580,86 +580,106 @@ Sizes and margins
 
 .. list-table:: Cell budget
    :header-rows: 1
-   :widths: 34 13 13 13 13 14
+   :widths: 30 10 10 12 13 12 13
 
    * - Unit
      - Flip-flops, estimate
      - Cells, estimate
      - Flip-flops, release 1.1
      - Cells, release 1.1
+     - Flip-flops, release 1.2
      - Cells, release 1.2
    * - intake
      - 260
      - 700
      - 261
      - 1,302
-     - 
+     - 261
+     - 1,302
    * - entry coder
      - 150
      - 1,200
      - 84
      - 632
-     - 
+     - 84
+     - 632
    * - bin walker
      - 900
      - 5,000
      - 252
      - 2,083
-     - 
+     - 204
+     - 1,465
    * - crossbar with skid
      - 700
      - 8,000
      - 657
      - 11,858
-     - 
+     - 161
+     - 1,579
    * - bank queues (depth 8 estimated, 4 built)
      - 2,400
      - 9,000
      - 1,256
      - 6,928
-     - 
+     - 1,256
+     - 6,929
    * - landing buffers
      - 
      - 
      - 616
      - 2,488
-     - 
+     - 616
+     - 2,488
    * - list banks (estimated with landing buffers)
      - 3,200
      - 11,500
      - 7,112
      - 43,357
-     - 
+     - 6,864
+     - 39,574
    * - block writer with its buffers
      - 5,000
      - 12,000
      - 7,657
      - 34,577
-     - 
+     - 7,713
+     - 36,439
    * - table and pipeline (estimated in the block writer)
      - 
      - 
      - 576
      - 4,579
-     - 
+     - 576
+     - 4,565
    * - control
      - 500
      - 2,000
      - 334
      - 2,167
-     - 
+     - 334
+     - 2,133
    * - clock gates and resets
      - 
      - 
      - 14
      - 54
-     - 
-   * - synthesized
+     - 14
+     - 54
+   * - synthesized, hierarchy kept
      - about 12,900
      - about 49,400
      - 18,819
      - 110,047
+     - 18,083
+     - 97,182
+   * - synthesized, flat (the flow's)
      - 
+     - 
+     - 18,793
+     - 97,893
+     - 18,052
+     - 84,167
 
 The release columns are measured with ``make unit-cells`` (``scripts/budget``), which runs the
 flow's synthesis with every module kept, so that each unit's cells stay in its own module. That
