@@ -8,7 +8,8 @@ and the interface document alone, before the change was built; those findings ar
 protocol and the six drain slots were reviewed the same way before that change was built; those
 findings are U1 to U11. The walker's lanes in bank order with two-lane concentrators, and a clock
 gate for each assembly buffer, were reviewed the same way after they were built and traced against
-the previous RTL; those findings are V1 to V11. Each finding below gives the failing case, its
+the previous RTL; those findings are V1 to V11. The buffer gates were taken out again after run
+P21, so V1 to V6 and V11 concern a design that is not in this release. Each finding below gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and the Murphi models are described in Tile binner protocol
 models.
@@ -346,33 +347,33 @@ models.
    * - V1
      - The 24 buffer gates add gated nets inside the writer's branch, which a chain at the branch root does not balance, so the 80 ps core skew is not shown for their flip-flops.
      - serious
-     - The tree plan names the nested nets. The spread at the tree stage and the core skew on the final layout are measured with them; the tree stage's balance treats each gated net as a branch.
-     - Tree-stage spread of the release 1.2 placement runs (run records); ``scripts/clock_skew.sh`` in ``make signoff``, not yet run on this RTL
+     - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
+     - Run P21
    * - V2
      - The buffer gates sit next to their flip-flops and have a same-cycle enable, against the wording that the gates sit at the root and that every enable is registered a cycle ahead.
      - minor
-     - The gates that close at idle sit at the root, and their enables are registered. The buffer gates are listed apart, below the writer's gate, with their same-cycle enable.
-     - Specification, Clock gating
+     - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
+     - Run P21
    * - V3
      - The enable list did not say that head-table words, which pass through bank 0's buffers, and the buffer's bin and link flag open the gate.
      - minor
-     - Wording. Every write through the buffer's port opens it, and bin and link flag are written with word 0.
-     - ``test=workload`` and every other bench run (head table of each frame); port traces of all twelve runs identical to the ungated RTL
+     - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
+     - Run P21
    * - V4
      - It was not said that each field keeps its own load enable behind the buffer-wide gate.
      - note
-     - Wording.
-     - ``test=burst``, port traces
+     - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
+     - Run P21
    * - V5
      - A release clear in the load cycle would put ``l2_awready`` and ``l2_wready`` on the gates' enables.
      - note
-     - Wording. The release is registered a cycle after the load.
-     - Timing of the release 1.2 placement runs
+     - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
+     - Run P21
    * - V6
      - Gating cuts the workload's power and not idle power, so the idle ratio rises.
      - minor
-     - Measured by the own idle power check, limit 15%. Release 1.1 had 3.80%.
-     - ``scripts/idle_power/run.sh`` in ``make signoff``, not yet run on this RTL
+     - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
+     - Run P21
    * - V7
      - The data-flow sentence gave the 9-cycle bound without the interface's condition of at most one entry for each bank in a window; two differing views of 16 x 2 bins write bank k's last entry 13 cycles after the handshake.
      - minor
@@ -396,5 +397,5 @@ models.
    * - V11
      - 7,208 gated flip-flops do not divide among 24 buffers.
      - note
-     - The count is 24 x 294 = 7,056; the other 152 are state and turn bits on the writer's clock.
-     - Specification, Clock gating
+     - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
+     - Run P21

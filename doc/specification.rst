@@ -245,9 +245,8 @@ unused slots of a final block by END, because the macro holds stale words.
 
 LINK and chunk start. The chunk's last block completes at slot 6 and takes the LINK in slot 7 in
 the block writer. Its drain writes only the low half of word 3 into the buffer, which is clear
-from its release, and the LINK is ORed into slot 7 a cycle after the pointer grant, before or
-after that word arrives, and always before the block's index, which comes at least two cycles
-after the grant. That append follows the rule of every completing append, so the LINK block is
+from its release, and the LINK is ORed into slot 7 at the pointer grant, before or after that
+word arrives. That append follows the rule of every completing append, so the LINK block is
 read only after all its entries are in the macro. The first block of a bin starts at its start
 slot, and its spilled entries carry their slot like any other.
 
@@ -359,9 +358,7 @@ Clock gating
 ------------
 
 Clock gating is the power plan. The binner waits through most of each frame while the bins
-render, so its idle clock power must be small, and the gates that close at idle sit at the root
-of the ``clk`` tree. Below the writer's gate the assembly buffers have gates of their own, which
-cut the workload's clock power and play no part at idle.
+render, so its idle clock power must be small, and the gates sit at the root of the ``clk`` tree.
 
 .. list-table::
    :header-rows: 1
@@ -379,34 +376,12 @@ cut the workload's clock power and play no part at idle.
    * - ``u_gate_writer``
      - block writer, head and tail macros
      - a bank drain in flight, the writer busy, or a pointer-window request
-   * - ``u_writer.u_buffers.g_bank[k].g_buffer[b].u_gate``
-     - data, index, bin and link flag of one assembly buffer, below ``u_gate_writer``
-     - same cycle: a write through the buffer's port (a drain word or a head-table word), the
-       LINK, the index, reset or release
 
 Only the intake, the enable flip-flops, the frame control and the control domain run free. Each
-root gate's enable is registered one cycle ahead of the first clocked event that it allows, so a gate opens
+enable is registered one cycle ahead of the first clocked event that it allows, so a gate opens
 for the edge at which its first input arrives. Signals that cross into a gated unit are either
 levels held until taken or come with such a look-ahead. Every gate closes once its units are idle,
 and at idle every gate is closed.
-
-Below the writer's gate each of the 24 assembly buffers has a gate of its own for its 256 data
-bits, its 32-bit index, its 5-bit bin and its link flag. These 24 x 294 = 7,056 flip-flops are
-about 39% of the block's, and a buffer is
-written in at most seven cycles of each block that it holds (four words, the LINK, the index and
-the clear at its release), while a block holds its buffer about 15 cycles on average at eight
-entries a primitive (``test=full``, seed 1, counted by the stall probe). The gate's enable is the buffer's own
-write or clear in the same cycle, since a gate this close to its flip-flops needs no look-ahead.
-Every term of it comes from flip-flops of the writer or of the bank's drain registers: the write
-port (which also carries the head table's words through bank 0's buffers), the LINK registered a
-cycle after its pointer grant (the grant itself comes too late in the cycle), the index from the
-pointer pipeline, reset, and the release, which is registered a
-cycle after the block was loaded into the L2 output registers. Each field keeps its own load
-enable as before, so a cycle in which the gate opens for one word holds the other words, and the
-gate only stops the clock in cycles in which every field would hold. A buffer gate therefore
-changes no cycle of the behaviour. The
-buffer's state bits (free, pointed, indexed, complete, sent) stay on the writer's clock. In scan
-mode every buffer gate is open like the others.
 
 Idle is the state between frames: both resets done, the registers written as for a frame, no
 START, no descriptor, and both clocks running. Its standard-cell power may be at most 15% of that
@@ -417,8 +392,7 @@ parasitics extracted from the layout.
 Clock tree
 ----------
 
-The flow's tree builder builds each net of the tree on its own: the ten root-gated nets, the 24
-assembly buffer gates' nets below the writer's gate, the
+The flow's tree builder builds each net of the tree on its own: the ten gated nets, the
 free-running registers and ``ctl_clk``. The project's scripts then make one tree of them
 (``flow/clock_tree_pre.tcl``, ``flow/clock_tree_post.tcl``, ``flow/clock_balance.tcl``).
 

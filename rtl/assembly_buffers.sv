@@ -3,7 +3,6 @@ module assembly_buffers
 (
   input  logic clk,
   input  logic rst,
-  input  logic test_enable,
   input  logic frame_clear,
 
   // word writes, one port a bank
@@ -63,8 +62,6 @@ module assembly_buffers
   logic [BANKS-1:0][BUFFERS-1:0][3:0] word_write;
   logic [BANKS-1:0][BUFFERS-1:0] slot7_write;
   logic [BANKS-1:0][BUFFERS-1:0] link_write;
-  logic [BANKS-1:0][BUFFERS-1:0] link_pending;
-  logic [ENTRY_WIDTH-1:0] link_held;
   logic [BANKS-1:0][BUFFERS-1:0] index_write;
   logic [BANKS-1:0][BUFFERS-1:0] taken;
   logic [BANKS-1:0][BUFFERS-1:0] released;
@@ -109,34 +106,12 @@ module assembly_buffers
         end
       end
 
-      // The LINK goes in a cycle after its pointer grant, from flip-flops, because the grant is
-      // too late in the cycle for the gate's enable. The block leaves its buffer only after its
-      // index, which the pointer pipeline returns two or more cycles after the grant.
-      always_ff @(posedge clk) begin
-        link_pending[k][b] <= link_write[k][b] && !rst;
-      end
-
-      // Each buffer's words, index, bin and link flag run on a clock gate of their own, which
-      // opens only in the cycles that write or clear them, because a buffer holds its block far
-      // longer than it is written and these flip-flops are most of the writer's clock load.
-      logic buffer_enable;
-      logic buffer_clk;
-
-      assign buffer_enable = !keep[k][b] || (|word_write[k][b]) || link_pending[k][b] || index_write[k][b];
-
-      clock_gate u_gate (
-        .clk        (clk),
-        .enable     (buffer_enable),
-        .test_enable(test_enable),
-        .gated_clk  (buffer_clk)
-      );
-
       // A buffer is cleared at reset and at its release, and its words and index are then ORed
       // in once, so a bit costs one AND-OR gate instead of a hold multiplexer. The release comes
       // from flops a cycle after the block was copied out, and no drain reaches the buffer before
       // the bank has seen it free. On a link block the drain leaves slot 7 clear for the LINK,
       // which goes in at the pointer grant, before or after the drain's last word.
-      always_ff @(posedge buffer_clk) begin
+      always_ff @(posedge clk) begin
         for (int w = 0; w < 3; w++) begin
           data[k][b][w] <= (data[k][b][w] & {WORD_WIDTH{keep[k][b]}})
                          | (write_data[k] & {WORD_WIDTH{word_write[k][b][w]}});
@@ -145,13 +120,13 @@ module assembly_buffers
                              | (write_data[k][31:0] & {32{word_write[k][b][3]}});
         data[k][b][3][63:32] <= (data[k][b][3][63:32] & {32{keep[k][b]}})
                               | (write_data[k][63:32] & {32{slot7_write[k][b]}})
-                              | (link_held & {32{link_pending[k][b] && keep[k][b]}});
+                              | (link_entry & {32{link_write[k][b]}});
         index[k][b] <= (index[k][b] & {INDEX_WIDTH{keep[k][b]}})
                      | (index_value & {INDEX_WIDTH{index_write[k][b]}});
       end
 
       // bin and link flag of each block
-      always_ff @(posedge buffer_clk) begin
+      always_ff @(posedge clk) begin
         if (word_write[k][b][0]) begin
           bin[k][b] <= write_bin[k];
           link[k][b] <= write_link[k];
@@ -204,11 +179,6 @@ module assembly_buffers
     assign pointer_link[k] = link[k][pointer_turn[k]];
     assign output_buffer[k] = output_turn[k];
     assign output_valid[k] = complete[k][output_turn[k]] && indexed[k][output_turn[k]] && !sent[k][output_turn[k]];
-  end
-
-  // at most one pointer grant a cycle, so one register holds the LINK of every bank
-  always_ff @(posedge clk) begin
-    link_held <= link_entry;
   end
 
   // Flat views of the buffers, indexed BUFFERS k + b, because Icarus Verilog accepts a variable index

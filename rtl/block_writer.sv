@@ -3,7 +3,6 @@ module block_writer
 (
   input  logic clk,
   input  logic rst,
-  input  logic test_enable,
 
   // drain links
   input  logic [BANKS-1:0] drain_valid,
@@ -139,7 +138,6 @@ module block_writer
   assembly_buffers u_buffers (
     .clk           (clk),
     .rst           (rst),
-    .test_enable   (test_enable),
     .frame_clear   (frame_clear),
     .write_valid   (write_valid),
     .write_buffer  (write_buffer),

@@ -285,7 +285,6 @@ module tile_binner
   block_writer u_writer (
     .clk         (gclk_writer),
     .rst         (core_rst),
-    .test_enable (scan_mode),
     .drain_valid (drain_valid),
     .drain_buffer(drain_buffer),
     .drain_word  (drain_word),
