@@ -164,88 +164,11 @@ proc clock_balance::shrink {inst} {
   }
 }
 
-# mean wire length of one stage on the way from the clk port to its sinks
-proc clock_balance::stage_wire {net x y wire stages totals_name} {
-  upvar 1 $totals_name totals
-  foreach iterm [loads $net] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] load_x load_y
-    set length [expr {$wire + abs($load_x - $x) + abs($load_y - $y)}]
-    if {[clock_buffer $inst] || [clock_gate $inst]} {
-      set below [output_net $inst]
-      if {$below ne "NULL"} {
-        stage_wire $below $load_x $load_y $length [expr {$stages + 1}] totals
-      }
-    } elseif {[sink $inst]} {
-      lset totals 0 [expr {[lindex $totals 0] + $length}]
-      lset totals 1 [expr {[lindex $totals 1] + $stages + 1}]
-    }
-  }
-}
-
-proc clock_balance::clk_stage_wire {} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm clk]
-  set box [$port getBBox]
-  set totals {0.0 0}
-  stage_wire [$port getNet] [$box xCenter] [$box yCenter] 0.0 0 totals
-  return [expr {[lindex $totals 0] / [lindex $totals 1]}]
-}
-
-# lay the ctl_clk chain out from the port to the tree root, one stage a pitch apart, with a detour
-# into the core when the straight way is too short
-# the chain was stacked at the port in run P17, where its stages drove almost no wire, and after
-# routing the wire-heavy clk tree arrived 27 ps earlier against it than global route had estimated
-proc clock_balance::lay_out {chain pitch} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set box [[$block findBTerm ctl_clk] getBBox]
-  set from_x [$box xCenter]
-  set from_y [$box yCenter]
-  set root [loads [[[lindex $chain end] findITerm Y] getNet]]
-  set to_x 0
-  set to_y 0
-  foreach iterm $root {
-    lassign [[$iterm getInst] getLocation] x y
-    set to_x [expr {$to_x + $x / [llength $root]}]
-    set to_y [expr {$to_y + $y / [llength $root]}]
-  }
-  set segments [expr {[llength $chain] + 1}]
-  set straight [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set length [expr {max($straight, $segments * $pitch)}]
-  set top [expr {max($from_y, $to_y) + ($length - $straight) / 2.0}]
-  set top [expr {min($top, [$core yMax])}]
-  set corners [list $from_x $from_y $from_x $top $to_x $top $to_x $to_y]
-  set index 1
-  foreach inst $chain {
-    set left [expr {$index * $length / $segments}]
-    set x $to_x
-    set y $to_y
-    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
-      set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if {$left <= $part} {
-        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * min($left, abs($x1 - $x0))}]
-        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * max(0, $left - abs($x1 - $x0))}]
-        break
-      }
-      set left [expr {$left - $part}]
-    }
-    set x [expr {int(max([$core xMin], min([$core xMax], $x)))}]
-    set y [expr {int(max([$core yMin], min([$core yMax], $y)))}]
-    $inst setLocation $x $y
-    incr index
-  }
-}
-
 # delay every branch to the latest one by a buffer chain at its root, because the tree builder
 # balances each gated net on its own and builds ctl_clk apart from clk, which it is timed with
 proc clock_balance::run {} {
   variable step_estimate
   set block [ord::get_db_block]
-  set pitch [clk_stage_wire]
-  puts [format "clock balance: clk stages drive %.1f um of wire each on average" \
-    [expr {$pitch / double([$block getDbUnitsPerMicron])}]]
-  set control [[$block findBTerm ctl_clk] getNet]
   set roots {}
   foreach port {clk ctl_clk} {
     set net [[$block findBTerm $port] getNet]
@@ -306,9 +229,6 @@ proc clock_balance::run {} {
         }
       }
       dict set branch chain $chain
-      if {[dict get $branch root] eq $control && [llength $chain] > 0} {
-        lay_out $chain $pitch
-      }
       puts [format "clock balance round %d: %-28s %5d sinks, mean %6.1f ps, target %6.1f ps, %+d buffers, chain %d" \
         $round [[dict get $branch root] getName] $count $mean $target $buffers [llength $chain]]
       if {$buffers != 0} {
