@@ -611,21 +611,21 @@ Sizes and margins
      - 7,112
      - 43,357
      - 6,864
-     - 39,574
+     - 39,468
    * - block writer with its buffers
      - 5,000
      - 12,000
      - 7,657
      - 34,577
-     - 7,713
-     - 36,439
+     - 7,657
+     - 34,578
    * - table and pipeline (estimated in the block writer)
      - 
      - 
      - 576
      - 4,579
      - 576
-     - 4,565
+     - 4,604
    * - control
      - 500
      - 2,000
@@ -645,15 +645,15 @@ Sizes and margins
      - about 49,400
      - 18,819
      - 110,047
-     - 18,083
-     - 97,182
+     - 18,027
+     - 95,254
    * - synthesized, flat (the flow's)
      - 
      - 
      - 18,793
      - 97,893
-     - 18,052
-     - 84,167
+     - 18,001
+     - 84,186
 
 The release columns are measured with ``make unit-cells`` (``scripts/budget``), which runs the
 flow's synthesis with every module kept, so that each unit's cells stay in its own module. That
@@ -676,33 +676,14 @@ cells, and the block from 79,031 to 97,903 synthesized cells (run P14). The plan
 therefore about 100,000 placed cells, and utilization is 61.0% at the floorplan and 65.8% after
 placement (run P14).
 
-With the lanes indexed by bank (Crossbar selection above), the crossbar with its concentrators
-falls from 8,487 cells and 657 flip-flops to 1,205 and 161, the walker from 1,320 cells and 252
-flip-flops to 1,162 and 204, and the whole block from 79,224 cells and 18,793 flip-flops to 72,415
-and 18,249, with the same behaviour at every port in every cycle. These counts come from the
-script below, not from the flow, whose synthesis gave 97,893 cells for the same block in run P17,
-so they compare versions rather than predict the placed size. It maps onto the kit's LVT Liberty
-files at SS (the AO, INVBUF, OA, SIMPLE and SEQ sets, decompressed into the build folder), with
-the flow's do-not-use cells left out and the macro as a black box:
-
-.. code-block:: tcl
-
-   foreach file $liberty { read_liberty -lib -overwrite $file }
-   read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $top \
-     --blackboxed-module fakeregfile_128x64 {*}$design_files
-   setattr -unset init
-   hierarchy -check -top $top
-   synth -top $top -flatten
-   dfflibmap -liberty $seq_liberty {*}$dont_use
-   abc -D 1000 {*}$abc_liberty {*}$dont_use
-   opt_clean -purge
-   stat {*}$abc_liberty
-
-With each spilled entry's readiness taken from the read address register, age orders of one bit a
-pair and the LINK flag of a drain taken from its fill, a list bank synthesized on its own falls
-from 4,448 cells and 889 flip-flops to 3,853 and 858, and the whole block from 72,415 cells and
-18,249 flip-flops to 69,183 and 18,001, counted with the same script and with the same behaviour
-at every port in every cycle.
+Release 1.2 takes the crossbar's selection down to two lanes a port (Crossbar selection above),
+which takes the crossbar with its concentrators from 11,858 to 1,579 cells, and takes each spilled
+entry's readiness from the read stage with age orders of one bit a pair and the drain's LINK flag
+from its fill, which takes the list banks from 43,357 to 39,468 cells (Cell budget). Both keep
+every port of the block cycle for cycle. The flow's flat synthesis falls from 97,893 to 84,186
+cells, and utilization at the floorplan from 61.0% to 55.1% (runs P17 and P22). The third
+assembly buffer stays (Block storage above), so the block stays above the 46% that the outline
+was sized for.
 
 Timing is closed at SS (0.63 V, 100 C), TT and FF for both setup and hold. LVT is used first, which
 gives the flip-flops and the clock tree, SLVT on at most 35% of the cells, and RVT where slack
