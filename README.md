@@ -21,14 +21,40 @@ runs/signoff.csv (`SIGNOFF_RECORD=1`).
 applicable: frozen, antenna, rebuilt, levels`: all nine faults were planted and caught, and the
 record check passes 27 of 27 figures against the renewed file (runs/P17/release.txt).
 
-Commits after 47cec23 add the run records and change two things. CI runs the early sign-off
-beside the placement check (ef474a6). The ECO stage's full repair, which run P17 used, now keeps
-the wires of nets of more than 32 loads (0f740c2). That was shown on run P11's routed database
-(run P18) but has not run on release 1.1's, so a build of the head repeats run P17 up to the ECO
-stage and not necessarily after it. Release 1.1 is rebuilt from 47cec23 (see Release 1.1).
+The head is not release 1.1. It carries the RTL and flow for release 1.2 (Changes in the head
+below), with every rate and port behaviour of release 1.1 and about 14% fewer synthesized cells.
+The head has been built through global route (run P22) and not further, so it is not signed off,
+and release 1.2's `make signoff`, `--release` and views are still to run. Release 1.1 is rebuilt
+from 47cec23 (see Release 1.1).
 
-The figures below are those of run P17 (release 1.1, commit 47cec23) unless a row names another
-run or commit.
+The figures in the table below are those of run P17 (release 1.1, commit 47cec23) unless a row
+names another run or commit.
+
+## Changes in the head against release 1.1
+
+- The walker puts its lanes in bank order, lane k and lane 8 + k for bank k, because the bank map
+  places every bank once in a 4 x 2 window, so each bank's concentrator selects between two lanes
+  instead of sixteen (Tile binner specification, Crossbar). The crossbar with its concentrators
+  falls from 11,858 to 1,579 cells and 657 to 161 flip-flops in a synthesis with the hierarchy
+  kept, and the time of ABC's mapping from 404 s to 180 s (run P20; 238 s in run P22 on a busier machine).
+- Each list bank's spilled entry becomes ready when the read stage holds its word, instead of
+  comparing every entry with every drain slot, since a bin with a spilled entry has at most one
+  pending drain. The age orders keep one bit a pair, and a drain's LINK flag follows from its
+  fill. The eight banks fall from 43,357 to 39,468 cells.
+- Both changes leave every port trace of the twelve bench runs identical, cycle for cycle, so
+  every rate, the latency, the directed bench and coverage are as in release 1.1.
+- The tree stage repairs setup first and then hold with the kit's hold cells (HB1xp67 to
+  HB4xp67), which the do-not-use list had kept out; global route and the ECO do the same. Each
+  macro clock pin has a leaf buffer of its own aimed at the early end of its branch, and the tree
+  is built without dummy loads. On run P19's placement these took the tree stage's hold buffers
+  from 5,706 to 3,141.
+- Release 1.1 was measured by unit, by cell class, by hold-buffer cause and by power class
+  (runs/README.rst, Budget of release 1.1). Three ways to two assembly buffers a bank were run in
+  the bench and all miss the bank-pair rates (894.2 to 915.8 against 990), so three buffers stay
+  (runs/README.rst, Two buffers a bank).
+- A clock gate for each assembly buffer was built and taken out again, because the tree stage's
+  hold repair stopped converging with it (runs P20 and P21).
+- `make unit-cells` and `make budget` measure cells by unit and by class and power by class.
 
 ## Changes against release 1.0
 
@@ -81,23 +107,38 @@ run or commit.
 
 ## Open items
 
-- Detailed route left hold at -11.5 ps at SS in the flow's own timing (against +15.0 ps estimated
-  at global route), on the scan-enable pins of `u_csr` and one scan input. The flow leaves
-  `scan_en` free, so these paths are timed there and not at sign-off. The ECO stage's full repair
-  mended them with 58 hold buffers and 848 rerouted nets, and setup at SS lost 2.4 ps in the
-  process (run P17). A hold margin for the scan-enable pins before routing was not tried.
-- The ECO stage of the head (commit 0f740c2) keeps the wires of nets of more than 32 loads during
-  its full repair. On run P11's routed database it ended at +3.3 ps at SS from -10.3, with routing,
-  DRC, LVS, slack and electrical passing (run P18), which is still below the threshold swap's
-  +13.1 ps there. It has not run on release 1.1's database. The repair's own estimate for the
-  kept nets was 28 ps too optimistic, and the cause was not confirmed.
-- Mutants by the locked bench alone are 86.7% over all (at least 85). Two mutants of the spill
-  store in single banks (the spill decision with `is_end` inverted in bank 3, the store's bin
-  compare with bit 1 stuck at 1 in bank 5) are caught only by the directed bench's stages. The
-  earlier four survivors stand: the pointer-window select inverted in its hold path and the
-  pointer data reloaded every cycle, which change no port in a cycle that reads them, and two
-  clock-gate enable terms, the front gate held open and the head-table wait in the writer's busy
-  term, which change only power.
+- Release 1.2 has not been built. The head runs through global route (run P22); detailed route,
+  the ECO stage, `make signoff`, `signoff run --release`, a renewed runs/signoff.csv and `make views`
+  of the head are the next work, and the head's ECO stage, hold split and macro-clock steps have
+  run only up to global route.
+- Routed size against release 1.0's 82,299 cells: the head has 85,379 cells after global route
+  (run P22), against 101,510 for release 1.1 at the same stage, so it is expected to route at
+  about 85,500 to 86,000, about 4% above the target. The largest item left is the third
+  assembly buffer of each bank, which the bank-pair rates need (runs/README.rst, Two buffers a
+  bank). Of three attempts at the cell target, the lanes in bank order with the smaller list bank
+  and the hold cells is the one that passes the bench; two buffers a bank with an early claim, and
+  with eight drain slots and eight spill entries, miss the bank-pair rates.
+- Power at TT against release 1.0's 106.2 mW is not measured on the head, since it needs the
+  routed layout. The clock network and the flip-flops' clock pins take 48.7 of release 1.1's 59.1
+  mW of standard-cell power (runs/README.rst, Budget of release 1.1). A clock gate for each
+  assembly buffer, which would stop 7,056 of those flip-flops while their blocks wait, was built
+  and taken out again because the tree stage's hold repair stopped converging with it (runs P20,
+  P21); its cause was not found.
+- Detailed route lost hold on scan-enable pins in release 1.1 (-11.5 ps at SS against +15.0 ps at
+  global route). The cause is known: the input delay of `scan_en` is taken from the mean `clk`
+  arrival, which the extraction put 37.7 ps earlier than the global route's estimate, while
+  `ctl_clk`'s balance chain of ten buffers at its pin hardly moved (runs/README.rst, Budget of
+  release 1.1). Laying that chain along its wire left `ctl_clk` 43.0 ps behind the `clk` mean at
+  placement instead of 29.5 ps and was taken out again. No fix before routing is in the head.
+- The counts that the flow's repair logs give for hold buffers are those of the repair's last
+  pass. Run P12 logged 2,168 and inserted 4,499, run P17's ECO logged 58 and inserted 425. The
+  run records now count them in the databases.
+- Mutants by the locked bench alone are 86.7% over all, as in release 1.1, and 85.0% in control
+  (90.0% in release 1.1): the control draw now takes a list bank's flush start with its spill term
+  stuck at 1, which only the directed bench's stage `flush_spill` catches. The earlier survivors
+  stand: the pointer-window select inverted in its hold path and the pointer data reloaded every
+  cycle, which change no port in a cycle that reads them, and two clock-gate enable terms, the
+  front gate held open and the head-table wait in the writer's busy term, which change only power.
 - A spilled entry whose word has been read waits for a free write cycle while its bank appends
   into other bins, up to 295 cycles in `test=full` (design review finding U1). The wait ends at its
   bin's next completion or the END flush. Giving the store the write port first costs rate
@@ -109,10 +150,7 @@ run or commit.
 - The four-state check simulates a run-time copy of the RTL with the two age matrices of the list
   bank declared unpacked, because Icarus 13 cannot index the outer dimension of a packed
   two-dimensional array with a loop variable.
-- CI took 1,656 s on its last landing, against an aim of 20 minutes. Its longest branch is the
-  flow: synthesis of the flat block takes about nine minutes, of which ABC's single-threaded
-  mapping takes 404 s (run P17), then floorplan and global placement. The early sign-off now runs
-  beside the placement check. No CI time was measured on an idle machine after that change.
+- CI_TIME_ITEM
 
 ## Closed
 
@@ -136,13 +174,17 @@ had 72,174 placed cells, which became the planned size of about 72,000. The thir
 buffer of each bank (review finding S8) added 8,739 synthesized cells, and run P11 routes
 82,299. The spill store and six drain slots of each bank take a list bank synthesized on its own
 from 2,068 to 4,165 cells and the block to 97,893 synthesized cells, so the planned size of
-release 1.1 is about 100,000 placed cells. Run P17 routes 101,935. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
+release 1.1 is about 100,000 placed cells. Run P17 routes 101,935. In the head the crossbar's lanes in bank order and the smaller list bank
+take the flat synthesis to 84,186 cells and utilization at the floorplan to 55.1% (run P22), with
+the third assembly buffer of each bank kept, so the outline still holds more than the 46% it was
+sized for. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
 129.600 um, given to the flow as `CORE_AREA` and `DIE_AREA`), so utilization follows the cells.
 
 The RTL was frozen at commit 5004731. Commit 25379f4 changed it for review findings S8 and S10
 and for the rtl check of run P7, and commit ea339d5 for the rtl check of run P8, with no change
 of function. Commit 9e290a2 adds the spill store and two drain slots to each list bank for the
-rate at eight entries a primitive.
+rate at eight entries a primitive. Commits 0844d2b and f1a5f06 change the walker, crossbar and list bank
+with the same behaviour at every port in every cycle.
 
 ## Tools
 
@@ -157,11 +199,13 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | What CI runs on every landing: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` and `make directed` beside the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
+| `make ci` | Three branches side by side, each printing its own time: `signoff run --only lock,design,bench,mutants,coverage`, the directed bench, and the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff run --only` |
 | `make latency` | The project's own entry-latency bench |
 | `make directed` | The own directed bench of the spill store and drain protocol, with its memory-port probe (`tests/directed/run.sh --fault NAME` runs one fault patch) |
-| `sh tests/stall/run.sh 1 2 3` | `test=full` at the given seeds with a probe that charges every refused intake cycle to its first cause |
+| `make unit-cells` | Synthesized cells, area and flip-flops by unit from a synthesis that keeps the hierarchy |
+| `make budget` | On a built layout with its idle power run: cells by unit, routed cells by class traced through every stage, and power at TT in the workload by class |
+| `sh tests/stall/run.sh 1 2 3` | `test=full` at the given seeds with a probe that charges every refused intake cycle to its first cause and counts the cycles that blocks hold their buffers, by state |
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make model` | The Murphi models (needs `rumur`) |
 | `make platform` | The run-time copy of the ASAP7 platform without M8, M9, V7, V8 and the pad layer |
