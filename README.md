@@ -150,7 +150,12 @@ names another run or commit.
 - The four-state check simulates a run-time copy of the RTL with the two age matrices of the list
   bank declared unpacked, because Icarus 13 cannot index the outer dimension of a packed
   two-dimensional array with a loop variable.
-- CI_TIME_ITEM
+- CI took 1,274 s on an otherwise idle machine for commit 82a93b2 (`.ci/run` from a clean clone
+  with an empty HOME, exit 0), against an aim of about 20 minutes. By branch: the function checks
+  293 s, the directed bench 336 s, and the flow 1,273 s (platform and synthesis 6 min 15 s, of which
+  ABC 244 s, down from 404 s with the crossbar's lanes in bank order; floorplan 3 min 19 s; global
+  placement 6 min 43 s; then the placement check and the early sign-off side by side, 5 min 30 s,
+  where the placement check is the longer). The flow branch sets the time.
 
 ## Closed
 
