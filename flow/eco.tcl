@@ -22,10 +22,19 @@ if {$leaf_balance} {
   source $::env(PROJECT_DIR)/flow/eco_skew.tcl
 }
 
-if {[corner_slacks routed] == 0} {
+# slew and load limits count as much as slack, because detailed route can lengthen a wide net past
+# its slew limit while every path still meets timing (73 load pins of one 116-load enable net at
+# 397 ps against 320 in run P23)
+set timing_misses [corner_slacks routed]
+set electrical_misses [electrical_misses routed]
+if {$timing_misses == 0 && $electrical_misses == 0} {
   puts "eco: timing met at every corner, the database passes on as routed"
   orfs_write_db $::env(ECO_REPAIRED)
   exit
+}
+set electrical_nets [electrical_nets]
+if {$timing_misses == 0} {
+  puts "eco: timing met at every corner, [dict size $electrical_nets] nets to repair for slew or load"
 }
 
 # threshold swap on failing setup paths
@@ -34,7 +43,8 @@ if {[corner_slacks routed] == 0} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
 set swap_margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 3}]
-set threshold_swap [expr {[info exists ::env(ECO_SWAP)] ? $::env(ECO_SWAP) : 1}]
+# a database that meets timing gets no swap, so that only its slew and load misses are repaired
+set threshold_swap [expr {$timing_misses > 0 && ([info exists ::env(ECO_SWAP)] ? $::env(ECO_SWAP) : 1)}]
 set db [ord::get_db]
 set swapped 0
 for {set pass 0} {$threshold_swap && $pass < 8} {incr pass} {
@@ -83,7 +93,7 @@ for {set pass 0} {$threshold_swap && $pass < 8} {incr pass} {
   }
 }
 puts "eco: $swapped cells swapped to a faster threshold"
-if {$swapped > 0 && [corner_slacks swapped] == 0} {
+if {$swapped > 0 && [corner_slacks swapped] == 0 && $electrical_misses == 0} {
   puts "eco: timing met at every corner after the threshold swap, no net is rerouted"
   orfs_write_db $::env(ECO_REPAIRED)
   exit
@@ -148,6 +158,11 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net getITermCount] + [$net getBTermCount] - 1 > $wide_loads} {
+    # a wide net over a slew or load limit is left free, so that repair_design can buffer it
+    if {[dict exists $electrical_nets $net]} {
+      puts "eco: wide net [$net getName] over a slew or load limit is left free for repair"
+      continue
+    }
     $net setDoNotTouch 1
     lappend wide_nets $net
   }
@@ -180,11 +195,16 @@ global_route -start_incremental
 # design and timing repair
 # the kit's hold cells fall under the do-not-use pattern *xp* and are allowed for hold repair only
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+# a database that met timing when routed gets a timing repair only if the design repair leaves a
+# miss, so that the ECO changes no more than its slew and load misses need
 repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-unset_dont_use $hold_cells
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-set_dont_use $hold_cells
+electrical_misses designed
+if {$timing_misses > 0 || [corner_slacks designed] > 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  unset_dont_use $hold_cells
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  set_dont_use $hold_cells
+}
 
 # restore resized cells on wide nets
 # a threshold swap keeps every pin and stays, while a cell of another size goes back to its

@@ -17,6 +17,7 @@ foreach corner $::env(CORNERS) {
 }
 
 corner_slacks $::env(ECO_LABEL)
+electrical_misses $::env(ECO_LABEL)
 foreach corner $::env(CORNERS) {
   report_checks -corner $corner -path_delay max -group_path_count 5 -format end
   report_checks -corner $corner -path_delay min -group_path_count 5 -format end
