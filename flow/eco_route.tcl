@@ -96,33 +96,76 @@ foreach net $edge_nets {
 }
 puts "eco: [llength $edge_nets] nets unwired where they meet a pin on a window edge"
 
-# unwire the nets whose pins have lost their access points and route again, because the router
-# can stop on such a pin (DRT-1231) and one attempt can report several
-set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-set attempts 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
-  seek $log 0
-  set unwired 0
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    puts "eco: [$net getName] unwired after DRT-1231 on $pin"
-    incr unwired
+# unwire the nets of pins that an earlier attempt found without access points
+# an attempt that stops with DRT-1231 leaves the database half routed, and a second route on top of
+# it ended with 129 spacing violations on clock and supply shapes (run P23), so every attempt
+# starts again from the repaired database with the nets of all pins found so far unwired
+proc pin_net {block pin} {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
   }
-  incr attempts
-  if {$unwired == 0 || $attempts > 5} {
-    error $message
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+set known_pins {}
+if {[file exists $::env(ECO_UNWIRE)]} {
+  set stream [open $::env(ECO_UNWIRE)]
+  set known_pins [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+foreach pin $known_pins {
+  set net [pin_net $block $pin]
+  if {$net eq "NULL"} {
+    utl::error FLW 783 "eco: pin $pin of an earlier attempt not found"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: [$net getName] unwired, DRT-1231 on $pin in an earlier attempt"
   }
 }
-close $log
+
+# route; on DRT-1231 record the new pins and stop, so that the next attempt starts afresh
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+file delete $drc_report
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set new_pins {}
+  foreach {line pin} $found {
+    if {[lsearch -exact $known_pins $pin] < 0 && [lsearch -exact $new_pins $pin] < 0
+        && [pin_net $block $pin] ne "NULL"} {
+      lappend new_pins $pin
+    }
+  }
+  if {[llength $new_pins] == 0} {
+    error $message
+  }
+  set stream [open $::env(ECO_UNWIRE) a]
+  foreach pin $new_pins {
+    puts $stream $pin
+    puts "eco: DRT-1231 on $pin, its net is unwired in the next attempt"
+  }
+  close $stream
+  utl::error FLW 784 "eco: [llength $new_pins] pins without access points, route again"
+}
+
+# a route that ends with violations stops the stage, because sign-off would fail on them
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+}
+puts "eco: detailed route ends with $violations violations"
+if {$violations > 0} {
+  utl::error FLW 785 "eco: detailed route ends with $violations violations, see $drc_report"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -109,8 +109,15 @@ $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sum
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_start
 	ECO_SPEF=$(FLOW_RESULTS)/5_eco_start.spef ECO_REPAIRED=$(FLOW_RESULTS)/5_4_eco_repaired.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	ECO_REPAIRED=$(FLOW_RESULTS)/5_4_eco_repaired.odb ECO_OUT=$@ \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	# each attempt starts from the repaired database and adds the pins that stopped the previous one
+	rm -f $(FLOW_RESULTS)/5_eco_unwire.txt
+	touch $(FLOW_RESULTS)/5_eco_unwire.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  before=$$(wc -l < $(FLOW_RESULTS)/5_eco_unwire.txt); \
+	  ECO_REPAIRED=$(FLOW_RESULTS)/5_4_eco_repaired.odb ECO_OUT=$@ ECO_UNWIRE=$(FLOW_RESULTS)/5_eco_unwire.txt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt && break; \
+	  test $$(wc -l < $(FLOW_RESULTS)/5_eco_unwire.txt) -gt $$before || exit 1; \
+	done
 	test -f $@
 	ECO_DB=$@ ECO_SPEF=$(FLOW_RESULTS)/5_eco_end.spef ECO_LABEL=end \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_end
