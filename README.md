@@ -23,9 +23,14 @@ record check passes 27 of 27 figures against the renewed file (runs/P17/release.
 
 The head is not release 1.1. It carries the RTL and flow for release 1.2 (Changes in the head
 below), with every rate and port behaviour of release 1.1 and about 14% fewer synthesized cells.
-The head has been built through global route (run P22) and not further, so it is not signed off,
-and release 1.2's `make signoff`, `--release` and views are still to run. Release 1.1 is rebuilt
-from 47cec23 (see Release 1.1).
+Release 1.2 is not built yet. Its first run from a clean clone (run P23, commit ff6c532) routed
+with 0 violations and met timing at every corner after detailed route, but a sign-off run of the
+identical database of run P22 failed on slew: 73 pins of one 116-load net over the limit, which
+the ECO stage did not look at. The ECO stage now repairs slew and load misses (commit b059e48) and
+restarts its route afresh when the router stops on a pin without access (commit 4b45aa5); see
+runs/README.rst, P23. The release run, `signoff run --release`, the renewed runs/signoff.csv and
+the views are still to run from a clean clone of the head. Release 1.1 is rebuilt from 47cec23
+(see Release 1.1).
 
 The figures in the table below are those of run P17 (release 1.1, commit 47cec23) unless a row
 names another run or commit.
@@ -55,6 +60,10 @@ names another run or commit.
 - A clock gate for each assembly buffer was built and taken out again, because the tree stage's
   hold repair stopped converging with it (runs P20 and P21).
 - `make unit-cells` and `make budget` measure cells by unit and by class and power by class.
+- The ECO stage repairs pins over their Liberty slew or load limit as well as slack, leaving such
+  nets out of its hold on wide nets, and each attempt of its route starts from the repaired
+  database, so that a route stopped by DRT-1231 is not routed again on top of a half-routed
+  database. A route that ends with violations stops the stage.
 
 ## Changes against release 1.0
 
@@ -107,21 +116,27 @@ names another run or commit.
 
 ## Open items
 
-- Release 1.2 has not been built. The head runs through global route (run P22); detailed route,
-  the ECO stage, `make signoff`, `signoff run --release`, a renewed runs/signoff.csv and `make views`
-  of the head are the next work, and the head's ECO stage, hold split and macro-clock steps have
-  run only up to global route.
-- Routed size against release 1.0's 82,299 cells: the head has 85,379 cells after global route
-  (run P22), against 101,510 for release 1.1 at the same stage, so it is expected to route at
-  about 85,500 to 86,000, about 4% above the target. The largest item left is the third
-  assembly buffer of each bank, which the bank-pair rates need (runs/README.rst, Two buffers a
-  bank). Of three attempts at the cell target, the lanes in bank order with the smaller list bank
-  and the hold cells is the one that passes the bench; two buffers a bank with an early claim, and
-  with eight drain slots and eight spill entries, miss the bank-pair rates.
-- Power at TT against release 1.0's 106.2 mW is not measured on the head, since it needs the
-  routed layout. The clock network and the flip-flops' clock pins take 48.7 of release 1.1's 59.1
-  mW of standard-cell power (runs/README.rst, Budget of release 1.1). A clock gate for each
-  assembly buffer, which would stop 7,056 of those flip-flops while their blocks wait, was built
+- Release 1.2 has not been built. Run P23, from a clean clone of ff6c532, went through detailed
+  route and was stopped after its ECO stage, which the faults found there changed twice
+  (runs/README.rst, P23). A clean clone of the head, `make signoff` with `SIGNOFF_RECORD=1`,
+  `signoff run --release` and `make views` are the next work: about 4 h to GDS at eight threads,
+  then about 55 minutes for `make signoff`'s checks and 80 for the release run. On P23 the
+  changed ECO stage buffered the one net, routed clean in its second attempt and ended with +21.8
+  ps of setup and +5.5 ps of hold at their worst corners and no slew or load miss, in its own
+  extraction. Its window-edge step still misses one scan-enable pin, which costs a first attempt
+  stopped by DRT-1231 (about 10 minutes).
+- Routed size against release 1.0's 82,299 cells: P23 routes 85,379 cells besides taps, fill and
+  decap (63.2% of the core), 3.7% above the target, against 101,935 in release 1.1. The largest
+  item left is the third assembly buffer of each bank, which the bank-pair rates need
+  (runs/README.rst, Two buffers a bank). Of three attempts at the cell target, the lanes in bank
+  order with the smaller list bank and the hold cells is the one that passes the bench; two buffers
+  a bank with an early claim, and with eight drain slots and eight spill entries, miss the
+  bank-pair rates.
+- Power at TT in the workload against release 1.0's 106.2 mW: 107.0 mW in the sign-off run of P22's
+  database taken on to GDS, which equals P23's routed database (not a release), 0.8 mW over the
+  target, with 19.1 mW in the clock network (release 1.1: 112.8 and 22.0). Idle standard-cell power on that database is 1.98 mW against 52.53 mW
+  in the workload (3.76%). A clock gate
+  for each assembly buffer, which would stop 7,056 flip-flops while their blocks wait, was built
   and taken out again because the tree stage's hold repair stopped converging with it (runs P20,
   P21); its cause was not found.
 - Detailed route lost hold on scan-enable pins in release 1.1 (-11.5 ps at SS against +15.0 ps at
@@ -129,7 +144,9 @@ names another run or commit.
   arrival, which the extraction put 37.7 ps earlier than the global route's estimate, while
   `ctl_clk`'s balance chain of ten buffers at its pin hardly moved (runs/README.rst, Budget of
   release 1.1). Laying that chain along its wire left `ctl_clk` 43.0 ps behind the `clk` mean at
-  placement instead of 29.5 ps and was taken out again. No fix before routing is in the head.
+  placement instead of 29.5 ps and was taken out again. No fix before routing is in the head. In
+  P23 detailed route took hold from +15.0 ps (global route's estimate, worst corner) to +5.5 ps at
+  FF and +11.3 ps at SS, with no endpoint missing, and setup at SS from +30.2 to +22.5 ps.
 - The counts that the flow's repair logs give for hold buffers are those of the repair's last
   pass. Run P12 logged 2,168 and inserted 4,499, run P17's ECO logged 58 and inserted 425. The
   run records now count them in the databases.
@@ -224,7 +241,8 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 `build/` is scratch and is not committed. A full `make signoff` takes about five and a half hours at
 eight threads (run P17: 4 h 35 min to GDS on a shared machine, of which 113 min in detailed route and
 60 min in the ECO stage, then about 55 minutes for the sign-off command and the own checks side by
-side).
+side). Run P23 of the head reached the end of detailed route in 2 h 52 min at eight threads, with
+another run of six threads beside it.
 
 ## Release 1.0
 
