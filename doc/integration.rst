@@ -5,13 +5,16 @@ Integration notes
 primitive descriptors from the geometry engine on ``clk``, writes per-bin lists to L2 through an
 AXI4 write master on ``clk``, and is controlled through an AXI4-Lite slave on ``ctl_clk``. The ports
 and registers are specified in the interface document (Tile binner interface). Every figure below
-names the run that gave it. Run P17 is the run of release 1.1, and run P11 that of release 1.0.
+names the run that gave it. Run P24 is the run of release 1.2, run P17 that of release 1.1, and
+run P11 that of release 1.0.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database. ``flow/views_read.sh`` reads them back
-as the integrating level does and fails on any problem.
+as the integrating level does and fails on any problem. The tables of pins, of the model against
+the netlist and of port timing below are printed by ``scripts/integration_tables.py`` from that
+output as kept in the run record (runs/P24/views_read.txt).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ Outline and pins
 The die is 213.354 um x 133.920 um, and the LEF macro has exactly this size. Data flows from west
 to east. The signal pins sit on three edges, and the north edge has none.
 
-.. list-table:: Signal pins (run P17, LEF)
+.. list-table:: Signal pins (run P24, LEF)
    :header-rows: 1
    :widths: 14 12 10 24 40
 
@@ -63,8 +66,8 @@ to east. The signal pins sit on three edges, and the north edge has none.
      - x = 3.180 to 107.628 um
      - ``csr_*``, ``scan_*``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
 
-The pin placer may use M4 and M6 on the west and east edges, and run P17 has every one of those
-pins on M4.
+The pin placer may use M4 and M6 on the west and east edges, and run P24 has every one of those
+pins on M4. The pins and the supply straps are those of releases 1.0 and 1.1.
 
 Power
 -----
@@ -72,7 +75,7 @@ Power
 The supply pins are the M7 straps of the block's grid. They are vertical, 0.544 um wide, and run
 from y = 2.151 um to 131.769 um. The grid below them uses M1 and M2 rails and M5 and M6 straps.
 
-.. list-table:: Supply pins (run P17, LEF)
+.. list-table:: Supply pins (run P24, LEF)
    :header-rows: 1
    :widths: 14 12 14 20 40
 
@@ -98,7 +101,7 @@ block through the cut above M7 at the chip level, and no chip wiring can pass ov
 LEF obstructs M1 to M7 over the whole outline.
 
 The static IR drop inside the block, measured from the M7 pins with 1.5 mW for each list-bank
-macro and 1.0 mW for each pointer macro, is 1.51% on VDD and 1.73% on VSS (run P17) against a
+macro and 1.0 mW for each pointer macro, is 1.37% on VDD and 1.78% on VSS (run P24) against a
 limit of 3% per rail. The chip's own drop down to the M7 pins adds to these figures, so the chip
 must keep its share within the rest of its budget.
 
@@ -115,7 +118,7 @@ must therefore deliver both clocks to the block's pins with their edges aligned.
 delay is the mean clock arrival at the block's registers, measured on the final layout with the
 extracted parasitics of each corner.
 
-.. list-table:: Insertion delay (run P17, sign-off report)
+.. list-table:: Insertion delay (run P24, sign-off report)
    :header-rows: 1
    :widths: 20 20 20 20
 
@@ -124,21 +127,21 @@ extracted parasitics of each corner.
      - TT
      - FF
    * - ``clk``
-     - 371 ps
-     - 282 ps
-     - 233 ps
+     - 327 ps
+     - 249 ps
+     - 205 ps
    * - ``ctl_clk``
-     - 374 ps
-     - 278 ps
-     - 223 ps
+     - 340 ps
+     - 253 ps
+     - 201 ps
 
 The timing models carry the clock tree path of each clock, which the chip's clock tree uses to
 balance its own registers against the block's. The port registers of ``clk`` spread by 20 ps at
-SS, and the core skew is 66.0 ps at SS, 69.6 ps at TT and 71.6 ps at FF (run P17).
+SS, and the core skew is 73.7 ps at SS, 70.4 ps at TT and 68.7 ps at FF (run P24).
 
 The skew between ``clk`` and ``ctl_clk`` at the pins that the block tolerates is not measured on
-its own. It is bounded by the worst hold slack of the block in the functional mode, 31.8 ps at SS
-and 13.9 ps at FF (run P17), and the chip should hold the two pins to within 13 ps of each other
+its own. It is bounded by the worst hold slack of the block in the functional mode, 9.5 ps at SS
+and 5.5 ps at FF (run P24), and the chip should hold the two pins to within 5 ps of each other
 until the crossing paths are measured separately.
 
 Resets
@@ -193,7 +196,7 @@ worst slack of a port group differs between the two by more than 3 ps, or when a
 path in either. The figures count from clock edges at the block's pins, without the chip's
 insertion delay, so they serve only this comparison.
 
-.. list-table:: Model against netlist with SPEF (run P17)
+.. list-table:: Model against netlist with SPEF (run P24)
    :header-rows: 1
    :widths: 12 24 16 16 16 16
 
@@ -205,106 +208,106 @@ insertion delay, so they serve only this comparison.
      - FF netlist
    * - ``desc_*``
      - Input setup slack
-     - 416.2 ps
-     - 416.2 ps
-     - 541.2 ps
-     - 541.2 ps
+     - 430.9 ps
+     - 430.9 ps
+     - 498.7 ps
+     - 498.7 ps
    * -
      - Input hold slack
-     - -220.7 ps
-     - -220.7 ps
-     - -176.3 ps
-     - -176.3 ps
+     - -203.3 ps
+     - -203.3 ps
+     - -157.4 ps
+     - -157.4 ps
    * -
      - Clock to output, max
-     - 646.2 ps
-     - 646.2 ps
-     - 383.0 ps
-     - 383.0 ps
+     - 658.7 ps
+     - 658.7 ps
+     - 379.0 ps
+     - 379.0 ps
    * -
      - Clock to output, min
-     - 458.1 ps
-     - 458.1 ps
-     - 277.3 ps
-     - 277.3 ps
+     - 439.0 ps
+     - 439.0 ps
+     - 259.3 ps
+     - 259.3 ps
    * - ``l2_*``
      - Input setup slack
-     - 382.2 ps
-     - 382.2 ps
-     - 419.9 ps
-     - 419.9 ps
+     - 377.2 ps
+     - 377.2 ps
+     - 394.9 ps
+     - 394.9 ps
    * -
      - Input hold slack
-     - -228.7 ps
-     - -228.7 ps
-     - -173.1 ps
-     - -173.1 ps
+     - -217.0 ps
+     - -217.0 ps
+     - -155.7 ps
+     - -155.7 ps
    * -
      - Clock to output, max
-     - 674.2 ps
-     - 674.2 ps
-     - 398.1 ps
-     - 398.1 ps
+     - 617.4 ps
+     - 617.4 ps
+     - 369.4 ps
+     - 369.4 ps
    * -
      - Clock to output, min
-     - 390.5 ps
-     - 390.5 ps
-     - 242.1 ps
-     - 242.1 ps
+     - 355.0 ps
+     - 355.0 ps
+     - 219.3 ps
+     - 219.3 ps
    * - ``csr_*``
      - Input setup slack
-     - 1,136.1 ps
-     - 1,136.1 ps
-     - 1,189.5 ps
-     - 1,189.5 ps
+     - 1,038.3 ps
+     - 1,038.3 ps
+     - 1,134.7 ps
+     - 1,134.7 ps
    * -
      - Input hold slack
-     - -311.2 ps
-     - -311.2 ps
-     - -198.8 ps
-     - -198.8 ps
+     - -278.1 ps
+     - -278.1 ps
+     - -179.1 ps
+     - -179.1 ps
    * -
      - Clock to output, max
-     - 634.1 ps
-     - 634.1 ps
-     - 348.1 ps
-     - 348.1 ps
+     - 595.3 ps
+     - 595.3 ps
+     - 329.3 ps
+     - 329.3 ps
    * -
      - Clock to output, min
-     - 469.8 ps
-     - 469.8 ps
-     - 273.8 ps
-     - 273.8 ps
+     - 420.3 ps
+     - 420.3 ps
+     - 242.7 ps
+     - 242.7 ps
    * - ``scan_*``
      - Input setup slack
-     - 401.8 ps
-     - 401.8 ps
-     - 466.5 ps
-     - 466.5 ps
+     - 375.0 ps
+     - 375.0 ps
+     - 422.6 ps
+     - 422.6 ps
    * -
      - Input hold slack
-     - -290.5 ps
-     - -290.5 ps
-     - -195.7 ps
-     - -195.7 ps
+     - -283.6 ps
+     - -283.6 ps
+     - -170.0 ps
+     - -170.0 ps
    * -
      - Clock to output, max
-     - 641.9 ps
-     - 641.9 ps
-     - 398.5 ps
-     - 398.5 ps
+     - 593.3 ps
+     - 593.3 ps
+     - 373.8 ps
+     - 373.8 ps
    * -
      - Clock to output, min
-     - 435.0 ps
-     - 435.0 ps
-     - 270.1 ps
-     - 270.1 ps
+     - 394.8 ps
+     - 394.8 ps
+     - 244.7 ps
+     - 244.7 ps
 
 The model at SS was also read back with ideal clocks and the constraints' derates, so its figures
 count from the clock at the block's registers, and each port group was held to its budget. A
 negative hold means that the input may change that long before the register clock.
 
-.. list-table:: Port timing at SS (run P17, Liberty model)
+.. list-table:: Port timing at SS (run P24, Liberty model)
    :header-rows: 1
    :widths: 12 10 10 18 18 16 16
 
@@ -318,31 +321,31 @@ negative hold means that the input may change that long before the register cloc
    * - ``desc_*``
      - ``clk``
      - 350 ps
-     - 491.3 ps, -154.1 ps
-     - 281.4 ps, 170.5 ps
-     - 478.7 ps
-     - 688.6 ps
+     - 442.9 ps, -141.9 ps
+     - 323.5 ps, 185.3 ps
+     - 527.1 ps
+     - 646.5 ps
    * - ``l2_*``
      - ``clk``
      - 550 ps
-     - 325.3 ps, -146.2 ps
-     - 309.3 ps, 103.0 ps
-     - 644.7 ps
-     - 660.7 ps
+     - 296.6 ps, -128.2 ps
+     - 282.2 ps, 101.2 ps
+     - 673.4 ps
+     - 687.8 ps
    * - ``csr_*``
      - ``ctl_clk``
      - 800 ps
-     - 393.0 ps, -78.0 ps
-     - 255.0 ps, 110.7 ps
-     - 1,577.0 ps
-     - 1,715.0 ps
+     - 457.3 ps, -76.6 ps
+     - 250.6 ps, 94.6 ps
+     - 1,512.7 ps
+     - 1,719.4 ps
    * - ``scan_*``
      - ``clk``
      - 300 ps
-     - 555.8 ps, -111.8 ps
-     - 277.1 ps, 103.2 ps
-     - 414.2 ps
-     - 692.9 ps
+     - 548.8 ps, -84.8 ps
+     - 248.6 ps, 141.1 ps
+     - 421.2 ps
+     - 721.4 ps
 
 ``desc_ready`` and ``csr_irq`` leave flip-flops. ``l2_awready`` and ``l2_wready`` reach the
 output registers' load enables in the same cycle. Some outputs are constant and have no arc in
@@ -370,16 +373,16 @@ next frame, no START and both clocks running. Every clock gate is then closed, a
 intake, the gate enables, the frame control and the control domain are clocked. The chip need not
 stop the clocks.
 
-.. list-table:: Standard-cell power at TT (run P11)
+.. list-table:: Standard-cell power at TT (run P24)
    :header-rows: 1
    :widths: 40 30
 
    * - State
      - Power
    * - Workload
-     - 51.07 mW
+     - 52.53 mW
    * - Idle, every gate closed
-     - 1.97 mW (3.86%, limit 15%)
+     - 1.98 mW (3.76%, limit 15%)
 
 Scan
 ----
@@ -388,7 +391,7 @@ Scan
 and 0 in functional operation. ``scan_en`` at 1 shifts. The tester drives ``clk`` and ``ctl_clk``
 at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
 
-.. list-table:: Scan chains (run P17)
+.. list-table:: Scan chains (run P24)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -398,8 +401,8 @@ at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
      - Length
    * - 0 to 14
      - ``clk``
-     - 18,623
-     - 1,241 (even chains 0 to 12) or 1,242 (odd chains 1 to 13, and chain 14)
+     - 17,831
+     - 1,188 (chains 0, 3, 7 and 11) or 1,189 (the other eleven)
    * - 15
      - ``ctl_clk``
      - 170
