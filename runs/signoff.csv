@@ -11,16 +11,16 @@ tile_binner,bench_sweep_column_primitives_per_kcycle,1000
 tile_binner,bench_sweep_raster_primitives_per_kcycle,1000
 tile_binner,bench_workload_steady_end_ns,3554
 tile_binner,bench_workload_steady_start_ns,554
-tile_binner,cell_area_um2,16034.9
+tile_binner,cell_area_um2,14163.8
 tile_binner,core_area_um2,27090.8
 tile_binner,die_area_um2,28572.4
 tile_binner,excepted_endpoints,8
 tile_binner,exceptions,12
-tile_binner,hold_slack_ns,0.013856
+tile_binner,hold_slack_ns,0.005497
 tile_binner,max_delays_ns,13
 tile_binner,period_ns,1
-tile_binner,power_mw,112.825
-tile_binner,setup_slack_ns,0.014485
-tile_binner,synth_cells,97893
-tile_binner,timed_endpoints,78753
-tile_binner,wire_length_um,733593
+tile_binner,power_mw,107.041
+tile_binner,setup_slack_ns,0.021807
+tile_binner,synth_cells,84176
+tile_binner,timed_endpoints,75585
+tile_binner,wire_length_um,647264

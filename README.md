@@ -7,35 +7,30 @@ through an AXI4 write master with 256-bit data. Software controls it through an 
 at half the core clock. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz,
 with ten `fakeregfile_128x64` macros.
 
-<img src="runs/routed.png" alt="routed tile_binner, run P17" width="560">
+<img src="runs/routed.png" alt="routed tile_binner, run P24" width="560">
 
-**The block is signed off at release 1.1.** Release 1.1 is run P17 (runs/README.rst): one
-`make signoff` from a clean checkout of commit 47cec23, beside the locked files, every stage from
-that commit. Its verdict is
+**The block is signed off at release 1.2.** Release 1.2 is run P24 (runs/README.rst): one
+`make signoff` from a clean clone of commit 2163d8e beside the locked files, every stage from that
+commit. Its verdict is
 
     SIGNOFF PASS tile_binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 and all eight own checks pass. `record` is not applicable because the run wrote the renewed
-runs/signoff.csv (`SIGNOFF_RECORD=1`).
-`signoff run --release` on the same build gives `SIGNOFF PASS tile_binner: 30 passed; not
-applicable: frozen, antenna, rebuilt, levels`: all nine faults were planted and caught, and the
-record check passes 27 of 27 figures against the renewed file (runs/P17/release.txt).
+runs/signoff.csv (`SIGNOFF_RECORD=1`). `signoff run --release` on the same build gives
+`SIGNOFF PASS tile_binner: 30 passed; not applicable: frozen, antenna, rebuilt, levels`: all nine faults were planted and caught, and the record check passes 27 of 27
+figures against the renewed file (runs/P24/release.txt).
 
-The head is not release 1.1. It carries the RTL and flow for release 1.2 (Changes in the head
-below), with every rate and port behaviour of release 1.1 and about 14% fewer synthesized cells.
-Release 1.2 is not built yet. Its first run from a clean clone (run P23, commit ff6c532) routed
-with 0 violations and met timing at every corner after detailed route, but a sign-off run of the
-identical database of run P22 failed on slew: 73 pins of one 116-load net over the limit, which
-the ECO stage did not look at. The ECO stage now repairs slew and load misses (commit b059e48) and
-restarts its route afresh when the router stops on a pin without access (commit 4b45aa5); see
-runs/README.rst, P23. The release run, `signoff run --release`, the renewed runs/signoff.csv and
-the views are still to run from a clean clone of the head. Release 1.1 is rebuilt from 47cec23
-(see Release 1.1).
+Release 1.2 keeps every port behaviour, rate and latency of release 1.1, cycle for cycle. It routes
+85,380 cells against 101,935, at 63.2% utilization against 70.1%, and takes 107.0 mW at TT in the
+workload against 112.8. Two of its targets are missed and stay open: release 1.0's routed size of
+82,299 cells, and release 1.0's power of 106.2 mW (Open items).
 
-The figures in the table below are those of run P17 (release 1.1, commit 47cec23) unless a row
-names another run or commit.
+The files that build the block are those of commit 2163d8e; later commits add run records,
+documents and the script that prints the integration notes' tables. Releases 1.0 and 1.1 are rebuilt from commits 3f7cac2 and 47cec23 (see Release
+1.0 and Release 1.1). The figures in the table below are those of run P24 (release 1.2, commit
+2163d8e) unless a row names another run or commit.
 
-## Changes in the head against release 1.1
+## Changes in release 1.2 against release 1.1
 
 - The walker puts its lanes in bank order, lane k and lane 8 + k for bank k, because the bank map
   places every bank once in a 4 x 2 window, so each bank's concentrator selects between two lanes
@@ -65,7 +60,23 @@ names another run or commit.
   database, so that a route stopped by DRT-1231 is not routed again on top of a half-routed
   database. A route that ends with violations stops the stage.
 
-## Changes against release 1.0
+| Figure | Release 1.1 (run P17) | Release 1.2 (run P24) |
+|---|---|---|
+| Synthesized cells, flip-flops | 97,893, 18,793 | 84,176, 18,001 |
+| Placed cells | 93,058 | 80,723 |
+| Tree-stage hold buffers | 5,865 | 3,121 |
+| Clock tree cells | 2,150 | 1,179 |
+| Routed cells (taps, fill and decap left out) | 101,935 | 85,380 |
+| Utilization at the floorplan, placed, routed | 61.0%, 65.8%, 70.1% | 55.1%, 60.0%, 63.2% |
+| Cell area | 16,034.9 um2 | 14,163.8 um2 |
+| Wire | 733,593 um | 647,264 um |
+| Power at TT in the workload, of it clock network | 112.8 mW, 22.0 mW | 107.0 mW, 19.1 mW |
+| Idle standard-cell power | 2.24 mW, 3.80% | 1.98 mW, 3.76% |
+
+Cells and utilization come from `signoff run` and `make cell-report`, the hold buffers and clock
+tree cells from `make budget`, and power from `signoff run` (power) and `make idle-power`.
+
+## Changes in release 1.1 against release 1.0
 
 - Each list bank has a six-entry spill store and six drain slots in place of four (Tile binner
   specification, Append and drain). An append to a word that a waiting drain of its bin has not
@@ -85,26 +96,28 @@ names another run or commit.
 
 ## Targets and results
 
-| Target | Requirement | Measured (run P17) | Source |
+| Target | Requirement | Measured (run P24) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS +14.5 ps; TT +131.9 ps, FF +185.9 ps | `signoff run`, slack |
-| Hold, every corner | not negative | +31.8 ps at SS, +23.8 at TT, +13.9 at FF, both modes | `signoff run`, slack |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS +21.8 ps; TT +151.1 ps, FF +187.9 ps | `signoff run`, slack |
+| Hold, every corner | not negative | +9.5 ps at SS, +9.6 at TT, +5.5 at FF, both modes | `signoff run`, slack |
 | Control clock | 500 MHz | met, within the figures above | `signoff run`, slack |
-| Scan shift | 100 MHz | setup +6,403.5 ps at SS; hold as in functional mode | `signoff run`, slack |
-| Slew and load | within Liberty's limits | 0 pins over; worst slew 287.9 ps SS, 285.6 TT, 297.0 FF (limit 320) | `signoff run`, electrical |
-| Core skew | within 80 ps | 66.0 ps at SS, 69.6 at TT, 71.6 at FF, both modes, with no ECO leaf swap | `make clock-skew` |
+| Scan shift | 100 MHz | setup +6,458.9 ps at SS; hold as in functional mode | `signoff run`, slack |
+| Slew and load | within Liberty's limits | 0 pins over; worst slew 288.4 ps SS, 280.2 TT, 292.6 FF (limit 320) | `signoff run`, electrical |
+| Core skew | within 80 ps | 73.7 ps at SS, 70.4 at TT, 68.7 at FF, both modes, with no ECO leaf swap | `make clock-skew` |
 | Port skew | within 50 ps | `clk` 20.3 ps at SS | `signoff run`, clocks |
-| SLVT share | at most 35% of cells | 20.7% of 101,935 placed cells | `make cell-report` |
-| Idle standard-cell power | at most 15% of full load | 2.24 mW against 59.10 mW, 3.80% at TT, no clock gate toggling while idle | `make idle-power` |
-| Power at TT, workload | reported | 112.8 mW over the 5,025 ns workload, of which 60.9 mW in the ten macros (estimate: the macro's only view is typical) and 22.0 mW in the clock network | `signoff run`, power |
-| Static IR drop | within 3% | VDD 1.51%, VSS 1.73% | `signoff run`, ir |
-| Shapes above M7 | none | none among 1,311,046 shapes | `make gds-layers` |
+| SLVT share | at most 35% of cells | 11.9% of 85,380 placed cells | `make cell-report` |
+| Idle standard-cell power | at most 15% of full load | 1.98 mW against 52.53 mW, 3.76% at TT, no clock gate toggling while idle | `make idle-power` |
+| Power at TT, workload | reported | 107.0 mW over the 5,025 ns workload, of which 61.0 mW in the ten macros (estimate: the macro's only view is typical) and 19.1 mW in the clock network | `signoff run`, power |
+| Power at TT, release 1.2 | release 1.0's 106.2 mW | 107.0 mW, missed by 0.8 mW (release 1.1: 112.8) | `signoff run`, power |
+| Static IR drop | within 3% | VDD 1.37%, VSS 1.78% | `signoff run`, ir |
+| Shapes above M7 | none | none among 1,086,287 shapes | `make gds-layers` |
 | Grid share of M6 and M7 tracks | at most 20% | M6 7.7%, M7 12.5% | `make grid-share` |
-| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 61.0% at the floorplan, 65.8% placed, 70.1% routed | `signoff run`, placement and goals; `make place-check` |
-| Placed cells | about 100,000 planned | 101,935 routed (taps, fill and decap left out), 97,893 synthesized | `signoff run`, placement and size; `make cell-report` |
-| DRC, LVS, routing | clean | 0 DRC violations (29,919 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
-| RTL against the final netlist | proved | 342 of 342 outputs and 19,299 of 19,305 registers proved, the other 6 in 64 random runs with no difference | `signoff run`, rtl |
-| Scan | 16 chains, flushed | 15 chains of 1,241 or 1,242 flops on `clk`, one of 170 on `ctl_clk`, all pass | `make scan` |
+| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 55.1% at the floorplan, 60.0% placed, 63.2% routed | `signoff run`, placement and goals; `make place-check` |
+| Placed cells | about 100,000 planned | 85,380 routed (taps, fill and decap left out), 84,176 synthesized | `signoff run`, placement and size; `make cell-report` |
+| Routed cells, release 1.2 | release 1.0's 82,299 | 85,380, missed by 3,081 (3.7%) (release 1.1: 101,935) | `make cell-report` |
+| DRC, LVS, routing | clean | 0 DRC violations (27,296 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
+| RTL against the final netlist | proved | 342 of 342 outputs and 18,067 of 18,068 registers proved, the other one (`u_walker.stream_q[43]`) in 64 random runs of 20,000 cycles with no difference | `signoff run`, rtl |
+| Scan | 16 chains, flushed | 15 chains of 1,188 or 1,189 flops on `clk`, one of 170 on `ctl_clk`, all pass | `make scan` |
 | Four-state reset | no control output unknown | none in 280 and 279 cycles (on a run-time copy of the RTL, see Open items) | `make fourstate` |
 | Sustained rate, workload | 990 primitives per 1,000 cycles | 1,000 | `signoff run`, bench |
 | Rate at eight entries a primitive at random positions | 990 | 993.4 (881.7 in release 1.0); 993.4 and 992.1 at seeds 2 and 3 | `signoff run`, goals; `tests/stall/run.sh` for the seeds |
@@ -112,41 +125,38 @@ names another run or commit.
 | Rate in grid sweeps, row and column order | 990 | 1,000 and 1,000 | `signoff run`, bench |
 | Entry latency without contention | at most 9 cycles | at most 9 cycles over 15,736 entries | `make latency` |
 | Coverage | 90% of lines and branches | 99.8% and 99.5% | `signoff run`, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the directed bench as extra bench; 86.7% over all by the locked bench alone, which binds at a release | `signoff run`, mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the directed bench as extra bench; 86.7% over all and 85.0% in control by the locked bench alone, which binds at a release | `signoff run`, mutants |
 
 ## Open items
 
-- Release 1.2 has not been built. Run P23, from a clean clone of ff6c532, went through detailed
-  route and was stopped after its ECO stage, which the faults found there changed twice
-  (runs/README.rst, P23). A clean clone of the head, `make signoff` with `SIGNOFF_RECORD=1`,
-  `signoff run --release` and `make views` are the next work: about 4 h to GDS at eight threads,
-  then about 55 minutes for `make signoff`'s checks and 80 for the release run. On P23 the
-  changed ECO stage buffered the one net, routed clean in its second attempt and ended with +21.8
-  ps of setup and +5.5 ps of hold at their worst corners and no slew or load miss, in its own
-  extraction. Its window-edge step still misses one scan-enable pin, which costs a first attempt
-  stopped by DRT-1231 (about 10 minutes).
-- Routed size against release 1.0's 82,299 cells: P23 routes 85,379 cells besides taps, fill and
-  decap (63.2% of the core), 3.7% above the target, against 101,935 in release 1.1. The largest
-  item left is the third assembly buffer of each bank, which the bank-pair rates need
-  (runs/README.rst, Two buffers a bank). Of three attempts at the cell target, the lanes in bank
-  order with the smaller list bank and the hold cells is the one that passes the bench; two buffers
-  a bank with an early claim, and with eight drain slots and eight spill entries, miss the
+- Routed size against release 1.0's 82,299 cells: release 1.2 routes 85,380 cells besides taps,
+  fill and decap (63.2% of the core), 3,081 or 3.7% above the target, against 101,935 in release
+  1.1. The largest item left is the third assembly buffer of each bank, which the bank-pair rates
+  need (runs/README.rst, Two buffers a bank). Of three attempts at the cell target, the lanes in
+  bank order with the smaller list bank and the hold cells is the one that passes the bench; two
+  buffers a bank with an early claim, and with eight drain slots and eight spill entries, miss the
   bank-pair rates.
-- Power at TT in the workload against release 1.0's 106.2 mW: 107.0 mW in the sign-off run of P22's
-  database taken on to GDS, which equals P23's routed database (not a release), 0.8 mW over the
-  target, with 19.1 mW in the clock network (release 1.1: 112.8 and 22.0). Idle standard-cell power on that database is 1.98 mW against 52.53 mW
-  in the workload (3.76%). A clock gate
+- Power at TT in the workload against release 1.0's 106.2 mW: release 1.2 takes 107.0 mW, 0.8 mW
+  over the target, with 19.1 mW in the clock network (release 1.1: 112.8 and 22.0). A clock gate
   for each assembly buffer, which would stop 7,056 flip-flops while their blocks wait, was built
   and taken out again because the tree stage's hold repair stopped converging with it (runs P20,
   P21); its cause was not found.
+- Hold at FF is +5.5 ps in release 1.2 against +13.9 ps in release 1.1, so the chip must hold the
+  `clk` and `ctl_clk` pins to within 5 ps of each other instead of 13 ps (Integration notes,
+  Clocks). The worst hold path at FF runs inside a list bank (`g_bank[4].u_bank.fetch_bin[3]` to
+  `drain_bin[3]`), and at SS and TT from `scan_in[2]` to a scan input (+9.5 ps). Detailed route
+  took hold from +15.0 ps at global route (estimate, worst corner) to +5.5 ps.
+- The ECO stage's window-edge step misses one scan-enable pin of this layout
+  (`g_bank[6].u_bank.spill_entry[89]`), so the first attempt of its route stops with DRT-1231 after
+  about 33 minutes and the second routes clean (run P24).
 - Detailed route lost hold on scan-enable pins in release 1.1 (-11.5 ps at SS against +15.0 ps at
   global route). The cause is known: the input delay of `scan_en` is taken from the mean `clk`
   arrival, which the extraction put 37.7 ps earlier than the global route's estimate, while
   `ctl_clk`'s balance chain of ten buffers at its pin hardly moved (runs/README.rst, Budget of
   release 1.1). Laying that chain along its wire left `ctl_clk` 43.0 ps behind the `clk` mean at
   placement instead of 29.5 ps and was taken out again. No fix before routing is in the head. In
-  P23 detailed route took hold from +15.0 ps (global route's estimate, worst corner) to +5.5 ps at
-  FF and +11.3 ps at SS, with no endpoint missing, and setup at SS from +30.2 to +22.5 ps.
+  run P24 detailed route took hold from +15.0 ps (global route's estimate, worst corner) to +5.5
+  ps at FF and +11.3 ps at SS, with no endpoint missing, and setup at SS from +30.2 to +22.5 ps.
 - The counts that the flow's repair logs give for hold buffers are those of the repair's last
   pass. Run P12 logged 2,168 and inserted 4,499, run P17's ECO logged 58 and inserted 425. The
   run records now count them in the databases.
@@ -156,6 +166,9 @@ names another run or commit.
   stand: the pointer-window select inverted in its hold path and the pointer data reloaded every
   cycle, which change no port in a cycle that reads them, and two clock-gate enable terms, the
   front gate held open and the head-table wait in the writer's busy term, which change only power.
+  Over all, two list-bank mutants of the draw are caught only by the directed bench (run P24's
+  release check): `is_end` inverted in the spill take and one bit of `select_bin` stuck in the
+  spill match.
 - A spilled entry whose word has been read waits for a free write cycle while its bank appends
   into other bins, up to 295 cycles in `test=full` (design review finding U1). The wait ends at its
   bin's next completion or the END flush. Giving the store the write port first costs rate
@@ -185,7 +198,7 @@ swap; repair at every sign-off corner with a setup margin that covers the detail
 routing with no overflow and no router, DRC or LVS violation; IR drop; power; SLVT share, grid
 tracks, shapes above M7, four-state reset and entry latency; a [[fault]] entry for each own check;
 the hand-off views with early and late arcs and their read-back. All of it was last shown together
-by run P17.
+by run P24 (release 1.2).
 
 ## Size
 
@@ -196,10 +209,10 @@ had 72,174 placed cells, which became the planned size of about 72,000. The thir
 buffer of each bank (review finding S8) added 8,739 synthesized cells, and run P11 routes
 82,299. The spill store and six drain slots of each bank take a list bank synthesized on its own
 from 2,068 to 4,165 cells and the block to 97,893 synthesized cells, so the planned size of
-release 1.1 is about 100,000 placed cells. Run P17 routes 101,935. In the head the crossbar's lanes in bank order and the smaller list bank
-take the flat synthesis to 84,186 cells and utilization at the floorplan to 55.1% (run P22), with
-the third assembly buffer of each bank kept, so the outline still holds more than the 46% it was
-sized for. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
+release 1.1 is about 100,000 placed cells. Run P17 routes 101,935. In release 1.2 the crossbar's
+lanes in bank order and the smaller list bank take the flat synthesis to 84,176 cells and
+utilization at the floorplan to 55.1%, with the third assembly buffer of each bank kept, and run
+P24 routes 85,380 cells at 63.2%. The outline still holds more than the 46% it was sized for. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
 129.600 um, given to the flow as `CORE_AREA` and `DIE_AREA`), so utilization follows the cells.
 
 The RTL was frozen at commit 5004731. Commit 25379f4 changed it for review findings S8 and S10
@@ -237,12 +250,13 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make signoff` | The level from this checkout to GDS, `signoff run` with every check in both modes, and the own checks; misses listed in signoff/pending leave it open |
 | `make views` | Hand-off views in build/views (GDS, LEF, Liberty with early and late arcs and SPEF at SS, TT and FF one session a corner, netlist, SDC of both modes, trimmed technology LEF), then reads each back and compares the Liberty models with the netlist and SPEF at SS and FF |
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
+| `python3 scripts/integration_tables.py RUN RECORD` | Prints the integration notes' tables of pins, model against netlist and port timing from the output of `make views` kept in runs/RUN |
 
-`build/` is scratch and is not committed. A full `make signoff` takes about five and a half hours at
-eight threads (run P17: 4 h 35 min to GDS on a shared machine, of which 113 min in detailed route and
-60 min in the ECO stage, then about 55 minutes for the sign-off command and the own checks side by
-side). Run P23 of the head reached the end of detailed route in 2 h 52 min at eight threads, with
-another run of six threads beside it.
+`build/` is scratch and is not committed. A full `make signoff` takes about five and a quarter
+hours at eight threads (run P24: 4 h 24 min to GDS, of which 94 min in detailed route and 87 min in
+the ECO stage, then 56 minutes for the sign-off command and the own checks side by side).
+`signoff run --release` on the same build takes about 80 minutes more, and `make views` about 32
+minutes beside the sign-off command.
 
 ## Release 1.0
 
@@ -274,3 +288,19 @@ SPEF within 0.05 ps in all 16 port groups at SS and FF (runs/P17/views_read.txt)
 
 Release 1.1 stays buildable: `git checkout 47cec23`, then `make signoff` from that clean checkout
 with an empty build folder rebuilds run P17, and `make views` its views.
+
+## Release 1.2
+
+Release 1.2 is the layout of run P24: one `make signoff` from a clean clone of commit 2163d8e
+beside the locked files, every stage from that commit (runs/README.rst, P24). It carries the
+walker's lanes in bank order, the smaller list bank, hold repair with the kit's hold cells, a
+leaf buffer for each macro clock pin, and the ECO stage's repair of slew and load. Its verdict is
+SIGNOFF PASS with all own checks passing, and it renewed runs/signoff.csv. `signoff run --release`
+on the same build also gives SIGNOFF PASS, with all nine faults caught (runs/P24/release.txt). `make
+views` on that database built the GDS, the LEF abstract, Liberty with early and late arcs and SPEF
+at SS, TT and FF (one session a corner), the netlist with scan, the SDC of both modes and the
+trimmed technology LEF. It read each back with no unmatched object and no error, and the models agree with the netlist and SPEF within 0.05 ps in all 16 port groups at SS and FF (runs/P24/views_read.txt). The LEF's pins and supply straps are those of releases 1.0 and 1.1.
+
+Release 1.2 is rebuilt from a clean clone of commit 2163d8e with an empty build folder: `make
+signoff` rebuilds run P24 (about five and a half hours at eight threads), and `make views` its
+views.
