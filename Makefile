@@ -1,12 +1,14 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff ci ci-function ci-flow ci-directed ci-place-check ci-early
+.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff ci ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
 
 all: bench
 
 include model/model.mk
 include flow/flow.mk
+include eco/eco.mk
+include eco/bench.mk
 
 # function checks from the sources
 bench:
@@ -68,8 +70,8 @@ views-read:
 
 # full build to GDS and sign-off
 # misses listed in signoff/pending leave the target open rather than failed
-signoff: $(FLOW_RESULTS)/6_final.gds
-	sh scripts/signoff.sh
+signoff: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	sh scripts/signoff.sh; release=$$?; sh scripts/signoff.sh eco; eco=$$?; test $$release -eq 0 -a $$eco -eq 0
 
 # landing checks, the function checks beside the flow through global placement
 # place CI's database in its own build folder with timing- and routability-driven placement off,
@@ -81,7 +83,7 @@ CI_FLOW = FLOW_WORK=build/ci-flow FLOW_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILIT
 CI_TIMED = start=$$(date +%s); trap 'echo "ci branch $@: $$(($$(date +%s) - start)) s"' EXIT;
 
 ci:
-	$(MAKE) -j3 ci-function ci-flow ci-directed
+	$(MAKE) -j4 ci-function ci-flow ci-directed ci-eco
 
 ci-function:
 	@$(CI_TIMED) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
@@ -92,6 +94,10 @@ ci-flow:
 
 ci-directed:
 	@$(CI_TIMED) sh tests/directed/run.sh
+
+# the change order's bench and directed stages on the patched copy
+ci-eco:
+	@$(CI_TIMED) $(MAKE) eco-src && signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco && sh eco/directed/run.sh
 
 ci-place-check:
 	$(MAKE) global-place-check $(CI_FLOW)

@@ -9,7 +9,8 @@ protocol and the six drain slots were reviewed the same way before that change w
 findings are U1 to U11. The walker's lanes in bank order with two-lane concentrators, and a clock
 gate for each assembly buffer, were reviewed the same way after they were built and traced against
 the previous RTL; those findings are V1 to V11. The buffer gates were taken out again after run
-P21, so V1 to V6 and V11 concern a design that is not in this release. Each finding below gives the failing case, its
+P21, so V1 to V6 and V11 concern a design that is not in this release. The stall counter of release 1.3 was reviewed
+the same way, from the requirements, the specification and the interface document alone; those findings are W1 to W10. Each finding below gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and the Murphi models are described in Tile binner protocol
 models.
@@ -399,3 +400,53 @@ models.
      - note
      - None in this release. The buffer gates were taken out again, because the tree stage's hold repair did not converge with them (run P21).
      - Run P21
+   * - W1
+     - A START refused with SLVERR while a frame is armed has its BVALID at edge 100, and a read of STALL_CYCLES has its AR handshake at 100. The table said that such a read returns the new frame's count of 0, but the core takes no START, so the read returns the running count.
+     - moderate
+     - The rows name an accepted START, and a row states that a refused START leaves the count counting.
+     - Directed stage start_edge (a START refused while armed), fault stall_kept_by_start
+   * - W2
+     - The read rule counted stall cycles up to the AR edge, which gives the previous frame's 57 for a read at the BVALID edge of START, while the text and the RTL give 0, because the clear lands at the next clk edge, before the data is loaded.
+     - moderate
+     - A read returns the count as it stands after the clk edge that follows its AR handshake edge, which takes in a clear by START or a core reset at that edge.
+     - Directed stages start_edge and core_reset (reads at the BVALID edge and either side of the reset edge), fault stall_read_early
+   * - W3
+     - The first counted cycle was given as the first with STATUS.busy set in one document and as a cycle of a frame being set up in the other, with no edge for either, so a read at the first ctl_clk edge after START could return 0 or 1.
+     - minor
+     - The window is defined by edges: from the cycle after the edge at which the core takes START to the cycle that ends at the last descriptor's handshake edge. The flag is stated as desc_valid high and desc_ready low.
+     - Directed stage setup_overflow, fault stall_skips_setup
+   * - W4
+     - The row for reads after the last descriptor said that no later cycle changes the count, which a later core reset or accepted START does.
+     - minor
+     - The row ends at the next accepted START or core reset.
+     - Directed stages last_descriptor and core_reset, fault stall_after_last
+   * - W5
+     - The 33 new flip-flops either lengthen a clk scan chain, so a release 1.2 shift pattern reaches scan_out 33 cycles later, or are not scanned; neither document said which, while both claimed every port trace unchanged.
+     - moderate
+     - The flops join one clk chain, which grows by 33 flip-flops, and the claim of unchanged traces is limited to functional mode.
+     - The scan flush on the change order's layout
+   * - W6
+     - The test plan had no case for the new register, and saturation needs 2^32 - 1 stall cycles, 4.29 s of clk, which no simulation reaches.
+     - moderate
+     - Two rows in the test plan: reads at random times in every run against the model, and directed stages with a count loaded at 0xFFFF_FFF0 for saturation.
+     - Reads in all 12 bench runs; directed stages start_edge, last_descriptor, core_reset, ctl_reset, setup_overflow, idle_drain and saturation, each with its fault
+   * - W7
+     - A read whose AR is taken while an earlier R beat waits for RREADY would load its data later than the rule says.
+     - minor
+     - The control registers section states that one read is served at a time and no AR handshake is taken while an R beat waits.
+     - Not tested on its own; the bench's masters issue one read at a time
+   * - W8
+     - A read dropped by a control reset was stated for STALL_CYCLES alone, though it holds for the whole control port, and a master whose read is dropped waits forever unless it is reset too.
+     - minor
+     - The Resets table states it for every transfer and requires the master to be reset with ctl_rst_n.
+     - Directed stage ctl_reset (a read whose address was taken before the reset gets no response)
+   * - W9
+     - What a write to a read-only register returns was not stated, so the claim that only the read data of 0x028 changes could not be checked for BRESP.
+     - minor
+     - Writes to R registers are ignored and answered OKAY.
+     - Not tested; the port trace of the patched bench differs only in the read data of 0x028
+   * - W10
+     - Rules were stated more than once, and the control reset was said to clear the control registers, whose section holds STALL_CYCLES.
+     - wording
+     - Each rule is given once, the stall counter section gives the definition and read timing, the outcomes stand only in Requests that meet, and the control reset names the registers it clears.
+     - Document text

@@ -297,7 +297,8 @@ Control registers
 -----------------
 
 Registers are 32 bits at word-aligned byte offsets. Writes to RW registers honour ``csr_wstrb``.
-Addresses not listed read 0, ignore writes, and respond OKAY.
+Writes to R registers are ignored and answered OKAY. Addresses not listed read 0, ignore writes,
+and respond OKAY. One read is served at a time: no AR handshake is taken while an R beat waits.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +348,10 @@ Addresses not listed read 0, ignore writes, and respond OKAY.
      - IRQ_STATUS
      - R/W1C
      - [0] done, [1] overflow, [2] L2 error
+   * - 0x028
+     - STALL_CYCLES
+     - R
+     - ``clk`` cycles of this frame in which a descriptor waited, from release 1.3 (see Stall counter)
    * - 0x400 to 0x7FC
      - HEAD[g]
      - R
@@ -359,7 +364,8 @@ Addresses not listed read 0, ignore writes, and respond OKAY.
 All registers reset to 0. STATUS.armed is set from START until the last descriptor has been
 accepted. STATUS.busy is set from START until the frame is done. STATUS.done is set when a frame
 is done and cleared by the next START. STATUS.l2_error is cleared by START. PRIM_COUNT,
-ENTRY_COUNT and CHUNKS_USED are cleared by START.
+ENTRY_COUNT, CHUNKS_USED and STALL_CYCLES are cleared by START. Releases before 1.3 read 0 at
+0x028.
 
 ``csr_irq`` is high while any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit. An event
 sets its IRQ_STATUS bit. Writing 1 to a bit clears it, and an event in the same cycle as that
@@ -409,6 +415,21 @@ Requests that meet
      - The frame waits until LIST_LIMIT is raised
    * - Core reset during a frame
      - See Resets
+   * - STALL_CYCLES read whose AR handshake is taken at or after the ``ctl_clk`` edge at which
+       an accepted START's BVALID rises
+     - Returns the new frame's count, which is 0 for a read at that edge
+   * - STALL_CYCLES read whose AR handshake is taken before that edge
+     - Returns the previous frame's final count, or 0 after a core reset
+   * - START refused with SLVERR
+     - STALL_CYCLES keeps counting as before
+   * - STALL_CYCLES read whose AR handshake is taken at or after the last descriptor's handshake
+       edge, and before the next accepted START or core reset
+     - Returns the frame's final count
+   * - STALL_CYCLES read whose AR handshake is taken at or after the ``clk`` edge at which a
+       core reset takes effect
+     - Returns 0 until the next frame counts a stall cycle
+   * - STALL_CYCLES read after a control reset
+     - Returns the count, which the control reset does not change
 
 Resets
 ------
@@ -432,10 +453,11 @@ the control domain every AXI4-Lite ready and valid output is low.
        their values. HEAD and TAIL read 0xFFFF_FFFF afterwards. The L2 interconnect must be reset
        together with ``rst_n``, since outstanding writes are abandoned.
    * - ``ctl_rst_n`` alone
-     - Clears the control registers, IRQ_ENABLE and IRQ_STATUS. A running frame goes on with the
+     - Clears LIST_BASE, LIST_LIMIT, IRQ_ENABLE and IRQ_STATUS. A running frame goes on with the
        LIST_BASE and LIST_LIMIT that the core copied. Events that happen while the control
        domain is in reset set no IRQ_STATUS bit. STATUS, the counters and the pointer windows
-       are core state and can be read afterwards.
+       are core state and can be read afterwards. An AXI4-Lite transfer in flight is dropped, so
+       the master must be reset together with ``ctl_rst_n``.
    * - Both
      - Everything is cleared
 
@@ -451,6 +473,26 @@ needs the missed edge, the edge seen and one clearing edge.
 
 A port is usable in the first cycle after its domain's reset ends. The first AXI4-Lite access
 after ``ctl_rst_n`` and the first START after ``rst_n`` behave as in any other cycle.
+
+Stall counter
+-------------
+
+STALL_CYCLES (0x028, from release 1.3) tells software whether a frame was slowed by the block or
+starved by the geometry engine. It counts the ``clk`` cycles in which ``desc_valid`` is high and
+``desc_ready`` is low, from the cycle after the edge at which the core takes START up to the cycle
+that ends at the last descriptor's handshake edge. Stall cycles while the frame is set up, before
+``desc_ready`` first rises, and while an overflow holds descriptors back are counted. Nothing is
+counted before START is taken or after the last descriptor, whatever ``desc_valid`` does.
+
+The core takes an accepted START at the ``clk`` edge after the ``ctl_clk`` edge at which the
+START write's BVALID rises. START and a core reset each clear the count at the ``clk`` edge after
+the one at which they are taken or take effect. A control reset does not change it. The count
+stops at 0xFFFF_FFFF, which is 4.29 s of stalls at 1.0 GHz.
+
+A read returns the count as it stands after the ``clk`` edge that follows its AR handshake edge,
+and RVALID rises at the next ``ctl_clk`` edge with that value. The read thus takes in every stall
+cycle up to the one that ends at the AR handshake edge, together with a clear by START or a core
+reset at the following edge. PRIM_COUNT is read the same way.
 
 Latency and rate
 ----------------

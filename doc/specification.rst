@@ -689,6 +689,66 @@ Timing is closed at SS (0.63 V, 100 C), TT and FF for both setup and hold. LVT i
 gives the flip-flops and the clock tree, SLVT on at most 35% of the cells, and RVT where slack
 allows.
 
+Release 1.3 change order
+------------------------
+
+Release 1.3 adds STALL_CYCLES (Tile binner interface, Stall counter) as an engineering change
+order on release 1.2's routed database. Release 1.2's RTL, constraints and flow are kept as they
+are, so that the build still makes release 1.2's layout, and the change is a patch
+(``eco/rtl.patch``) that the build applies to a copy of the RTL.
+
+The frame control gains a stall flag and a 32-bit stall counter on the free-running core clock. The flag is
+set from ``desc_valid`` high and ``desc_ready`` low from the edge at which the core takes START
+until the last descriptor is accepted, and is
+counted one cycle later, exactly as the accept pulse is counted into PRIM_COUNT, because
+``desc_valid`` arrives 350 ps into the cycle. The 32-bit count increments while the flag is set and
+it is below 0xFFFF_FFFF, and START clears it. The control slave's read multiplexer takes it at
+word 0x00A. It crosses to ``ctl_clk`` as PRIM_COUNT does, on a path of one ``clk`` period that is
+timed with the two clocks together.
+
+Nothing else changes. The stall flag and counter add 33 flip-flops to the core control, and the
+read data registers of the control slave get a new input term. Every other register keeps its
+next-state function, so in functional mode the ports carry the same traces as in release 1.2
+except the read data of 0x028. The new flip-flops join one of the ``clk`` scan chains, which grows
+by 33 flip-flops, so that chain's patterns reach ``scan_out`` 33 shift cycles later than in
+release 1.2.
+
+The change order is built by ``make eco-layout`` on release 1.2's final database, which the same
+build makes first. Its steps are scripts of their own (``eco/eco.mk``, ``eco/flow``):
+
+1. Synthesis of the patched RTL with release 1.2's synthesis settings. Its netlist is the
+   reference of the change order's equivalence check.
+2. The netlist patch. Registers of the two netlists are matched by name. A register is changed if
+   it is new, if its next state reads a new register, or if its next state differs from the
+   layout's in a simulation of 65,536 random patterns over the registers, ports and macro outputs.
+   The data cone of each changed register is copied from the new netlist, except that a net whose
+   function the layout already has is taken from the layout, from the driver nearest to the
+   register. Gates of the layout that are left without a load are removed.
+3. Insertion. Fill is taken out, the patch is applied, and each new flip-flop is a scan flip-flop
+   on the clock leaf and scan enable of the nearest scan flip-flop of the core control. The new
+   flip-flops are stitched into that flip-flop's chain right after it, nearest first. New cells
+   start at the centre of what they connect to and are legalized among the start cells, which are
+   locked. Every net that gains or loses a pin is unwired and gets new guides from an incremental
+   global route.
+4. Detailed route of the unwired nets, and fill. Before routing, a scan enable net is unwired where
+   a window edge of the router's first three passes cuts its wire on a scan enable bar (run P24
+   stopped on such a pin with DRT-1231 after 33 minutes).
+5. Extraction and timing at every corner. A miss is repaired with the start cells held, so that
+   only the patch's cells are sized and new buffers are added, and the change is routed again.
+6. Final report and GDS, with the views written as for release 1.2 (``make eco-views``).
+
+Skew between the clock pins
+---------------------------
+
+The paths between ``clk`` and ``ctl_clk`` are timed with one ``clk`` period. A skew between the two
+clock pins of the chip moves them all together. If ``ctl_clk`` arrives later than ``clk``, the
+hold slack from ``clk`` to ``ctl_clk`` and the setup slack from ``ctl_clk`` to ``clk`` shrink by
+the skew, and if it arrives earlier, the other two. The block takes 20 ps each way. The
+change order's constraints carry it as 20 ps of uncertainty on every path between the two clocks,
+on top of the clocks' own, in both modes, so that sign-off holds every such path to it and the
+change order repairs any that miss. The tolerance that the crossing paths give is measured by
+``scripts/crossing_paths.sh`` and stated in the integration notes.
+
 Verification
 ------------
 
@@ -746,3 +806,10 @@ spill store's review that the testbench does not reach are stages of an own dire
      - Each interrupt bit set exactly once
    * - Latency of every entry
      - At most 9 cycles for primitives of up to four windows without waiting
+   * - STALL_CYCLES read at random times in every frame of every run, and at each frame's end
+     - The count against the reference model
+   * - STALL_CYCLES with ``desc_valid`` held across an accepted START and a refused one, reads at
+       the BVALID edge and one ``ctl_clk`` edge either side, overflow while armed and after the
+       last descriptor, ``desc_valid`` after the last descriptor, reads around a core reset and
+       after a control reset, and a count loaded at 0xFFFF_FFF0 and run into saturation
+     - The count and the read edge of each case (own directed bench of the change order)

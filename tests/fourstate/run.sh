@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/fourstate"
+build="$root/${FOURSTATE_BUILD:-build/fourstate}"
 mkdir -p "$build"
 cd "$root"
 
@@ -9,7 +9,9 @@ for tool in python3 iverilog vvp; do
   command -v "$tool" > /dev/null || { echo "$tool not found"; exit 1; }
 done
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# RTL_DIR takes a patched copy of the RTL, whose files have the same names
+rtl_dir=${RTL_DIR:-rtl}
+rtl=$(python3 -c "import json, os; print(' '.join('rtl/' + os.path.basename(f) for f in json.load(open('design.json'))['files']))")
 
 # run-time copy of the RTL
 # Icarus 13 cannot index the outer dimension of a packed two-dimensional array with a loop
@@ -18,7 +20,7 @@ rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['fi
 copy="$build/rtl_copy"
 rm -rf "$copy"
 mkdir -p "$copy/rtl"
-cp rtl/*.sv "$copy/rtl/"
+cp "$rtl_dir"/*.sv "$copy/rtl/"
 for matrix in pending_older:DRAINS spill_older:SPILLS; do
   name=${matrix%:*}
   size=${matrix#*:}
@@ -43,11 +45,11 @@ case "${1:-}" in
       sed -i -e "s/en_front <= 1'b1;/en_front <= 1'b0;/" -e "s/en_bank <= '1;/en_bank <= '0;/" \
         -e "s/en_writer <= 1'b1;/en_writer <= 1'b0;/" "$copy/rtl/$changed"
     fi
-    if cmp -s "rtl/$changed" "$copy/rtl/$changed"; then
+    if cmp -s "$rtl_dir/$changed" "$copy/rtl/$changed"; then
       echo "$1: nothing changed in $changed"
       exit 1
     fi
-    diff "rtl/$changed" "$copy/rtl/$changed" || true
+    diff "$rtl_dir/$changed" "$copy/rtl/$changed" || true
     ;;
   *)
     echo "usage: $0 [lost-reset | closed-gates]"
@@ -70,7 +72,7 @@ MODEL
 echo '+timescale+1ns/1ps' > "$build/iverilog.cf"
 
 iverilog -g2012 -c "$build/iverilog.cf" -s fourstate_tb -o "$build/fourstate.vvp" \
-  "$build/icg_model.v" rtl/sim/fakeregfile_128x64.sv $sources tests/fourstate/fourstate_tb.sv \
+  "$build/icg_model.v" "$rtl_dir/sim/fakeregfile_128x64.sv" $sources tests/fourstate/fourstate_tb.sv \
   > "$build/build.log" 2>&1 || { grep -i -m10 'error' "$build/build.log"; echo "FOURSTATE FAIL compile"; exit 1; }
 
 # reset pins low for the full minimum length, then with the first edge missed

@@ -1,0 +1,13 @@
+fault: the stall count goes on while no frame runs
+
+--- a/rtl/core_control.sv
++++ b/rtl/core_control.sv
+@@ -170,7 +170,7 @@
+     if (rst) begin
+       stall_seen <= 1'b0;
+     end else begin
+-      stall_seen <= intake_stall & ((state == FRAME_CLEAR) | (state == FRAME_ARMED));
++      stall_seen <= intake_stall & (state != FRAME_DRAIN);
+     end
+   end
+ 
