@@ -139,10 +139,44 @@ The timing models carry the clock tree path of each clock, which the chip's cloc
 balance its own registers against the block's. The port registers of ``clk`` spread by 20 ps at
 SS, and the core skew is 73.7 ps at SS, 70.4 ps at TT and 68.7 ps at FF (run P24).
 
-The skew between ``clk`` and ``ctl_clk`` at the pins that the block tolerates is not measured on
-its own. It is bounded by the worst hold slack of the block in the functional mode, 9.5 ps at SS
-and 5.5 ps at FF (run P24), and the chip should hold the two pins to within 5 ps of each other
-until the crossing paths are measured separately.
+The chip must deliver ``ctl_clk`` within 20 ps of ``clk`` at the pins, early or late. Only the
+paths between the two clocks move with that skew. If ``ctl_clk`` arrives late, the hold slack of
+the paths from ``clk`` to ``ctl_clk`` and the setup slack of those from ``ctl_clk`` to ``clk``
+shrink by the skew, and if it arrives early, the other two. The tolerance each way is the smaller
+of the two slacks, measured with the block's own uncertainty by ``scripts/crossing_paths.sh`` one
+corner a session on the final layout, port paths included.
+
+.. list-table:: Tolerance of the crossing paths (release 1.2, run P24, sign-off parasitics)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Hold, ``clk`` to ``ctl_clk``
+     - Setup, ``ctl_clk`` to ``clk``
+     - Setup, ``clk`` to ``ctl_clk``
+     - Hold, ``ctl_clk`` to ``clk``
+   * - SS
+     - 43.3 ps
+     - 415.1 ps
+     - 107.4 ps
+     - 80.8 ps
+   * - TT
+     - 29.4 ps
+     - 586.5 ps
+     - 369.7 ps
+     - 46.7 ps
+   * - FF
+     - 22.0 ps
+     - 675.4 ps
+     - 498.9 ps
+     - 22.2 ps
+
+The fast corner binds both ways: ``ctl_clk`` may arrive 22.0 ps late (the interrupt status and
+the scan input of the control chain from ``clk``) or 22.2 ps early (the list limit copied into
+the core). The shift mode gives the same hold figures. The block's worst hold slack elsewhere
+(5.5 ps at FF, inside a list bank) does not move with this skew. From release 1.3 the constraints
+carry the 20 ps as uncertainty on every path between the two clocks, so that sign-off holds every
+such path to it.
 
 Resets
 ------

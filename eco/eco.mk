@@ -31,7 +31,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_LIBERTY = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*) $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
 $(eval $(call flow_stamp,eco_synth,flow/config.mk eco/design.json))
-$(eval $(call flow_stamp,eco_patch,eco/flow/netlist.py eco/flow/patch_netlist.py))
+$(eval $(call flow_stamp,eco_patch,eco/flow/netlist.py eco/flow/patch_netlist.py eco/flow/frozen_except.py))
 $(eval $(call flow_stamp,eco_insert,eco/flow/insert.tcl eco/constraints/func.sdc))
 $(eval $(call flow_stamp,eco_route,eco/flow/route.tcl))
 $(eval $(call flow_stamp,eco_repair,eco/flow/extract.tcl eco/flow/repair.tcl eco/flow/route.tcl))
@@ -60,6 +60,7 @@ $(ECO_RESULTS)/patch.tcl: $(ECO_RESULTS)/eco_start.odb $(ECO_SYNTH_V) $(FLOW_STA
 	python3 eco/flow/patch_netlist.py --old $(ECO_RESULTS)/eco_start.v --new $(ECO_SYNTH_V) \
 	  --def $(ECO_RESULTS)/eco_start.def --liberty $(ECO_LIBERTY) \
 	  --tcl $@.new --report $(ECO_RESULTS)/patch.txt
+	python3 eco/flow/frozen_except.py $(ECO_RESULTS)/patch.txt $(ECO_CONFIG) --check
 	mv $@.new $@
 
 # new cells placed among locked start cells, with guides for every changed net

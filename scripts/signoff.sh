@@ -1,8 +1,29 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-results=build/flow/results/asap7/tile_binner/base
-out=build/signoff/own
+# "eco" signs off the change order's layout with its own configuration and patched copies
+level=${1:-release}
+case "$level" in
+  release)
+    config=signoff/tile_binner.toml
+    results=build/flow/results/asap7/tile_binner/base
+    out=build/signoff/own
+    full=build/signoff/full
+    ;;
+  eco)
+    config=signoff/tile_binner_eco.toml
+    results=build/eco/layout/results/asap7/tile_binner/base
+    out=build/signoff/eco-own
+    full=build/signoff/eco-full
+    export RTL_DIR=build/eco/src/rtl TB_DIR=build/eco/src/tb
+    export FOURSTATE_BUILD=build/eco/fourstate LATENCY_BUILD=build/eco/latency
+    export POWER_BUILD=build/eco/idle_power SCAN_BUILD=build/eco/scan
+    ;;
+  *)
+    echo "usage: $0 [release | eco]"
+    exit 2
+    ;;
+esac
 mkdir -p "$out"
 summary="$out/summary.txt"
 : > "$summary"
@@ -13,7 +34,7 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=--record
 fi
 # sign-off command beside the project checks
-signoff run signoff/tile_binner.toml $record --out build/signoff/full > build/signoff/full.log 2>&1 &
+signoff run $config $record --out $full > $full.log 2>&1 &
 signoff_pid=$!
 
 check() {
@@ -48,10 +69,19 @@ check scan_flush sh tests/scan/run.sh $results/6_final.odb
 check idle_power sh scripts/idle_power/run.sh $results/6_final.odb
 check four_state sh tests/fourstate/run.sh
 check entry_latency sh tests/latency/run.sh
+if [ "$level" = eco ]; then
+  check eco_cells python3 eco/flow/eco_cells.py build/eco/layout
+  check eco_directed sh eco/directed/run.sh
+fi
 
 wait $signoff_pid
 status=$?
-tail -1 build/signoff/full.log
+tail -1 $full.log
+
+# the paths between the two clocks on sign-off's own parasitics
+if [ "$level" = eco ]; then
+  check crossing_paths sh scripts/crossing_paths.sh $results/6_final.odb $full/parasitics "$out/crossing"
+fi
 
 # misses listed in signoff/pending stay open
 failed=0
@@ -68,7 +98,7 @@ while read -r key verdict; do
 done < "$summary"
 
 if [ $status -ne 0 ]; then
-  echo "SIGNOFF RUN FAILED (exit $status), see build/signoff/full.log"
+  echo "SIGNOFF RUN FAILED (exit $status), see $full.log"
   exit 1
 fi
 exit $failed

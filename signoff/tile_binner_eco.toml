@@ -102,8 +102,58 @@ min = 990
 [frozen]
 start = "build/flow/results/asap7/tile_binner/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.stall_seen*", "u_core.stall_cycles*"]
-reason = "the change order adds the stall flag and counter, 33 flip-flops on a clock leaf of the core control"
+except = [
+  "u_core.stall_seen*",
+  "u_core.stall_cycles*",
+  # removed gates, written by eco/flow/frozen_except.py from the patch report
+  "_131130_", "_131128_", "_131127_", "_131126_", "_131125_", "_131124_",
+  "_131123_", "_131139_", "_131137_", "_131136_", "_131135_", "_131134_",
+  "_131133_", "_131132_", "_131151_", "_131149_", "_131148_", "_131147_",
+  "_131144_", "_131143_", "_131142_", "_131141_", "_131161_", "_131159_",
+  "_131158_", "_131157_", "_131155_", "_131154_", "_131153_", "_131173_",
+  "_131171_", "_131170_", "_131169_", "_131168_", "_131167_", "_131166_",
+  "_131165_", "_131164_", "_131184_", "_131182_", "_131181_", "_131180_",
+  "_131179_", "_131178_", "_131177_", "_131176_", "_131175_", "_131195_",
+  "_131193_", "_131192_", "_131191_", "_131190_", "_131189_", "_131188_",
+  "_131187_", "_131186_", "_145075_", "_145073_", "_145072_", "_145071_",
+  "_145070_", "_130898_", "_130895_", "_130891_", "_130890_", "_130889_",
+  "_131215_", "_131212_", "_131211_", "_131210_", "_131209_", "_131208_",
+  "_131205_", "_131204_", "_131202_", "_131201_", "_131200_", "_131198_",
+  "_131197_", "_130907_", "_130905_", "_130904_", "_130903_", "_130902_",
+  "_130914_", "_130912_", "_130911_", "_130910_", "_130909_", "_130921_",
+  "_130919_", "_130918_", "_130917_", "_130916_", "_130941_", "_130939_",
+  "_130938_", "_130937_", "_130935_", "_130933_", "_130930_", "_130927_",
+  "_130952_", "_130950_", "_130949_", "_130948_", "_130947_", "_130946_",
+  "_130944_", "_130943_", "_130963_", "_130960_", "_130959_", "_130958_",
+  "_130957_", "_130956_", "_130955_", "_130954_", "_130973_", "_130971_",
+  "_130970_", "_130969_", "_130968_", "_130967_", "_130966_", "_130965_",
+  "_130987_", "_130984_", "_130983_", "_130982_", "_130981_", "_130979_",
+  "_130978_", "_130977_", "_130997_", "_130995_", "_130994_", "_130993_",
+  "_130992_", "_130991_", "_130990_", "_130989_", "_131010_", "_131008_",
+  "_131006_", "_131005_", "_131004_", "_131003_", "_131001_", "_131000_",
+  "_131229_", "_131227_", "_131226_", "_131225_", "_131224_", "_131223_",
+  "_130887_", "_131222_", "_131221_", "_131146_", "_131220_", "_131219_",
+  "_131218_", "_131020_", "_131018_", "_131017_", "_131016_", "_131015_",
+  "_131014_", "_131013_", "_131012_", "_131030_", "_131028_", "_131027_",
+  "_131026_", "_131025_", "_131024_", "_131023_", "_131022_", "_131041_",
+  "_131039_", "_131038_", "_131037_", "_131035_", "_131034_", "_131033_",
+  "_131032_", "_131051_", "_131049_", "_131048_", "_131047_", "_131046_",
+  "_131045_", "_131044_", "_131043_", "_131062_", "_131060_", "_131059_",
+  "_131058_", "_131057_", "_131056_", "_131055_", "_131054_", "_131074_",
+  "_131071_", "_131070_", "_131069_", "_131068_", "_131067_", "_131066_",
+  "_131065_", "_131084_", "_131082_", "_131081_", "_131080_", "_131079_",
+  "_131078_", "_131077_", "_131076_", "_131096_", "_131093_", "_131092_",
+  "_131091_", "_131090_", "_131089_", "_131088_", "_131087_", "_131107_",
+  "_131105_", "_131104_", "_131103_", "_131102_", "_131101_", "_131100_",
+  "_131099_", "_131119_", "_131117_", "place15743", "_131115_", "_131114_",
+  "place15741", "_131113_", "_131112_", "_131111_", "place18677", "_131110_",
+  "place18678", "_131246_", "_131244_", "_130879_", "_130878_", "_130877_",
+  "_131243_", "_131242_", "_131241_", "_131240_", "_131207_", "_131238_",
+  "_131237_", "_131235_", "_131234_", "_131233_", "_131232_", "_131231_",
+  "place18735",
+  # end of removed gates
+]
+reason = "the change order adds the stall flag and counter, 33 flip-flops on a clock leaf of the core control, and removes the gates of the control slave's read data cones that the new cones leave without a load"
 
 # a bad input for each of the project's own checks on the change order's layout
 [[fault]]

@@ -1,7 +1,8 @@
 # deliberate test bug, an M8 strap across the top cell of the final GDS
+import os
 import klayout.db as db
 
-path = "build/flow/results/asap7/tile_binner/base/6_final.gds"
+path = os.environ.get("FAULT_GDS", "build/flow/results/asap7/tile_binner/base/6_final.gds")
 layout = db.Layout()
 layout.read(path)
 top = layout.top_cell()

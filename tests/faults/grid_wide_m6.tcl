@@ -1,5 +1,8 @@
 # deliberate test bug, VDD straps on M6 drawn 2.4 um wide away from their VSS twins
 set database build/flow/results/asap7/tile_binner/base/6_final.odb
+if {[info exists ::env(FAULT_DB)]} {
+  set database $::env(FAULT_DB)
+}
 read_db $database
 set block [ord::get_db_block]
 set layer [[[ord::get_db] getTech] findLayer M6]

@@ -1,5 +1,8 @@
 # deliberate test bug, the clk buffer driving the most leaf buffers made the smallest buffer
 set database build/flow/results/asap7/tile_binner/base/6_final.odb
+if {[info exists ::env(FAULT_DB)]} {
+  set database $::env(FAULT_DB)
+}
 read_db $database
 set block [ord::get_db_block]
 

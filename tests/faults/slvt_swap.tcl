@@ -1,5 +1,8 @@
 # deliberate test bug, every RVT logic cell swapped to its SLVT twin
 set database build/flow/results/asap7/tile_binner/base/6_final.odb
+if {[info exists ::env(FAULT_DB)]} {
+  set database $::env(FAULT_DB)
+}
 read_db $database
 set block [ord::get_db_block]
 
