@@ -390,6 +390,16 @@ aligned. ``scan_mode`` is held constant by both modes and is not timed.
 Hold across the block's edge can be checked on the model at every corner. The netlist with SPEF
 remains the reference, and the chip's own derates must match the block's for the two to agree.
 
+Stall counter
+-------------
+
+Release 1.3 adds the read-only register STALL_CYCLES at 0x028 (Tile binner interface, Stall
+counter). Software reads it after a frame, or while one runs, to tell a frame that the block
+slowed (a high count) from one that the geometry engine starved. It changes no port, pin or other
+register. Its layout is made as a change order on release 1.2's database (``make eco-layout``),
+and its views come from that database (``make eco-views``). Release 1.3's views are not yet
+written, so the tables of this document are release 1.2's.
+
 L2 port
 -------
 

@@ -725,16 +725,21 @@ build makes first. Its steps are scripts of their own (``eco/eco.mk``, ``eco/flo
    function the layout already has is taken from the layout, from the driver nearest to the
    register. Gates of the layout that are left without a load are removed.
 3. Insertion. Fill is taken out, the patch is applied, and each new flip-flop is a scan flip-flop
-   on the clock leaf and scan enable of the nearest scan flip-flop of the core control. The new
-   flip-flops are stitched into that flip-flop's chain right after it, nearest first. New cells
+   on the clock leaf of the nearest flip-flop of the core control whose leaf has taken fewer than
+   eight new ones, so that no leaf's edge moves much with the load. The new flip-flops take the
+   scan enable of the core control's flip-flop nearest to them and are stitched into its chain
+   right after it, nearest first. New cells
    start at the centre of what they connect to and are legalized among the start cells, which are
    locked. Every net that gains or loses a pin is unwired and gets new guides from an incremental
    global route.
 4. Detailed route of the unwired nets, and fill. Before routing, a scan enable net is unwired where
    a window edge of the router's first three passes cuts its wire on a scan enable bar (run P24
    stopped on such a pin with DRT-1231 after 33 minutes).
-5. Extraction and timing at every corner. A miss is repaired with the start cells held, so that
-   only the patch's cells are sized and new buffers are added, and the change is routed again.
+5. Extraction and timing at every corner. A setup miss is first repaired by a threshold swap,
+   which keeps every pin and wire. Other misses are repaired with the start cells held, so that
+   only the patch's cells are sized and new buffers are added, with a kit hold cell in front of
+   each endpoint that the patch drives or that sits on a leaf that took new flip-flops, and the
+   change is routed again.
 6. Final report and GDS, with the views written as for release 1.2 (``make eco-views``).
 
 Skew between the clock pins

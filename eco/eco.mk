@@ -116,6 +116,7 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/7_3_repair.odb
 	cp $< $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_LAYOUT_WORK)) do-6_final.sdc do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb

@@ -127,8 +127,8 @@ puts "eco: [llength $added_cells] cells added, [llength $added_flops] of them fl
   [llength $removed_cells] removed"
 
 # clock, scan enable and scan chain of the new flip-flops
-# each new flop takes the clock leaf and scan enable of the nearest flop of its register's unit, and
-# the new flops are stitched into that flop's chain right after it, nearest first
+# the new flops take the scan enable of the flop of their register's unit nearest to them, and are
+# stitched into that flop's chain right after it, nearest first
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -166,11 +166,9 @@ if {[llength $added_flops] > 0} {
       set best $d
     }
   }
-  set clock_net [[$anchor findITerm CLK] getNet]
   set enable_net [[$anchor findITerm SE] getNet]
   set chain_net [[$anchor findITerm QN] getNet]
-  puts "eco: new flops take clock [$clock_net getName] and scan enable [$enable_net getName]\
-    from [$anchor getName]"
+  puts "eco: new flops take scan enable [$enable_net getName] from [$anchor getName]"
 
   # the link from the anchor to the next scan input of its chain
   set next_si ""
@@ -205,12 +203,41 @@ if {[llength $added_flops] > 0} {
     set current $pick
   }
 
+  # each new flop takes the clock leaf of the nearest flop of the unit whose leaf has taken fewer
+  # than 8 new flops, because 33 on one leaf in run E2 delayed its edge and broke hold at FF into
+  # the flops that it already had
+  set leaf_new [dict create]
+  set leaf_limit 8
   set previous $chain_net
   foreach flop $order {
-    reconnect [$flop findITerm CLK] $clock_net
+    set best_leaf ""
+    set best_distance 0
+    foreach inst $neighbours {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$leaf eq "NULL"} {
+        continue
+      }
+      set taken [expr {[dict exists $leaf_new [$leaf getName]] ? [dict get $leaf_new [$leaf getName]] : 0}]
+      if {$taken >= $leaf_limit} {
+        continue
+      }
+      set d [distance $flop $inst]
+      if {$best_leaf eq "" || $d < $best_distance} {
+        set best_leaf $leaf
+        set best_distance $d
+      }
+    }
+    if {$best_leaf eq ""} {
+      utl::error FLW 909 "eco: no clock leaf left for [$flop getName]"
+    }
+    dict incr leaf_new [$best_leaf getName]
+    reconnect [$flop findITerm CLK] $best_leaf
     reconnect [$flop findITerm SE] $enable_net
     reconnect [$flop findITerm SI] $previous
     set previous [[$flop findITerm QN] getNet]
+  }
+  dict for {leaf count} $leaf_new {
+    puts "eco: clock leaf $leaf takes $count new flops"
   }
   # the chain's next link moves to the last new flop, and a port is fed through a net of its own
   if {[llength $next_si] == 1} {

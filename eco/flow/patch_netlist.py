@@ -257,9 +257,13 @@ def main():
                 reused[net] = chosen
                 new_nets[net] = chosen
                 return chosen
-        # buffers of the new netlist are not copied, because they only served its own placement and
-        # each one costs a stage on the changed paths; repair buffers the copied cone where it needs to
-        if len(cell.inputs) == 1 and cell.outputs.get(pin) == cell.inputs[0] and cell.inputs[0] in instance.pins:
+        # a buffer of the new netlist with one load is not copied, because it only cost a stage on the
+        # changed path (a BUFx2 of 40 ps before a read data flip-flop in run E1), while one that drives
+        # several loads is, because the cone's select nets drive 32 gates and missed the slew limit
+        # without their buffers (run E2)
+        single_load = len(new_sim.loads.get(net, [])) == 1
+        if (single_load and len(cell.inputs) == 1 and cell.outputs.get(pin) == cell.inputs[0]
+                and cell.inputs[0] in instance.pins):
             through = realize(instance.pins[cell.inputs[0]], target)
             new_nets[net] = through
             return through

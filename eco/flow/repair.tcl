@@ -100,7 +100,18 @@ set block [ord::get_db_block]
 set ::block $block
 set ::db $db
 set ::start_cells $start_cells
+proc setup_met {} {
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
 foreach patch_only {1 1 1 0 0 0} {
+  if {[setup_met]} {
+    break
+  }
   set count [swap_pass $patch_only]
   puts "eco: threshold swap, [expr {$patch_only ? {the patch's cells} : {any cell}}], $count cells"
   if {[corner_misses swapped] == 0} {
@@ -122,21 +133,93 @@ foreach inst [$block getInsts] {
 puts "eco: $held start cells held"
 
 # estimate the placement again after the fill is taken out, or the repair refuses to start (EST-0104)
+# the routed nets keep their extracted parasitics, and nets that the repair changes are estimated
+# from the placement, because estimates from the database's guides stopped run E2 with RSZ-0074 on
+# a net that the patch had given five more loads
 remove_fillers
 estimate_parasitics -placement
-estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -verbose
-# the kit's hold cells fall under the do-not-use pattern *xp* and are allowed for hold repair only
-set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 10 -verbose
-unset_dont_use $hold_cells
-repair_timing -hold -setup_margin 10 -hold_margin 15 -verbose
-set_dont_use $hold_cells
+
+# hold, a kit hold cell in front of each endpoint of the patch that misses, or of a start flop on a
+# clock leaf that took new flops
+# repair_timing -hold stopped with RSZ-3009 in run E2, because it works on every endpoint under its
+# margin and the start cells' loads may not be buffered, so the patch's own endpoints are mended
+# directly, one cell a round
+set hold_master [$db findMaster HB4xp67_ASAP7_75t_R]
+set hold_count 0
+# clock leaves that took new flops, whose later edge moves hold at the start flops on them
+set new_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![dict exists $start_status [$inst getName]]} {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+      dict set new_leaves [[$clock_iterm getNet] getName] 1
+    }
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max 2 -group_path_count 500 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    # a start cell's pin counts as the patch's when the patch drives it, as at the read data
+    # flip-flops, where run E2 left -10.3 ps at FF with start cells' pins left out
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getName]
+      }
+    }
+    set leaf ""
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+      set leaf [[$clock_iterm getNet] getName]
+    }
+    if {[dict exists $start_status [$inst getName]] && ($driver eq "" || [dict exists $start_status $driver])
+        && ![dict exists $new_leaves $leaf]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr hold_count
+    set buffer [odb::dbInst_create $block $hold_master eco_hold_$hold_count]
+    set output [odb::dbNet_create $block eco_hold_net_$hold_count]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: hold cell eco_hold_$hold_count in front of $name"
+    incr mended
+  }
+  if {$mended == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+puts "eco: $hold_count hold cells"
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 0

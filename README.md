@@ -25,9 +25,22 @@ Release 1.2 keeps every port behaviour, rate and latency of release 1.1, cycle f
 workload against 112.8. Two of its targets are missed and stay open: release 1.0's routed size of
 82,299 cells, and release 1.0's power of 106.2 mW (Open items).
 
-The files that build the block are those of commit 2163d8e; later commits add run records,
-documents and the script that prints the integration notes' tables. Releases 1.0 and 1.1 are rebuilt from commits 3f7cac2 and 47cec23 (see Release
-1.0 and Release 1.1). The figures in the table below are those of run P24 (release 1.2, commit
+**Release 1.3 is in progress and not signed off.** It adds the read-only register STALL_CYCLES
+at 0x028 as an engineering change order on release 1.2's routed database (Release 1.3, in
+progress). Its RTL and bench are patches in eco/ on copies of the locked RTL and bench, its layout
+is made by the scripts in eco/flow from release 1.2's final database, and it has its own sign-off
+configuration, signoff/tile_binner_eco.toml, with a [frozen] table. The function is complete and
+passes every bench, directed and mutant figure of release 1.2. The change order's flow has been
+run twice on release 1.2's database (runs E1 and E2) and does not yet close timing, and the
+release run is not made.
+
+The files that build release 1.2's layout are those of commit 2163d8e. Later commits add run
+records, documents, the script that prints the integration notes' tables, and the change order in
+eco/ with the make targets that build and sign it off. `git diff 2163d8e` is empty on rtl/,
+constraints/, flow/, design.json and signoff/tile_binner.toml, and on the Makefile it adds only
+the change order's includes, its CI branch and its sign-off. Run P25 rebuilt release 1.2 from a
+clean clone of commit 06f6d33 (Release 1.3, in progress). Releases 1.0 and 1.1 are rebuilt from commits 3f7cac2 and 47cec23 (see Release 1.0 and
+Release 1.1). The figures in the table below are those of run P24 (release 1.2, commit
 2163d8e) unless a row names another run or commit.
 
 ## Changes in release 1.2 against release 1.1
@@ -187,6 +200,17 @@ tree cells from `make budget`, and power from `signoff run` (power) and `make id
   placement 6 min 43 s; then the placement check and the early sign-off side by side, 5 min 30 s,
   where the placement check is the longer). The flow branch sets the time.
 
+- Release 1.3 is not signed off. Its change order's flow reached GDS in run E2 with a hold miss
+  of -10.6 ps at FF, whose fixes are written but not run, and the release run, the change order's
+  sign-off and views are not made (Release 1.3, in progress). The directed stage for saturation
+  loads the counter through a bound module, so it runs in `make eco-directed` and CI but not in the
+  sign-off's mutant builds. Review finding W7 (no AR taken while an R beat waits) and W9 (a write
+  to a read-only register answered OKAY) are stated but not tested on their own.
+- The change order's route step takes about an hour at six threads for a few hundred nets, because
+  every net that gains or loses a pin is routed again (581 of them in run E2), and the
+  window-edge step unwires 64 to 83 scan enable nets. It ran clean without a DRT-1231 stop in runs
+  E1 and E2.
+
 ## Closed
 
 The specification, interface document and review tables (findings R, S, T and U); both Murphi
@@ -234,7 +258,7 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | What CI runs on every landing: `make ci` |
-| `make ci` | Three branches side by side, each printing its own time: `signoff run --only lock,design,bench,mutants,coverage`, the directed bench, and the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
+| `make ci` | Four branches side by side, each printing its own time: `signoff run --only lock,design,bench,mutants,coverage`, the directed bench, the change order's bench and directed stages on the patched copy (`ci-eco`), and the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff run --only` |
 | `make latency` | The project's own entry-latency bench |
 | `make directed` | The own directed bench of the spill store and drain protocol, with its memory-port probe (`tests/directed/run.sh --fault NAME` runs one fault patch) |
@@ -248,6 +272,8 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make place-check` | Holds the placed design to the floorplan and scan targets |
 | `make scan`, `idle-power`, `clock-skew`, `cell-report`, `grid-share`, `gds-layers` | The project's own checks of the final layout |
 | `make signoff` | The level from this checkout to GDS, `signoff run` with every check in both modes, and the own checks; misses listed in signoff/pending leave it open |
+| `make eco-src`, `eco-bench`, `eco-directed`, `eco-trace` | The change order's patched copy of RTL and bench, its bench through `signoff run --only`, its directed stages (`eco/directed/run.sh --faults` runs every fault patch), and the port trace against release 1.2 |
+| `make eco-synth`, `eco-patch`, `eco-insert`, `eco-route`, `eco-repair`, `eco-layout`, `eco-views` | The change order's stages on release 1.2's final layout, in build/eco, and its views |
 | `make views` | Hand-off views in build/views (GDS, LEF, Liberty with early and late arcs and SPEF at SS, TT and FF one session a corner, netlist, SDC of both modes, trimmed technology LEF), then reads each back and compares the Liberty models with the netlist and SPEF at SS and FF |
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
 | `python3 scripts/integration_tables.py RUN RECORD` | Prints the integration notes' tables of pins, model against netlist and port timing from the output of `make views` kept in runs/RUN |
@@ -304,3 +330,53 @@ trimmed technology LEF. It read each back with no unmatched object and no error,
 Release 1.2 is rebuilt from a clean clone of commit 2163d8e with an empty build folder: `make
 signoff` rebuilds run P24 (about five and a half hours at eight threads), and `make views` its
 views.
+
+## Release 1.3, in progress
+
+Release 1.3 adds STALL_CYCLES at 0x028: the `clk` cycles of the current frame, from START until
+the last descriptor is accepted, in which `desc_valid` is high and `desc_ready` low (Tile binner
+interface, Stall counter). It is made as an engineering change order on release 1.2's routed
+database, as a late change is made to a block after hand-off (Tile binner specification, Release
+1.3 change order).
+
+- **RTL and bench:** eco/rtl.patch (a stall flag and a 32-bit saturating counter in the core
+  control, and the read multiplexer's new word) and eco/tb.patch (the model's counter, reads in
+  every frame of every run) apply to a copy under build/eco/src (`make eco-src`). rtl/ and tb/ stay
+  as locked. A fresh review of the documents found W1 to W10 (doc/design_review.rst), and the
+  documents were corrected for each.
+- **Function (commit 17efd7d, runs/README.rst "Release 1.3 function"):** the patched bench passes
+  16 of 16 with every rate as in release 1.2 (workload 1000, full 993.4 / 993.4 / 992.1 at seeds
+  1 to 3, sweeps 1000 / 1000, pairs 1000 / 997.3), entry latency at most 9 cycles, mutants 93.3% and
+  90.0% (86.7% and 85.0% by the locked bench alone), coverage 99.8% and 99.5%. The seven directed
+  stages of eco/directed each catch their fault patch. The port traces of all twelve runs equal
+  release 1.2's except the read data of 0x028.
+- **Layout flow:** `make eco-layout` synthesizes the patched RTL, copies the changed registers'
+  cones into release 1.2's final database, places the 33 new flip-flops on the core control's
+  clock leaf and scan chain among locked start cells, routes the changed nets, repairs with start
+  cells held, and writes the GDS. The [frozen] table keeps ports, pins, pin order, outline,
+  placement and clock tree, except the new flip-flops and the 265 gates that the change leaves
+  without a load (listed by eco/flow/frozen_except.py, which the build checks against the patch).
+- **Skew between the clock pins:** measured on release 1.2's database by
+  scripts/crossing_paths.sh, the paths between `clk` and `ctl_clk` tolerate 22.0 ps each way at FF
+  (43.3 at SS), so the chip is given 20 ps each way in place of the 5 ps bound, and the change
+  order's constraints carry the 20 ps as uncertainty between the two clocks (doc/integration.rst,
+  Clocks).
+- **Layout runs (runs/README.rst, E1, E2 and P25):** run P25 rebuilt release 1.2 from a clean clone
+  of 06f6d33; its final database, netlist and DEF equal run P24's byte for byte, so it is the
+  change order's start. Run E2 made the change order on P24's final database (which P25 equals)
+  and reached GDS. The patch copied 319 gates and 33 flip-flops into the layout and swept 265
+  gates, within the bound of 564 (twice the synthesized difference of 282 cells). `signoff run
+  --only frozen,structure` on E2 passes, with 364 cells added, 265 removed, none resized or moved
+  and 1,394 nets rerouted, and the scan flush passes with the changed chain at 1,222 flip-flops.
+  E2's extracted timing is setup +5.4 ps at SS and hold -10.6 ps at FF, on a release 1.2 path into
+  a flop whose clock leaf took all 33 new flip-flops. The insertion now spreads the new flops over
+  the nearest leaves, at most eight a leaf, the repair mends hold at start flops on those leaves,
+  and the patch keeps the new synthesis's fanout buffers. These changes are not yet run.
+- **Not yet made:** the change order on P25 with those fixes, `make signoff` on both
+  configurations from one clean checkout, `signoff run --release` on the change order's
+  configuration, `make eco-views`, and the change order's row in runs/signoff.csv.
+
+`make eco-layout` builds the change order in build/eco from release 1.2's layout, `make eco-bench`,
+`make eco-directed` and `make eco-trace` check its function, `make eco-views` writes its views,
+and `make signoff` now signs off release 1.2's layout and the change order's. Release 1.2's
+layout alone is built by `make layout` from this checkout, as from 2163d8e (run P25).
