@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff ci ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
+.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff signoff-release signoff-eco ci ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
 
 all: bench
 
@@ -70,8 +70,17 @@ views-read:
 
 # full build to GDS and sign-off
 # misses listed in signoff/pending leave the target open rather than failed
-signoff: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	sh scripts/signoff.sh; release=$$?; sh scripts/signoff.sh eco; eco=$$?; test $$release -eq 0 -a $$eco -eq 0
+# release 1.2's sign-off starts once its GDS is built and runs beside the change order's stages;
+# -k lets either side finish when the other fails, and make fails if either does
+signoff:
+	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-eco
+
+signoff-release: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p build/signoff
+	sh scripts/signoff.sh > build/signoff/release.out 2>&1; status=$$?; cat build/signoff/release.out; exit $$status
+
+signoff-eco: $(ECO_RESULTS)/6_final.gds
+	sh scripts/signoff.sh eco
 
 # landing checks, the function checks beside the flow through global placement
 # place CI's database in its own build folder with timing- and routability-driven placement off,
