@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff signoff-release signoff-eco ci ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
+.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff signoff-release signoff-eco ci ci-function-eco ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
 
 all: bench
 
@@ -91,8 +91,13 @@ CI_FLOW = FLOW_WORK=build/ci-flow FLOW_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILIT
 # each branch prints its own time, so that the longest one is known from the log
 CI_TIMED = start=$$(date +%s); trap 'echo "ci branch $@: $$(($$(date +%s) - start)) s"' EXIT;
 
+# the change order's branch follows the function branch, so that three branches share the cores
+# beside the flow branch, which is the longest
 ci:
-	$(MAKE) -j4 ci-function ci-flow ci-directed ci-eco
+	$(MAKE) -j3 ci-function-eco ci-flow ci-directed
+
+ci-function-eco:
+	$(MAKE) ci-function && $(MAKE) ci-eco
 
 ci-function:
 	@$(CI_TIMED) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
