@@ -151,6 +151,14 @@ repair_timing -setup -setup_margin 10 -verbose
 # repair_timing -hold stopped with RSZ-3009 in run E2, because it works on every endpoint under its
 # margin and the start cells' loads may not be buffered, so the patch's own endpoints are mended
 # directly, one cell a round
+# the hold cells are made here and not by the resizer, so start cells may take a new net on an
+# input pin again (ODB-0370 refuses to disconnect a pin of a cell that is held); they keep their
+# masters and places
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 set hold_master [$db findMaster HB4xp67_ASAP7_75t_R]
 set hold_count 0
 # clock leaves that took new flops, whose later edge moves hold at the start flops on them
