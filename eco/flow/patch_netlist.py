@@ -167,6 +167,25 @@ def main():
     for name in changed:
         say(f"  changed register {name}")
 
+    # an input port of the layout drives its own buffer and nothing else, which sign-off's electrical
+    # check holds every switching port to; a copied gate that reads the port takes that buffer's
+    # output instead (run P26's first layout loaded desc_valid directly with the stall flag's gate)
+    def port_buffer(port):
+        port_loads = old_sim.loads.get(port, [])
+        if len(port_loads) == 1:
+            instance, pin = port_loads[0]
+            cell = cells[instance.cell]
+            outputs = [out for out, function in cell.outputs.items() if function == pin]
+            if not cell.state and cell.inputs == [pin] and len(outputs) == 1:
+                return instance.pins.get(outputs[0])
+        return None
+
+    def port_side(port):
+        buffered = port_buffer(port)
+        if buffered is None:
+            raise SystemExit(f"ECO FAIL input port {port} does not drive a single buffer in the layout")
+        return buffered
+
     # old nets by value, for reuse; constants, clocks and scan paths are not reused
     old_by_value = {}
     clock_nets = set()
@@ -185,10 +204,13 @@ def main():
         if value == 0 or value == mask:
             continue
         old_by_value.setdefault(value, []).append(net)
+    # an input port is reused through its buffer, as a gate that reads it would be
     for port in old.inputs:
         value = old_sim.value(port)
-        if value not in (0, mask):
-            old_by_value.setdefault(value, []).append(port)
+        buffered = port_buffer(port)
+        if value not in (0, mask) and buffered is not None:
+            if buffered not in old_by_value.get(value, []):
+                old_by_value.setdefault(value, []).append(buffered)
 
     locations = read_locations(arguments.def_file)
 
@@ -234,8 +256,8 @@ def main():
         driver = new_sim.drivers.get(net)
         if driver is None:
             if net in old.inputs:
-                new_nets[net] = net
-                return net
+                new_nets[net] = port_side(net)
+                return new_nets[net]
             raise SystemExit(f"ECO FAIL net {net} of the new netlist has no driver")
         instance, pin = driver
         cell = cells[instance.cell]
