@@ -429,12 +429,12 @@ models.
      - The test plan had no case for the new register, and saturation needs 2^32 - 1 stall cycles, 4.29 s of clk, which no simulation reaches.
      - moderate
      - Two rows in the test plan: reads at random times in every run against the model, and directed stages with a count loaded at 0xFFFF_FFF0 for saturation.
-     - Reads in all 12 bench runs; directed stages start_edge, last_descriptor, core_reset, ctl_reset, setup_overflow, idle_drain and saturation, each with its fault
+     - Reads in all 12 bench runs; directed stages start_edge, last_descriptor, core_reset, ctl_reset, setup_overflow, idle_drain, saturation, read_wait and read_only_write, each with its fault
    * - W7
      - A read whose AR is taken while an earlier R beat waits for RREADY would load its data later than the rule says.
      - minor
      - The control registers section states that one read is served at a time and no AR handshake is taken while an R beat waits.
-     - Not tested on its own; the bench's masters issue one read at a time
+     - Directed stage read_wait (R beats held 1 to 13 ctl_clk cycles by RREADY while the count moves, the next address presented beside them), faults stall_read_taken_while_waiting and stall_read_reloaded_while_waiting
    * - W8
      - A read dropped by a control reset was stated for STALL_CYCLES alone, though it holds for the whole control port, and a master whose read is dropped waits forever unless it is reset too.
      - minor
@@ -444,7 +444,7 @@ models.
      - What a write to a read-only register returns was not stated, so the claim that only the read data of 0x028 changes could not be checked for BRESP.
      - minor
      - Writes to R registers are ignored and answered OKAY.
-     - Not tested; the port trace of the patched bench differs only in the read data of 0x028
+     - Directed stage read_only_write (writes to STATUS, CHUNKS_USED, PRIM_COUNT, ENTRY_COUNT and STALL_CYCLES while an overflow holds the frame and after it), faults stall_cleared_by_write and stall_write_refused
    * - W10
      - Rules were stated more than once, and the control reset was said to clear the control registers, whose section holds STALL_CYCLES.
      - wording

@@ -818,3 +818,7 @@ spill store's review that the testbench does not reach are stages of an own dire
        last descriptor, ``desc_valid`` after the last descriptor, reads around a core reset and
        after a control reset, and a count loaded at 0xFFFF_FFF0 and run into saturation
      - The count and the read edge of each case (own directed bench of the change order)
+   * - STALL_CYCLES reads whose R beats wait for RREADY while the next read address is presented,
+       and writes to every read-only register while an overflow holds the frame and after it
+     - No AR handshake before the waiting beat's R handshake, the count of each read's own AR edge,
+       and every write answered OKAY with no effect (own directed bench of the change order)

@@ -75,7 +75,7 @@ plusargs = ["+stage=starve", "+stage=merge", "+stage=store_full", "+stage=comple
 [[extra_bench]]
 top = "stall_counter_tb"
 files = ["build/eco/src/tb/binner_model.sv", "build/eco/src/tb/axi_monitor.sv", "build/eco/src/tb/axi_lite_monitor.sv", "tests/directed/directed_stimulus.sv", "eco/directed/stall_counter_tb.sv"]
-plusargs = ["+stage=start_edge", "+stage=last_descriptor", "+stage=core_reset", "+stage=ctl_reset", "+stage=setup_overflow", "+stage=idle_drain"]
+plusargs = ["+stage=start_edge", "+stage=last_descriptor", "+stage=core_reset", "+stage=ctl_reset", "+stage=setup_overflow", "+stage=idle_drain", "+stage=read_wait", "+stage=read_only_write"]
 
 # stress rates at eight entries a primitive, held to the workload's bar
 [[goal]]

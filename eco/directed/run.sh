@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build="${ECO_DIRECTED_BUILD:-$root/build/eco/directed}"
 cd "$root"
 
-stages="start_edge last_descriptor core_reset ctl_reset setup_overflow idle_drain saturation"
+stages="start_edge last_descriptor core_reset ctl_reset setup_overflow idle_drain saturation read_wait read_only_write"
 
 # every fault in turn, each of which must be caught
 if [ "${1:-}" = "--faults" ]; then
@@ -33,6 +33,10 @@ if [ "${1:-}" = "--fault" ]; then
     stall_skips_overflow) stages=setup_overflow ;;
     stall_while_idle) stages=idle_drain ;;
     stall_wraps) stages=saturation ;;
+    stall_read_taken_while_waiting) stages=read_wait ;;
+    stall_read_reloaded_while_waiting) stages=read_wait ;;
+    stall_cleared_by_write) stages=read_only_write ;;
+    stall_write_refused) stages=read_only_write ;;
     *)
       echo "no fault named $fault"
       exit 2

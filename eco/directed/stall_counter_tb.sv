@@ -1175,6 +1175,195 @@ module stall_counter_tb;
     end
   endtask
 
+  // Reads of STALL_CYCLES whose R beats wait for RREADY, the next address presented lead cycles
+  // after the previous one is taken, so that it waits beside the beat. No address may be taken
+  // before that beat's handshake, and each read returns the count of its own AR edge.
+  task automatic reads_behind_waiting_beats(int count, int hold, int lead);
+    longint unsigned ar_edges [$];
+    longint unsigned valid_edges [$];
+    longint unsigned r_edges [$];
+    logic [31:0] values [$];
+    logic [1:0] responses [$];
+    bit address_taken;
+    bit beat_taken;
+    int waited;
+    int since_taken;
+    int beside;
+    int moved;
+    int cycles;
+    waited = 0;
+    since_taken = 0;
+    beside = 0;
+    moved = 0;
+    cycles = 0;
+    if (!(sequence_strobe && clk && ctl_clk)) begin
+      ctl_drive_point();
+    end
+    csr_araddr = REG_STALL_CYCLES;
+    csr_arvalid = 1;
+    csr_rready = 0;
+    while (r_edges.size() < count && cycles < 1000) begin
+      ctl_sample_point();
+
+      // address channel
+      if (csr_arready && ar_edges.size() > r_edges.size()) begin
+        fail($sformatf("ARREADY is high at cycle %0d while the read taken at cycle %0d has no R handshake",
+                       edge_count + 1, ar_edges[r_edges.size()]));
+      end
+      if (csr_arvalid && csr_rvalid && !csr_rready) begin
+        beside++;
+      end
+      address_taken = csr_arvalid && csr_arready;
+      if (address_taken) begin
+        ar_edges.push_back(edge_count + 1);
+        since_taken = 0;
+      end
+
+      // data channel
+      beat_taken = csr_rvalid && csr_rready;
+      if (csr_rvalid && waited == 0) begin
+        valid_edges.push_back(edge_count + 1);
+      end
+      if (beat_taken) begin
+        r_edges.push_back(edge_count + 1);
+        values.push_back(csr_rdata);
+        responses.push_back(csr_rresp);
+        waited = 0;
+      end else if (csr_rvalid) begin
+        waited++;
+      end
+
+      ctl_drive_point();
+      cycles++;
+      if (address_taken || !csr_arvalid) begin
+        csr_arvalid = ar_edges.size() < count && since_taken >= lead;
+        since_taken++;
+      end
+      csr_rready = waited >= hold;
+    end
+    csr_arvalid = 0;
+    csr_rready = 0;
+    if (r_edges.size() < count) begin
+      fail($sformatf("%0d of %0d reads behind a waiting beat got no response", count - r_edges.size(), count));
+    end
+
+    // each read against the count of its own AR edge
+    foreach (r_edges[n]) begin
+      if (n > 0 && ar_edges[n] <= r_edges[n - 1]) begin
+        fail($sformatf("read %0d taken at cycle %0d, before the R handshake of read %0d at cycle %0d", n, ar_edges[n],
+                       n - 1, r_edges[n - 1]));
+      end
+      if (responses[n] != RESP_OKAY) begin
+        fail($sformatf("STALL_CYCLES read taken at cycle %0d answered %0d", ar_edges[n], responses[n]));
+      end else if (!stalls.known(ar_edges[n]) || values[n] !== stalls.read(ar_edges[n])) begin
+        fail($sformatf("STALL_CYCLES read taken at cycle %0d, its beat waiting from cycle %0d to %0d, gives %0d, expected %0d",
+                       ar_edges[n], valid_edges[n], r_edges[n], values[n], stalls.read(ar_edges[n])));
+      end
+      if (stalls.read(r_edges[n]) != stalls.read(ar_edges[n])) begin
+        moved++;
+      end
+    end
+    if (beside == 0 || moved < count) begin
+      fail($sformatf("scenario not reached: %0d cycles with an address beside a waiting beat, %0d of %0d counts moved",
+                     beside, moved, count));
+    end
+  endtask
+
+  // The overflow holds the frame, so the count moves while each beat waits.
+  task automatic stage_read_wait();
+    int holds [6] = '{1, 2, 3, 5, 8, 13};
+    for (int trial = 0; trial < 6; trial++) begin
+      configure(32'h0);
+      send_single(bank_bin(0, 0));
+      step(20);
+      start_frame();
+      send_to_bin(100, 0);
+      wait_held();
+      step(trial);
+      reads_behind_waiting_beats(4, holds[trial], trial % 3);
+      note($sformatf("4 reads, beats held for %0d and addresses raised %0d ctl_clk cycles after the last was taken",
+                     holds[trial], trial % 3));
+      write_register(REG_LIST_LIMIT, 32'hFFFF);
+      send_end();
+      wait_sent();
+      wait_done();
+      expect_stall(stalls.read(last_edge), "after the frame");
+    end
+  endtask
+
+  // Writes to every read-only register, checked against the reads on either side of them, and
+  // for STALL_CYCLES and PRIM_COUNT against the model and the descriptors the bench has seen taken.
+  localparam logic [11:0] READ_ONLY [5] = '{REG_STATUS, REG_CHUNKS_USED, REG_PRIM_COUNT, REG_ENTRY_COUNT,
+                                            REG_STALL_CYCLES};
+  localparam logic [31:0] WRITTEN [3] = '{32'h0, 32'hFFFF_FFFF, 32'h0000_0005};
+
+  int frame_base;
+
+  task automatic write_read_only(string when);
+    logic [31:0] prims;
+    foreach (READ_ONLY[r]) begin
+      foreach (WRITTEN[w]) begin
+        logic [31:0] previous;
+        logic [31:0] value;
+        logic [1:0] response;
+        longint unsigned ar_edge;
+        int accepted;
+        accepted = accepted_count;
+        if (READ_ONLY[r] == REG_STALL_CYCLES) begin
+          read_stall($sformatf("before a write %s", when), previous, ar_edge);
+        end else begin
+          read_register(READ_ONLY[r], previous);
+        end
+        csr_write(READ_ONLY[r], WRITTEN[w], response);
+        if (response != RESP_OKAY) begin
+          fail($sformatf("write of %h to the read-only register at %h %s answered %0d", WRITTEN[w], READ_ONLY[r], when,
+                         response));
+        end
+        if (READ_ONLY[r] == REG_STALL_CYCLES) begin
+          read_stall($sformatf("after a write of %h %s", WRITTEN[w], when), value, ar_edge);
+        end else begin
+          read_register(READ_ONLY[r], value);
+          if (value !== previous) begin
+            fail($sformatf("register %h gives %h after a write of %h %s, and %h before it", READ_ONLY[r], value,
+                           WRITTEN[w], when, previous));
+          end
+        end
+        if (accepted_count != accepted) begin
+          fail($sformatf("scenario not reached: a descriptor was taken around the write to %h %s", READ_ONLY[r], when));
+        end
+      end
+    end
+    read_register(REG_PRIM_COUNT, prims);
+    if (prims !== 32'(accepted_count - frame_base)) begin
+      fail($sformatf("PRIM_COUNT gives %0d %s, while %0d descriptors were taken in the frame", prims, when,
+                     accepted_count - frame_base));
+    end
+  endtask
+
+  task automatic stage_read_only_write();
+    for (int trial = 0; trial < 2; trial++) begin
+      configure(32'h0);
+      send_single(bank_bin(0, 0));
+      step(20);
+      frame_base = accepted_count;
+      start_frame();
+      send_to_bin(100, 0);
+      wait_overflow();
+      wait_held();
+      step(3 * trial);
+      if (!stalls.counting) begin
+        fail("scenario not reached: the frame is not counting");
+      end
+      write_read_only("while an overflow holds the frame");
+      write_register(REG_LIST_LIMIT, 32'hFFFF);
+      send_end();
+      wait_sent();
+      wait_done();
+      write_read_only("after the frame");
+      expect_stall(stalls.read(last_edge), "after the writes");
+    end
+  endtask
+
   // watchdog
   always @(posedge sample_strobe) begin : watchdog
     if (edge_count >= cycle_limit) begin
@@ -1243,6 +1432,8 @@ module stall_counter_tb;
       "setup_overflow": stage_setup_overflow();
       "idle_drain": stage_idle_drain();
       "saturation": stage_saturation();
+      "read_wait": stage_read_wait();
+      "read_only_write": stage_read_only_write();
       default: fail($sformatf("no stage named %s", stage));
     endcase
     step(4);

@@ -204,8 +204,7 @@ tree cells from `make budget`, and power from `signoff run` (power) and `make id
   of -10.6 ps at FF, whose fixes are written but not run, and the release run, the change order's
   sign-off and views are not made (Release 1.3, in progress). The directed stage for saturation
   loads the counter through a bound module, so it runs in `make eco-directed` and CI but not in the
-  sign-off's mutant builds. Review finding W7 (no AR taken while an R beat waits) and W9 (a write
-  to a read-only register answered OKAY) are stated but not tested on their own.
+  sign-off's mutant builds.
 - The change order's route step takes about an hour at six threads for a few hundred nets, because
   every net that gains or loses a pin is routed again (581 of them in run E2), and the
   window-edge step unwires 64 to 83 scan enable nets. It ran clean without a DRT-1231 stop in runs
@@ -348,7 +347,8 @@ database, as a late change is made to a block after hand-off (Tile binner specif
   16 of 16 with every rate as in release 1.2 (workload 1000, full 993.4 / 993.4 / 992.1 at seeds
   1 to 3, sweeps 1000 / 1000, pairs 1000 / 997.3), entry latency at most 9 cycles, mutants 93.3% and
   90.0% (86.7% and 85.0% by the locked bench alone), coverage 99.8% and 99.5%. The seven directed
-  stages of eco/directed each catch their fault patch. The port traces of all twelve runs equal
+  stages of eco/directed each catch their fault patch, and so do read_wait and read_only_write,
+  which were added for review findings W7 and W9. The port traces of all twelve runs equal
   release 1.2's except the read data of 0x028.
 - **Layout flow:** `make eco-layout` synthesizes the patched RTL, copies the changed registers'
   cones into release 1.2's final database, places the 33 new flip-flops on the core control's
