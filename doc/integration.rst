@@ -5,16 +5,17 @@ Integration notes
 primitive descriptors from the geometry engine on ``clk``, writes per-bin lists to L2 through an
 AXI4 write master on ``clk``, and is controlled through an AXI4-Lite slave on ``ctl_clk``. The ports
 and registers are specified in the interface document (Tile binner interface). Every figure below
-names the run that gave it. Run P24 is the run of release 1.2, run P17 that of release 1.1, and
-run P11 that of release 1.0.
+names the run that gave it. Run P27 is the run of release 1.3, which also rebuilt release 1.2,
+run P24 that of release 1.2, run P17 that of release 1.1, and run P11 that of release 1.0.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database. ``flow/views_read.sh`` reads them back
-as the integrating level does and fails on any problem. The tables of pins, of the model against
-the netlist and of port timing below are printed by ``scripts/integration_tables.py`` from that
-output as kept in the run record (runs/P24/views_read.txt).
+``make eco-views`` writes release 1.3's views from the change order's final database, and ``make
+views`` release 1.2's from its own. ``flow/views_read.sh`` reads them back as the integrating
+level does and fails on any problem. The tables of pins, of the model against the netlist and of
+port timing below are printed by ``scripts/integration_tables.py`` from that output as kept in the
+run record (runs/P27/views_read.txt).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ Outline and pins
 The die is 213.354 um x 133.920 um, and the LEF macro has exactly this size. Data flows from west
 to east. The signal pins sit on three edges, and the north edge has none.
 
-.. list-table:: Signal pins (run P24, LEF)
+.. list-table:: Signal pins (run P27, LEF)
    :header-rows: 1
    :widths: 14 12 10 24 40
 
@@ -66,8 +67,9 @@ to east. The signal pins sit on three edges, and the north edge has none.
      - x = 3.180 to 107.628 um
      - ``csr_*``, ``scan_*``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
 
-The pin placer may use M4 and M6 on the west and east edges, and run P24 has every one of those
-pins on M4. The pins and the supply straps are those of releases 1.0 and 1.1.
+The pin placer may use M4 and M6 on the west and east edges, and run P27 has every one of those
+pins on M4. The pins and the supply straps are those of releases 1.0 to 1.2, and release 1.3's
+LEF is release 1.2's byte for byte.
 
 Power
 -----
@@ -75,7 +77,7 @@ Power
 The supply pins are the M7 straps of the block's grid. They are vertical, 0.544 um wide, and run
 from y = 2.151 um to 131.769 um. The grid below them uses M1 and M2 rails and M5 and M6 straps.
 
-.. list-table:: Supply pins (run P24, LEF)
+.. list-table:: Supply pins (run P27, LEF)
    :header-rows: 1
    :widths: 14 12 14 20 40
 
@@ -101,7 +103,7 @@ block through the cut above M7 at the chip level, and no chip wiring can pass ov
 LEF obstructs M1 to M7 over the whole outline.
 
 The static IR drop inside the block, measured from the M7 pins with 1.5 mW for each list-bank
-macro and 1.0 mW for each pointer macro, is 1.37% on VDD and 1.78% on VSS (run P24) against a
+macro and 1.0 mW for each pointer macro, is 1.37% on VDD and 1.78% on VSS (run P27) against a
 limit of 3% per rail. The chip's own drop down to the M7 pins adds to these figures, so the chip
 must keep its share within the rest of its budget.
 
@@ -118,7 +120,7 @@ must therefore deliver both clocks to the block's pins with their edges aligned.
 delay is the mean clock arrival at the block's registers, measured on the final layout with the
 extracted parasitics of each corner.
 
-.. list-table:: Insertion delay (run P24, sign-off report)
+.. list-table:: Insertion delay (run P27, sign-off report)
    :header-rows: 1
    :widths: 20 20 20 20
 
@@ -127,17 +129,17 @@ extracted parasitics of each corner.
      - TT
      - FF
    * - ``clk``
-     - 327 ps
-     - 249 ps
-     - 205 ps
+     - 330 ps
+     - 251 ps
+     - 206 ps
    * - ``ctl_clk``
-     - 340 ps
-     - 253 ps
-     - 201 ps
+     - 341 ps
+     - 254 ps
+     - 202 ps
 
 The timing models carry the clock tree path of each clock, which the chip's clock tree uses to
-balance its own registers against the block's. The port registers of ``clk`` spread by 20 ps at
-SS, and the core skew is 73.7 ps at SS, 70.4 ps at TT and 68.7 ps at FF (run P24).
+balance its own registers against the block's. The port registers of ``clk`` spread by 21 ps at
+SS, and the core skew is 73.5 ps at SS, 71.0 ps at TT and 69.3 ps at FF (run P27).
 
 The chip must deliver ``ctl_clk`` within 20 ps of ``clk`` at the pins, early or late. Only the
 paths between the two clocks move with that skew. If ``ctl_clk`` arrives late, the hold slack of
@@ -171,12 +173,46 @@ corner a session on the final layout, port paths included.
      - 498.9 ps
      - 22.2 ps
 
-The fast corner binds both ways: ``ctl_clk`` may arrive 22.0 ps late (the interrupt status and
-the scan input of the control chain from ``clk``) or 22.2 ps early (the list limit copied into
-the core). The shift mode gives the same hold figures. The block's worst hold slack elsewhere
-(5.5 ps at FF, inside a list bank) does not move with this skew. From release 1.3 the constraints
-carry the 20 ps as uncertainty on every path between the two clocks, so that sign-off holds every
-such path to it.
+In release 1.2 the fast corner binds both ways: ``ctl_clk`` may arrive 22.0 ps late (the
+interrupt status and the scan input of the control chain from ``clk``) or 22.2 ps early (the list
+limit copied into the core). The shift mode gives the same hold figures. The block's worst hold
+slack elsewhere (5.5 ps at FF, inside a list bank) does not move with this skew, so the 5 ps that
+release 1.2's notes asked for was tighter than the block needs.
+
+Release 1.3's constraints carry 20 ps on every path between the two clocks, on top of the
+block's own uncertainty, and sign-off holds each such path to it. The tolerance below is measured
+the same way as release 1.2's, with the block's own uncertainty alone.
+
+.. list-table:: Tolerance of the crossing paths, ports included (release 1.3, run P27, sign-off parasitics)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Hold, ``clk`` to ``ctl_clk``
+     - Setup, ``ctl_clk`` to ``clk``
+     - Setup, ``clk`` to ``ctl_clk``
+     - Hold, ``ctl_clk`` to ``clk``
+   * - SS
+     - 43.3 ps
+     - 342.1 ps
+     - 20.4 ps
+     - 100.5 ps
+   * - TT
+     - 30.8 ps
+     - 477.6 ps
+     - 311.6 ps
+     - 57.7 ps
+   * - FF
+     - 21.6 ps
+     - 533.6 ps
+     - 461.9 ps
+     - 30.5 ps
+
+``ctl_clk`` may arrive 21.6 ps late, bound by ``scan_in[15]`` into the control chain at FF, or
+20.4 ps early, bound by the new read data path from the core reset's synchronizer to
+``u_csr.csr_rdata[7]`` at SS. The chip must therefore deliver ``ctl_clk`` within 20 ps of ``clk``
+at the pins, early or late, with the 1.6 ps at FF and 0.4 ps at SS that sign-off leaves on top
+of it as the only margin.
 
 Resets
 ------
@@ -230,7 +266,7 @@ worst slack of a port group differs between the two by more than 3 ps, or when a
 path in either. The figures count from clock edges at the block's pins, without the chip's
 insertion delay, so they serve only this comparison.
 
-.. list-table:: Model against netlist with SPEF (run P24)
+.. list-table:: Model against netlist with SPEF (run P27)
    :header-rows: 1
    :widths: 12 24 16 16 16 16
 
@@ -242,106 +278,106 @@ insertion delay, so they serve only this comparison.
      - FF netlist
    * - ``desc_*``
      - Input setup slack
-     - 430.9 ps
-     - 430.9 ps
-     - 498.7 ps
-     - 498.7 ps
+     - 400.2 ps
+     - 400.2 ps
+     - 483.7 ps
+     - 483.7 ps
    * -
      - Input hold slack
-     - -203.3 ps
-     - -203.3 ps
-     - -157.4 ps
-     - -157.4 ps
+     - -244.8 ps
+     - -244.8 ps
+     - -170.7 ps
+     - -170.7 ps
    * -
      - Clock to output, max
-     - 658.7 ps
-     - 658.7 ps
-     - 379.0 ps
-     - 379.0 ps
+     - 659.0 ps
+     - 659.0 ps
+     - 379.2 ps
+     - 379.2 ps
    * -
      - Clock to output, min
-     - 439.0 ps
-     - 439.0 ps
-     - 259.3 ps
-     - 259.3 ps
+     - 443.7 ps
+     - 443.7 ps
+     - 261.6 ps
+     - 261.6 ps
    * - ``l2_*``
      - Input setup slack
-     - 377.2 ps
-     - 377.2 ps
-     - 394.9 ps
-     - 394.9 ps
+     - 378.7 ps
+     - 378.7 ps
+     - 396.1 ps
+     - 396.1 ps
    * -
      - Input hold slack
-     - -217.0 ps
-     - -217.0 ps
-     - -155.7 ps
-     - -155.7 ps
+     - -218.7 ps
+     - -218.7 ps
+     - -157.1 ps
+     - -157.1 ps
    * -
      - Clock to output, max
-     - 617.4 ps
-     - 617.4 ps
+     - 617.6 ps
+     - 617.6 ps
      - 369.4 ps
      - 369.4 ps
    * -
      - Clock to output, min
-     - 355.0 ps
-     - 355.0 ps
-     - 219.3 ps
-     - 219.3 ps
+     - 356.6 ps
+     - 356.6 ps
+     - 220.5 ps
+     - 220.5 ps
    * - ``csr_*``
      - Input setup slack
-     - 1,038.3 ps
-     - 1,038.3 ps
-     - 1,134.7 ps
-     - 1,134.7 ps
+     - 1,039.2 ps
+     - 1,039.2 ps
+     - 1,135.3 ps
+     - 1,135.3 ps
    * -
      - Input hold slack
-     - -278.1 ps
-     - -278.1 ps
-     - -179.1 ps
-     - -179.1 ps
+     - -279.7 ps
+     - -279.7 ps
+     - -180.0 ps
+     - -180.0 ps
    * -
      - Clock to output, max
-     - 595.3 ps
-     - 595.3 ps
-     - 329.3 ps
-     - 329.3 ps
+     - 599.5 ps
+     - 599.5 ps
+     - 328.9 ps
+     - 328.9 ps
    * -
      - Clock to output, min
-     - 420.3 ps
-     - 420.3 ps
-     - 242.7 ps
-     - 242.7 ps
+     - 422.1 ps
+     - 422.1 ps
+     - 243.7 ps
+     - 243.7 ps
    * - ``scan_*``
      - Input setup slack
-     - 375.0 ps
-     - 375.0 ps
-     - 422.6 ps
-     - 422.6 ps
+     - 369.9 ps
+     - 369.9 ps
+     - 420.6 ps
+     - 420.6 ps
    * -
      - Input hold slack
-     - -283.6 ps
-     - -283.6 ps
-     - -170.0 ps
-     - -170.0 ps
+     - -304.5 ps
+     - -304.5 ps
+     - -190.3 ps
+     - -190.3 ps
    * -
      - Clock to output, max
-     - 593.3 ps
-     - 593.3 ps
-     - 373.8 ps
-     - 373.8 ps
+     - 637.3 ps
+     - 637.3 ps
+     - 355.5 ps
+     - 355.5 ps
    * -
      - Clock to output, min
-     - 394.8 ps
-     - 394.8 ps
-     - 244.7 ps
-     - 244.7 ps
+     - 399.7 ps
+     - 399.7 ps
+     - 248.3 ps
+     - 248.3 ps
 
 The model at SS was also read back with ideal clocks and the constraints' derates, so its figures
 count from the clock at the block's registers, and each port group was held to its budget. A
 negative hold means that the input may change that long before the register clock.
 
-.. list-table:: Port timing at SS (run P24, Liberty model)
+.. list-table:: Port timing at SS (run P27, Liberty model)
    :header-rows: 1
    :widths: 12 10 10 18 18 16 16
 
@@ -355,31 +391,31 @@ negative hold means that the input may change that long before the register cloc
    * - ``desc_*``
      - ``clk``
      - 350 ps
-     - 442.9 ps, -141.9 ps
-     - 323.5 ps, 185.3 ps
-     - 527.1 ps
-     - 646.5 ps
+     - 473.8 ps, -101.5 ps
+     - 322.7 ps, 189.6 ps
+     - 496.2 ps
+     - 647.3 ps
    * - ``l2_*``
      - ``clk``
      - 550 ps
-     - 296.6 ps, -128.2 ps
-     - 282.2 ps, 101.2 ps
-     - 673.4 ps
-     - 687.8 ps
+     - 295.4 ps, -127.6 ps
+     - 281.3 ps, 102.5 ps
+     - 674.6 ps
+     - 688.7 ps
    * - ``csr_*``
      - ``ctl_clk``
      - 800 ps
-     - 457.3 ps, -76.6 ps
-     - 250.6 ps, 94.6 ps
-     - 1,512.7 ps
-     - 1,719.4 ps
+     - 457.9 ps, -76.1 ps
+     - 253.6 ps, 95.0 ps
+     - 1,512.1 ps
+     - 1,716.4 ps
    * - ``scan_*``
      - ``clk``
      - 300 ps
-     - 548.8 ps, -84.8 ps
-     - 248.6 ps, 141.1 ps
-     - 421.2 ps
-     - 721.4 ps
+     - 554.1 ps, -76.0 ps
+     - 311.5 ps, 145.6 ps
+     - 415.9 ps
+     - 658.5 ps
 
 ``desc_ready`` and ``csr_irq`` leave flip-flops. ``l2_awready`` and ``l2_wready`` reach the
 output registers' load enables in the same cycle. Some outputs are constant and have no arc in
@@ -395,10 +431,16 @@ Stall counter
 
 Release 1.3 adds the read-only register STALL_CYCLES at 0x028 (Tile binner interface, Stall
 counter). Software reads it after a frame, or while one runs, to tell a frame that the block
-slowed (a high count) from one that the geometry engine starved. It changes no port, pin or other
+slowed (a high count) from one that the geometry engine starved. It changes no pin and no other
 register. Its layout is made as a change order on release 1.2's database (``make eco-layout``),
-and its views come from that database (``make eco-views``). Release 1.3's views are not yet
-written, so the tables of this document are release 1.2's.
+and its views come from that database (``make eco-views``, run P27).
+
+Two port figures move with the change. ``desc_valid`` now also feeds the stall flag, so the
+``desc_*`` inputs' setup at SS grows from 442.9 ps to 473.8 ps and their hold from -141.9 ps to
+-101.5 ps. The new read decode gate ``eco_stall_119`` loads ``u_csr.read_word[7]``, whose output
+also drives ``scan_out[15]``, the last bit of the control chain, and the ``scan_*`` outputs'
+clock to output at SS grows from 248.6 ps to 311.5 ps. Both stay within their budgets (release
+1.2's figures are those of run P24).
 
 L2 port
 -------
@@ -417,16 +459,16 @@ next frame, no START and both clocks running. Every clock gate is then closed, a
 intake, the gate enables, the frame control and the control domain are clocked. The chip need not
 stop the clocks.
 
-.. list-table:: Standard-cell power at TT (run P24)
+.. list-table:: Standard-cell power at TT (run P27)
    :header-rows: 1
    :widths: 40 30
 
    * - State
      - Power
    * - Workload
-     - 52.53 mW
+     - 52.60 mW
    * - Idle, every gate closed
-     - 1.98 mW (3.76%, limit 15%)
+     - 2.04 mW (3.87%, limit 15%)
 
 Scan
 ----
@@ -435,7 +477,7 @@ Scan
 and 0 in functional operation. ``scan_en`` at 1 shifts. The tester drives ``clk`` and ``ctl_clk``
 at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
 
-.. list-table:: Scan chains (run P24)
+.. list-table:: Scan chains (run P27)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -445,8 +487,9 @@ at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
      - Length
    * - 0 to 14
      - ``clk``
-     - 17,831
-     - 1,188 (chains 0, 3, 7 and 11) or 1,189 (the other eleven)
+     - 17,864
+     - 1,188 (chains 0, 3, 7 and 11), 1,222 (chain 5, with the stall counter's 33 flip-flops) or
+       1,189 (the other ten)
    * - 15
      - ``ctl_clk``
      - 170

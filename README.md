@@ -7,41 +7,75 @@ through an AXI4 write master with 256-bit data. Software controls it through an 
 at half the core clock. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz,
 with ten `fakeregfile_128x64` macros.
 
-<img src="runs/routed.png" alt="routed tile_binner, run P24" width="560">
+<img src="runs/routed.png" alt="routed tile_binner, release 1.3, run P27" width="560">
 
-**The block is signed off at release 1.2.** Release 1.2 is run P24 (runs/README.rst): one
-`make signoff` from a clean clone of commit 2163d8e beside the locked files, every stage from that
-commit. Its verdict is
+**The block is signed off at release 1.3.** Release 1.3 is run P27 (runs/README.rst): one `make
+signoff` from a clean clone beside the locked files, on an empty build folder, which rebuilt
+release 1.2's layout, made the change order that adds the STALL_CYCLES register on its final
+database, and signed off both. The clone was started at commit fd0fc51 and moved on to 0b91ec0
+during release 1.2's global route, before any stage that reads the files those commits change, so
+the run is that of commit 0b91ec0. Its verdicts are
 
     SIGNOFF PASS tile_binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS tile_binner_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-and all eight own checks pass. `record` is not applicable because the run wrote the renewed
-runs/signoff.csv (`SIGNOFF_RECORD=1`). `signoff run --release` on the same build gives
-`SIGNOFF PASS tile_binner: 30 passed; not applicable: frozen, antenna, rebuilt, levels`: all nine faults were planted and caught, and the record check passes 27 of 27
-figures against the renewed file (runs/P24/release.txt).
+with all eight own checks passing on release 1.2's layout and all eleven on the change order's.
+`record` is not applicable because the run wrote the renewed runs/signoff.csv
+(`SIGNOFF_RECORD=1`). `signoff run --release` on the change order's configuration then gives
 
-Release 1.2 keeps every port behaviour, rate and latency of release 1.1, cycle for cycle. It routes
-85,380 cells against 101,935, at 63.2% utilization against 70.1%, and takes 107.0 mW at TT in the
-workload against 112.8. Two of its targets are missed and stay open: release 1.0's routed size of
-82,299 cells, and release 1.0's power of 106.2 mW (Open items).
+    SIGNOFF PASS tile_binner_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-**Release 1.3 is in progress and not signed off.** It adds the read-only register STALL_CYCLES
-at 0x028 as an engineering change order on release 1.2's routed database (Release 1.3, in
-progress). Its RTL and bench are patches in eco/ on copies of the locked RTL and bench, its layout
-is made by the scripts in eco/flow from release 1.2's final database, and it has its own sign-off
-configuration, signoff/tile_binner_eco.toml, with a [frozen] table. The function is complete and
-passes every bench, directed and mutant figure of release 1.2. The change order's flow has been
-run twice on release 1.2's database (runs E1 and E2) and does not yet close timing, and the
-release run is not made.
+with all nine faults planted and caught, and the record check passing 27 of 27 figures against
+the renewed file (runs/P27/release.txt).
 
-The files that build release 1.2's layout are those of commit 2163d8e. Later commits add run
-records, documents, the script that prints the integration notes' tables, and the change order in
-eco/ with the make targets that build and sign it off. `git diff 2163d8e` is empty on rtl/,
-constraints/, flow/, design.json and signoff/tile_binner.toml, and on the Makefile it adds only
-the change order's includes, its CI branch and its sign-off. Run P25 rebuilt release 1.2 from a
-clean clone of commit 06f6d33 (Release 1.3, in progress). Releases 1.0 and 1.1 are rebuilt from commits 3f7cac2 and 47cec23 (see Release 1.0 and
-Release 1.1). The figures in the table below are those of run P24 (release 1.2, commit
-2163d8e) unless a row names another run or commit.
+Release 1.3 keeps every port behaviour, rate and latency of release 1.2 except the read data of
+0x028, and changes no pin, strap or cell of release 1.2's layout besides the 265 gates that the
+change leaves without a load: 369 cells were added, none resized or moved, and 1,328 nets rerouted
+(`frozen`). Its worst setup slack at SS is +0.4 ps, on the new read data path between the two
+clocks, which carries the 20 ps of pin skew that the chip is now given each way (Integration notes,
+Clocks). Two targets stay missed, as in release 1.2: release 1.0's routed size of 82,299 cells
+and release 1.0's power of 106.2 mW (Open items).
+
+Release 1.2 (run P24, commit 2163d8e) stays signed off. Run P27 rebuilt it with the same final
+database, netlist and DEF, byte for byte, as run P28 from a clean clone of 2163d8e beside it. The files that build release 1.2's layout are those of commit
+2163d8e: `git diff 2163d8e` is empty on rtl/, constraints/, flow/, design.json and
+signoff/tile_binner.toml, and on the Makefile it adds only the change order's includes, its CI
+branch and its sign-off. Releases 1.0 and 1.1 are rebuilt from commits 3f7cac2 and 47cec23 (see
+Release 1.0 and Release 1.1). The figures in the table below are those of run P27's release 1.3
+(commit 0b91ec0) unless a row names another run or commit.
+
+## Changes in release 1.3 against release 1.2
+
+- The read-only register STALL_CYCLES at 0x028 counts the `clk` cycles of the current frame, from
+  START until the last descriptor is accepted, in which `desc_valid` is high and `desc_ready` low.
+  It saturates at 0xFFFF_FFFF, is cleared by START and by a core reset, and is read with
+  PRIM_COUNT's timing (Tile binner interface, Stall counter). The change is a stall flag and a
+  32-bit counter in the core control and a new word of the read multiplexer, 33 flip-flops in all.
+- The change is made as an engineering change order on release 1.2's routed database by the
+  scripts in eco/flow, with the RTL and bench as patches in eco/ applied to copies, so rtl/ and tb/
+  stay as locked and release 1.2 still builds as before. It has its own sign-off configuration,
+  signoff/tile_binner_eco.toml, with a [frozen] table.
+- The chip is given 20 ps of skew between the `clk` and `ctl_clk` pins each way, in place of
+  release 1.2's 5 ps, because only the paths between the two clocks move with that skew. The change
+  order's constraints carry the 20 ps as uncertainty between the two clocks.
+- The change order's bench adds reads of STALL_CYCLES to all twelve runs and a directed bench of
+  nine stages, each of which catches its own fault patch.
+
+| Figure | Release 1.2 (run P24) | Release 1.3 (run P27) |
+|---|---|---|
+| Synthesized cells, flip-flops | 84,176, 18,001 | 84,161, 18,034 |
+| Routed cells (taps, fill and decap left out) | 85,380 | 85,484 |
+| Utilization routed | 63.2% | 63.3% |
+| Cell area | 14,163.8 um2 | 14,185.4 um2 |
+| Wire | 647,264 um | 654,280 um |
+| Setup at SS, hold at FF | +21.8 ps, +5.5 ps | +0.4 ps, +1.6 ps |
+| Skew tolerance between the clock pins, late / early | 22.0 / 22.2 ps (FF) | 21.6 ps (FF) / 20.4 ps (SS) |
+| Power at TT in the workload | 107.0 mW | 107.1 mW |
+| Idle standard-cell power | 1.98 mW, 3.76% | 2.04 mW, 3.87% |
+
+Cells, area, wire, slack and power come from `signoff run`, the routed cells from `make
+cell-report`, the tolerance from scripts/crossing_paths.sh and idle power from `make idle-power`.
+Release 1.2's figures in this table are P24's, which run P27 gives again.
 
 ## Changes in release 1.2 against release 1.1
 
@@ -109,59 +143,66 @@ tree cells from `make budget`, and power from `signoff run` (power) and `make id
 
 ## Targets and results
 
-| Target | Requirement | Measured (run P24) | Source |
+| Target | Requirement | Measured (run P27, release 1.3) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS +21.8 ps; TT +151.1 ps, FF +187.9 ps | `signoff run`, slack |
-| Hold, every corner | not negative | +9.5 ps at SS, +9.6 at TT, +5.5 at FF, both modes | `signoff run`, slack |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS +0.4 ps; TT +152.5 ps, FF +187.7 ps (release 1.2: +21.8, +151.1, +187.9) | `signoff run`, slack |
+| Hold, every corner | not negative | +8.7 ps at SS, +10.8 at TT, +1.6 at FF, both modes (release 1.2: +9.5, +9.6, +5.5) | `signoff run`, slack |
 | Control clock | 500 MHz | met, within the figures above | `signoff run`, slack |
-| Scan shift | 100 MHz | setup +6,458.9 ps at SS; hold as in functional mode | `signoff run`, slack |
-| Slew and load | within Liberty's limits | 0 pins over; worst slew 288.4 ps SS, 280.2 TT, 292.6 FF (limit 320) | `signoff run`, electrical |
-| Core skew | within 80 ps | 73.7 ps at SS, 70.4 at TT, 68.7 at FF, both modes, with no ECO leaf swap | `make clock-skew` |
-| Port skew | within 50 ps | `clk` 20.3 ps at SS | `signoff run`, clocks |
-| SLVT share | at most 35% of cells | 11.9% of 85,380 placed cells | `make cell-report` |
-| Idle standard-cell power | at most 15% of full load | 1.98 mW against 52.53 mW, 3.76% at TT, no clock gate toggling while idle | `make idle-power` |
-| Power at TT, workload | reported | 107.0 mW over the 5,025 ns workload, of which 61.0 mW in the ten macros (estimate: the macro's only view is typical) and 19.1 mW in the clock network | `signoff run`, power |
-| Power at TT, release 1.2 | release 1.0's 106.2 mW | 107.0 mW, missed by 0.8 mW (release 1.1: 112.8) | `signoff run`, power |
+| Scan shift | 100 MHz | setup +6,426.7 ps at SS; hold as in functional mode | `signoff run`, slack |
+| Skew between the `clk` and `ctl_clk` pins | 20 ps each way, carried as uncertainty | `ctl_clk` may arrive 21.6 ps late (FF) or 20.4 ps early (SS) | scripts/crossing_paths.sh in `make signoff` |
+| Frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.2 | unchanged except the 265 swept gates and the 33 new clock sinks; 369 cells added, 265 removed, 0 resized, 0 moved, 1,328 nets rerouted | `signoff run`, frozen |
+| Cells of the change order | within twice the patch's synthesized difference | 369 added and 265 removed against a bound of 564 (282 logic cells and flip-flops) | eco/flow/eco_cells.py in `make signoff` |
+| Slew and load | within Liberty's limits | 0 pins over; worst slew 310.8 ps SS (`eco_stall_16/A`), 280.1 TT, 292.6 FF (limit 320) | `signoff run`, electrical |
+| Core skew | within 80 ps | 73.5 ps at SS, 71.0 at TT, 69.3 at FF, both modes, with no ECO leaf swap | `make clock-skew` |
+| Port skew | within 50 ps | `clk` 21.0 ps at SS | `signoff run`, clocks |
+| SLVT share | at most 35% of cells | 11.9% of 85,484 placed cells | `make cell-report` |
+| Idle standard-cell power | at most 15% of full load | 2.04 mW against 52.60 mW, 3.87% at TT, no clock gate toggling while idle | `make idle-power` |
+| Power at TT, workload | reported | 107.1 mW over the 5,025 ns workload (estimate: the macro's only view is typical) | `signoff run`, power |
+| Power at TT against release 1.0 | release 1.0's 106.2 mW | 107.1 mW, missed by 0.9 mW (release 1.2: 107.0) | `signoff run`, power |
 | Static IR drop | within 3% | VDD 1.37%, VSS 1.78% | `signoff run`, ir |
-| Shapes above M7 | none | none among 1,086,287 shapes | `make gds-layers` |
+| Shapes above M7 | none | none among 1,091,785 shapes | `make gds-layers` |
 | Grid share of M6 and M7 tracks | at most 20% | M6 7.7%, M7 12.5% | `make grid-share` |
-| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 55.1% at the floorplan, 60.0% placed, 63.2% routed | `signoff run`, placement and goals; `make place-check` |
-| Placed cells | about 100,000 planned | 85,380 routed (taps, fill and decap left out), 84,176 synthesized | `signoff run`, placement and size; `make cell-report` |
-| Routed cells, release 1.2 | release 1.0's 82,299 | 85,380, missed by 3,081 (3.7%) (release 1.1: 101,935) | `make cell-report` |
-| DRC, LVS, routing | clean | 0 DRC violations (27,296 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
-| RTL against the final netlist | proved | 342 of 342 outputs and 18,067 of 18,068 registers proved, the other one (`u_walker.stream_q[43]`) in 64 random runs of 20,000 cycles with no difference | `signoff run`, rtl |
-| Scan | 16 chains, flushed | 15 chains of 1,188 or 1,189 flops on `clk`, one of 170 on `ctl_clk`, all pass | `make scan` |
+| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 55.1% at the floorplan, 60.0% placed, 63.3% routed | `signoff run`, placement and goals; `make place-check` |
+| Placed cells | about 100,000 planned | 85,484 routed (taps, fill and decap left out), 84,161 synthesized | `signoff run`, placement and size; `make cell-report` |
+| Routed cells against release 1.0 | release 1.0's 82,299 | 85,484, missed by 3,185 (3.9%) (release 1.2: 85,380) | `make cell-report` |
+| DRC, LVS, routing | clean | 0 DRC violations (27,402 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
+| RTL against the final netlist | proved | 342 of 342 outputs and 18,100 of 18,101 registers proved against the patched RTL, the other one (`u_walker.stream_q[43]`) in 64 random runs of 20,000 cycles with no difference | `signoff run`, rtl |
+| Scan | 16 chains, flushed | 15 chains on `clk`, of 1,188 or 1,189 flops and chain 5 of 1,222 with the new flops, one of 170 on `ctl_clk`, all pass | `make scan` |
 | Four-state reset | no control output unknown | none in 280 and 279 cycles (on a run-time copy of the RTL, see Open items) | `make fourstate` |
 | Sustained rate, workload | 990 primitives per 1,000 cycles | 1,000 | `signoff run`, bench |
-| Rate at eight entries a primitive at random positions | 990 | 993.4 (881.7 in release 1.0); 993.4 and 992.1 at seeds 2 and 3 | `signoff run`, goals; `tests/stall/run.sh` for the seeds |
+| Rate at eight entries a primitive at random positions | 990 | 993.4; 993.4 and 992.1 at seeds 2 and 3 (patched bench, commit 17efd7d) | `signoff run`, goals; `tests/stall/run.sh` for the seeds |
 | Rate with all banks completing pairs, aligned pairs | 990 | 1,000 and 997.3 | `signoff run`, goals |
 | Rate in grid sweeps, row and column order | 990 | 1,000 and 1,000 | `signoff run`, bench |
 | Entry latency without contention | at most 9 cycles | at most 9 cycles over 15,736 entries | `make latency` |
 | Coverage | 90% of lines and branches | 99.8% and 99.5% | `signoff run`, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the directed bench as extra bench; 86.7% over all and 85.0% in control by the locked bench alone, which binds at a release | `signoff run`, mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the directed benches as extra benches; 86.7% over all and 85.0% in control by the locked bench alone, which binds at a release | `signoff run`, mutants |
 
 ## Open items
 
-- Routed size against release 1.0's 82,299 cells: release 1.2 routes 85,380 cells besides taps,
-  fill and decap (63.2% of the core), 3,081 or 3.7% above the target, against 101,935 in release
-  1.1. The largest item left is the third assembly buffer of each bank, which the bank-pair rates
-  need (runs/README.rst, Two buffers a bank). Of three attempts at the cell target, the lanes in
-  bank order with the smaller list bank and the hold cells is the one that passes the bench; two
-  buffers a bank with an early claim, and with eight drain slots and eight spill entries, miss the
-  bank-pair rates.
-- Power at TT in the workload against release 1.0's 106.2 mW: release 1.2 takes 107.0 mW, 0.8 mW
-  over the target, with 19.1 mW in the clock network (release 1.1: 112.8 and 22.0). A clock gate
-  for each assembly buffer, which would stop 7,056 flip-flops while their blocks wait, was built
-  and taken out again because the tree stage's hold repair stopped converging with it (runs P20,
-  P21); its cause was not found.
-- Hold at FF is +5.5 ps in release 1.2 against +13.9 ps in release 1.1, so the chip must hold the
-  `clk` and `ctl_clk` pins to within 5 ps of each other instead of 13 ps (Integration notes,
-  Clocks). The worst hold path at FF runs inside a list bank (`g_bank[4].u_bank.fetch_bin[3]` to
-  `drain_bin[3]`), and at SS and TT from `scan_in[2]` to a scan input (+9.5 ps). Detailed route
-  took hold from +15.0 ps at global route (estimate, worst corner) to +5.5 ps.
+- Routed size against release 1.0's 82,299 cells: release 1.3 routes 85,484 cells besides taps, fill
+  and decap (63.3% of the core), 3,185 or 3.9% above the target, and release 1.2 routes 85,380,
+  against 101,935 in release 1.1. The largest item left is the third assembly buffer of each bank,
+  which the bank-pair rates need (runs/README.rst, Two buffers a bank). Of three attempts at the
+  cell target, the lanes in bank order with the smaller list bank and the hold cells is the one that
+  passes the bench; two buffers a bank with an early claim, and with eight drain slots and eight
+  spill entries, miss the bank-pair rates.
+- Power at TT in the workload against release 1.0's 106.2 mW: release 1.3 takes 107.1 mW and release
+  1.2 107.0 mW, with 19.1 mW in the clock network in release 1.2 (release 1.1: 112.8 and 22.0);
+  release 1.3's split by class was not measured. A clock gate for each assembly buffer, which would
+  stop 7,056 flip-flops while their blocks wait, was built and taken out again because the tree
+  stage's hold repair stopped converging with it (runs P20, P21); its cause was not found.
+- Release 1.3 meets setup at SS with +0.4 ps, on the read data path from the core reset's
+  synchronizer to `u_csr.csr_rdata[7]`, which crosses from `clk` to `ctl_clk` and carries the 20 ps
+  of pin skew. The change order's repair stops at the first threshold swap pass that meets timing
+  (two cells in run P27), so it leaves no margin, and the skew that the chip may take early at SS
+  is 20.4 ps. Its worst hold is +1.6 ps at FF, from `scan_in[15]` into the control chain, which also
+  carries the 20 ps. Inside `clk` alone, the worst hold at FF is release 1.2's +5.5 ps in a list
+  bank (`g_bank[4].u_bank.fetch_bin[3]` to `drain_bin[3]`); detailed route took hold from +15.0 ps
+  at global route (estimate, worst corner) to that figure.
 - The ECO stage's window-edge step misses one scan-enable pin of this layout
   (`g_bank[6].u_bank.spill_entry[89]`), so the first attempt of its route stops with DRT-1231 after
-  about 33 minutes and the second routes clean (run P24).
+  about 33 minutes (12 minutes on run P27's machine) and the second routes clean (runs P24, P27
+  and P28).
 - Detailed route lost hold on scan-enable pins in release 1.1 (-11.5 ps at SS against +15.0 ps at
   global route). The cause is known: the input delay of `scan_en` is taken from the mean `clk`
   arrival, which the extraction put 37.7 ps earlier than the global route's estimate, while
@@ -193,22 +234,21 @@ tree cells from `make budget`, and power from `signoff run` (power) and `make id
 - The four-state check simulates a run-time copy of the RTL with the two age matrices of the list
   bank declared unpacked, because Icarus 13 cannot index the outer dimension of a packed
   two-dimensional array with a loop variable.
-- CI took 1,274 s on an otherwise idle machine for commit 82a93b2 (`.ci/run` from a clean clone
-  with an empty HOME, exit 0), against an aim of about 20 minutes. By branch: the function checks
-  293 s, the directed bench 336 s, and the flow 1,273 s (platform and synthesis 6 min 15 s, of which
-  ABC 244 s, down from 404 s with the crossbar's lanes in bank order; floorplan 3 min 19 s; global
-  placement 6 min 43 s; then the placement check and the early sign-off side by side, 5 min 30 s,
-  where the placement check is the longer). The flow branch sets the time.
+- CI took 528 s for commit fd0fc51 (`.ci/run` from a clean clone with an empty HOME and the
+  environment cleared, exit 0), on run P27's machine while that run synthesized and placed release
+  1.2, against an aim of about 20 minutes. By branch: the function checks 180 s followed by the
+  change order's bench and directed stages 56 s, the directed bench 187 s, and the flow 528 s, which
+  sets the time. On the earlier machine CI took 1,274 s for commit 82a93b2 (function 293 s,
+  directed 336 s, flow 1,273 s) and 1,556 s for commit ef938b0 with four branches.
 
-- Release 1.3 is not signed off. Its change order's flow reached GDS in run E2 with a hold miss
-  of -10.6 ps at FF, whose fixes are written but not run, and the release run, the change order's
-  sign-off and views are not made (Release 1.3, in progress). The directed stage for saturation
-  loads the counter through a bound module, so it runs in `make eco-directed` and CI but not in the
-  sign-off's mutant builds.
-- The change order's route step takes about an hour at six threads for a few hundred nets, because
-  every net that gains or loses a pin is routed again (581 of them in run E2), and the
-  window-edge step unwires 64 to 83 scan enable nets. It ran clean without a DRT-1231 stop in runs
-  E1 and E2.
+- The change order's directed stage for saturation loads the counter through a bound module, so
+  it runs in `make eco-directed`, in CI and in the own check of `make signoff`, but not in the
+  sign-off's mutant builds, whose extra bench runs the other eight stages.
+- The change order's route reroutes every net that gains or loses a pin (956 changed, 585 of them
+  unwired, in run P27), and the window-edge step unwires 83 scan enable nets; it took 22 minutes
+  at eight threads in run P27 and ran clean without a DRT-1231 stop in runs E1, E2, P26 and P27.
+- Idle standard-cell power is 3.87% in release 1.3 against 3.76% in release 1.2, because the stall
+  counter's 33 flip-flops sit on the core control's ungated clock leaves.
 
 ## Closed
 
@@ -220,8 +260,12 @@ with a flush simulation; the clock tree balanced at the tree stage and core skew
 swap; repair at every sign-off corner with a setup margin that covers the detailed route's loss;
 routing with no overflow and no router, DRC or LVS violation; IR drop; power; SLVT share, grid
 tracks, shapes above M7, four-state reset and entry latency; a [[fault]] entry for each own check;
-the hand-off views with early and late arcs and their read-back. All of it was last shown together
-by run P24 (release 1.2).
+the hand-off views with early and late arcs and their read-back. For release 1.3: the stall
+counter's specification, review findings W1 to W10 and their tests, the patched model and bench,
+the change order on release 1.2's routed database with `frozen` passing, the pin skew of 20 ps
+each way with the crossing paths measured, and the change order's views with the LEF equal to
+release 1.2's. All of it was last shown together by run P27 (release 1.3, with release 1.2 rebuilt
+and signed off in the same run).
 
 ## Size
 
@@ -257,7 +301,7 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | What CI runs on every landing: `make ci` |
-| `make ci` | Four branches side by side, each printing its own time: `signoff run --only lock,design,bench,mutants,coverage`, the directed bench, the change order's bench and directed stages on the patched copy (`ci-eco`), and the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
+| `make ci` | Three branches side by side, each printing its own time: `signoff run --only lock,design,bench,mutants,coverage` followed by the change order's bench and directed stages on the patched copy (`ci-eco`), the directed bench, and the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff run --only` |
 | `make latency` | The project's own entry-latency bench |
 | `make directed` | The own directed bench of the spill store and drain protocol, with its memory-port probe (`tests/directed/run.sh --fault NAME` runs one fault patch) |
@@ -270,18 +314,19 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | The flow stages, in build/flow; a stage is redone when the content of its inputs changes |
 | `make place-check` | Holds the placed design to the floorplan and scan targets |
 | `make scan`, `idle-power`, `clock-skew`, `cell-report`, `grid-share`, `gds-layers` | The project's own checks of the final layout |
-| `make signoff` | The level from this checkout to GDS, `signoff run` with every check in both modes, and the own checks; misses listed in signoff/pending leave it open |
+| `make signoff` | Release 1.2's level from this checkout to GDS and the change order on its final database, then `signoff run` with every check in both modes and the own checks on both layouts, release 1.2's beside the change order's stages; misses listed in signoff/pending leave it open |
 | `make eco-src`, `eco-bench`, `eco-directed`, `eco-trace` | The change order's patched copy of RTL and bench, its bench through `signoff run --only`, its directed stages (`eco/directed/run.sh --faults` runs every fault patch), and the port trace against release 1.2 |
 | `make eco-synth`, `eco-patch`, `eco-insert`, `eco-route`, `eco-repair`, `eco-layout`, `eco-views` | The change order's stages on release 1.2's final layout, in build/eco, and its views |
 | `make views` | Hand-off views in build/views (GDS, LEF, Liberty with early and late arcs and SPEF at SS, TT and FF one session a corner, netlist, SDC of both modes, trimmed technology LEF), then reads each back and compares the Liberty models with the netlist and SPEF at SS and FF |
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
 | `python3 scripts/integration_tables.py RUN RECORD` | Prints the integration notes' tables of pins, model against netlist and port timing from the output of `make views` kept in runs/RUN |
 
-`build/` is scratch and is not committed. A full `make signoff` takes about five and a quarter
-hours at eight threads (run P24: 4 h 24 min to GDS, of which 94 min in detailed route and 87 min in
-the ECO stage, then 56 minutes for the sign-off command and the own checks side by side).
-`signoff run --release` on the same build takes about 80 minutes more, and `make views` about 32
-minutes beside the sign-off command.
+`build/` is scratch and is not committed. A full `make signoff` took 3 h 17 min at eight threads
+in run P27: release 1.2 to GDS in 1 h 59 min (39 min in detailed route, 40 in the ECO stage), then
+release 1.2's sign-off beside the change order's stages (40 min to its GDS), then the change
+order's sign-off and own checks in 38 min. The same stages took 4 h 24 min to release 1.2's GDS
+alone on the machine of run P24. `signoff run --release` on the change order's configuration
+took 51 minutes more, and `make eco-views` 22 minutes beside the change order's sign-off.
 
 ## Release 1.0
 
@@ -330,53 +375,50 @@ Release 1.2 is rebuilt from a clean clone of commit 2163d8e with an empty build 
 signoff` rebuilds run P24 (about five and a half hours at eight threads), and `make views` its
 views.
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 adds STALL_CYCLES at 0x028: the `clk` cycles of the current frame, from START until
 the last descriptor is accepted, in which `desc_valid` is high and `desc_ready` low (Tile binner
 interface, Stall counter). It is made as an engineering change order on release 1.2's routed
 database, as a late change is made to a block after hand-off (Tile binner specification, Release
-1.3 change order).
+1.3 change order). Release 1.3 is the change order's layout of run P27 (runs/README.rst, P27).
 
 - **RTL and bench:** eco/rtl.patch (a stall flag and a 32-bit saturating counter in the core
   control, and the read multiplexer's new word) and eco/tb.patch (the model's counter, reads in
   every frame of every run) apply to a copy under build/eco/src (`make eco-src`). rtl/ and tb/ stay
   as locked. A fresh review of the documents found W1 to W10 (doc/design_review.rst), and the
   documents were corrected for each.
-- **Function (commit 17efd7d, runs/README.rst "Release 1.3 function"):** the patched bench passes
-  16 of 16 with every rate as in release 1.2 (workload 1000, full 993.4 / 993.4 / 992.1 at seeds
-  1 to 3, sweeps 1000 / 1000, pairs 1000 / 997.3), entry latency at most 9 cycles, mutants 93.3% and
-  90.0% (86.7% and 85.0% by the locked bench alone), coverage 99.8% and 99.5%. The seven directed
-  stages of eco/directed each catch their fault patch, and so do read_wait and read_only_write,
-  which were added for review findings W7 and W9. The port traces of all twelve runs equal
+- **Function (commit 17efd7d, runs/README.rst "Release 1.3 function"; again in run P27):** the
+  patched bench passes 16 of 16 with every rate as in release 1.2 (workload 1000, full 993.4 /
+  993.4 / 992.1 at seeds 1 to 3, sweeps 1000 / 1000, pairs 1000 / 997.3), entry latency at most 9
+  cycles, mutants 93.3% and 90.0% (86.7% and 85.0% by the locked bench alone), coverage 99.8% and
+  99.5%. The nine directed stages of eco/directed each catch their fault patch, read_wait and
+  read_only_write among them for findings W7 and W9. The port traces of all twelve runs equal
   release 1.2's except the read data of 0x028.
-- **Layout flow:** `make eco-layout` synthesizes the patched RTL, copies the changed registers'
-  cones into release 1.2's final database, places the 33 new flip-flops on the core control's
-  clock leaf and scan chain among locked start cells, routes the changed nets, repairs with start
-  cells held, and writes the GDS. The [frozen] table keeps ports, pins, pin order, outline,
-  placement and clock tree, except the new flip-flops and the 265 gates that the change leaves
-  without a load (listed by eco/flow/frozen_except.py, which the build checks against the patch).
-- **Skew between the clock pins:** measured on release 1.2's database by
-  scripts/crossing_paths.sh, the paths between `clk` and `ctl_clk` tolerate 22.0 ps each way at FF
-  (43.3 at SS), so the chip is given 20 ps each way in place of the 5 ps bound, and the change
-  order's constraints carry the 20 ps as uncertainty between the two clocks (doc/integration.rst,
-  Clocks).
-- **Layout runs (runs/README.rst, E1, E2 and P25):** run P25 rebuilt release 1.2 from a clean clone
-  of 06f6d33; its final database, netlist and DEF equal run P24's byte for byte, so it is the
-  change order's start. Run E2 made the change order on P24's final database (which P25 equals)
-  and reached GDS. The patch copied 319 gates and 33 flip-flops into the layout and swept 265
-  gates, within the bound of 564 (twice the synthesized difference of 282 cells). `signoff run
-  --only frozen,structure` on E2 passes, with 364 cells added, 265 removed, none resized or moved
-  and 1,394 nets rerouted, and the scan flush passes with the changed chain at 1,222 flip-flops.
-  E2's extracted timing is setup +5.4 ps at SS and hold -10.6 ps at FF, on a release 1.2 path into
-  a flop whose clock leaf took all 33 new flip-flops. The insertion now spreads the new flops over
-  the nearest leaves, at most eight a leaf, the repair mends hold at start flops on those leaves,
-  and the patch keeps the new synthesis's fanout buffers. These changes are not yet run.
-- **Not yet made:** the change order on P25 with those fixes, `make signoff` on both
-  configurations from one clean checkout, `signoff run --release` on the change order's
-  configuration, `make eco-views`, and the change order's row in runs/signoff.csv.
+- **Layout:** `make eco-layout` synthesizes the patched RTL, copies the changed registers' cones
+  into release 1.2's final database (336 gates and 33 flip-flops, 265 dead gates swept), spreads
+  the new flip-flops over five clock leaves of the core control, at most eight a leaf, stitches them
+  into scan chain 5, routes 689 nets among locked start cells, repairs with start cells
+  held (two threshold swaps in run P27), and writes the GDS, in 39 minutes in run P27.
+- **Frozen:** ports, pins, pin order, outline, placement and clock tree of release 1.2's final
+  database are kept. The `except` list names the new flip-flops (`u_core.stall_seen*`,
+  `u_core.stall_cycles*`, 33 new clock sinks) and the 265 gates that the change leaves without a
+  load (removed cells count as placement changes), listed by eco/flow/frozen_except.py, which the
+  build checks against the patch.
+- **Skew between the clock pins:** the paths between `clk` and `ctl_clk` alone, measured by
+  scripts/crossing_paths.sh, tolerated 22.0 ps late and 22.2 ps early on release 1.2 (FF, run P24)
+  and tolerate 21.6 ps late (FF) and 20.4 ps early (SS) on release 1.3 (run P27), so the chip is
+  given 20 ps each way in place of the 5 ps bound, and the change order's constraints carry it as
+  uncertainty between the two clocks (doc/integration.rst, Clocks).
+- **Sign-off (run P27):** SIGNOFF PASS on both configurations with every own check passing, and
+  `signoff run --release` on the change order's configuration gives SIGNOFF PASS with
+  all nine faults caught (runs/P27/release.txt). `make eco-views` wrote the views of the change order's layout and read
+  each back with no unmatched object and no error; the models agree with the netlist and SPEF
+  within 0.05 ps in all 16 port groups at SS and FF, and the LEF is byte for byte release 1.2's
+  (runs/P27/views_read.txt).
 
-`make eco-layout` builds the change order in build/eco from release 1.2's layout, `make eco-bench`,
-`make eco-directed` and `make eco-trace` check its function, `make eco-views` writes its views,
-and `make signoff` now signs off release 1.2's layout and the change order's. Release 1.2's
-layout alone is built by `make layout` from this checkout, as from 2163d8e (run P25).
+Release 1.3 is rebuilt from a clean clone of commit 0b91ec0, or of a later commit, with an empty
+build folder: `make signoff` rebuilds release 1.2's layout, the change order and both sign-off
+runs (run P27), `make eco-views` writes release 1.3's views, and `signoff run
+signoff/tile_binner_eco.toml --release` repeats the release check. Release 1.2's layout alone is
+built by `make layout` from this checkout, as from 2163d8e (runs P25 and P27).
