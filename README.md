@@ -234,11 +234,12 @@ tree cells from `make budget`, and power from `signoff run` (power) and `make id
 - The four-state check simulates a run-time copy of the RTL with the two age matrices of the list
   bank declared unpacked, because Icarus 13 cannot index the outer dimension of a packed
   two-dimensional array with a loop variable.
-- CI took 528 s for commit fd0fc51 (`.ci/run` from a clean clone with an empty HOME and the
-  environment cleared, exit 0), on run P27's machine while that run synthesized and placed release
-  1.2, against an aim of about 20 minutes. By branch: the function checks 180 s followed by the
-  change order's bench and directed stages 56 s, the directed bench 187 s, and the flow 528 s, which
-  sets the time. On the earlier machine CI took 1,274 s for commit 82a93b2 (function 293 s,
+- CI took 689 s for commit c62dec1 (`.ci/run` from a clean clone with an empty HOME and the
+  environment cleared, exit 0) on run P27's otherwise idle machine, against an aim of about 20
+  minutes. By branch: the function checks 228 s followed by the change order's bench and nine
+  directed stages 82 s, the directed bench 253 s, and the flow 689 s, which sets the time. For
+  commit fd0fc51, beside run P27's synthesis and placement, it took 528 s (180 s and 56 s, 187 s,
+  528 s). On the earlier machine CI took 1,274 s for commit 82a93b2 (function 293 s,
   directed 336 s, flow 1,273 s) and 1,556 s for commit ef938b0 with four branches.
 
 - The change order's directed stage for saturation loads the counter through a bound module, so
