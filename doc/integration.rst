@@ -113,7 +113,8 @@ Clocks
 ``clk`` runs at 1.0 GHz. ``ctl_clk`` runs at 500 MHz and is ``clk`` divided by two in the chip's
 clock generator. Its rising edge must coincide with every other rising edge of ``clk``, because
 signals pass between the two domains without synchronizers and are timed with one ``clk`` period.
-Both clocks must come from one source and run during every reset and whenever the block is in use.
+Both clocks must come from one source and run during every reset and whenever the block is not
+idle.
 
 The block balances its own tree so that ``ctl_clk`` reaches its registers with ``clk``. The chip
 must therefore deliver both clocks to the block's pins with their edges aligned. The insertion
@@ -455,9 +456,10 @@ Idle state
 ----------
 
 Between frames software leaves the block idle: both resets done, the registers written for the
-next frame, no START and both clocks running. Every clock gate is then closed, and only the
-intake, the gate enables, the frame control and the control domain are clocked. The chip need not
-stop the clocks.
+next frame and no START. Every clock gate is then closed, and only the intake, the gate enables,
+the frame control and the control domain are clocked. The chip may stop both clocks while the
+block is idle, provided ``ctl_clk`` still rises with every other rising edge of ``clk`` when they
+run again.
 
 .. list-table:: Standard-cell power at TT (run P27)
    :header-rows: 1

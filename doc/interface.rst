@@ -119,7 +119,9 @@ Clocks
 
 ``ctl_clk`` rises with every other rising edge of ``clk``. The two clocks are timed together
 and signals pass between them without synchronizers. Both clocks must run during a reset and
-whenever the block is in use. In scan shift the tester drives both at 100 MHz.
+whenever the block is not idle (Integration notes, Idle state). The chip may stop both clocks
+while the block is idle, provided ``ctl_clk`` still rises with every other rising edge of ``clk``
+when they run again. In scan shift the tester drives both at 100 MHz.
 
 Descriptor
 ----------
@@ -299,6 +301,8 @@ Control registers
 Registers are 32 bits at word-aligned byte offsets. Writes to RW registers honour ``csr_wstrb``.
 Writes to R registers are ignored and answered OKAY. Addresses not listed read 0, ignore writes,
 and respond OKAY. One read is served at a time: no AR handshake is taken while an R beat waits.
+A read of any register other than HEAD and TAIL returns the register as it stands after the
+``clk`` edge that follows its AR handshake edge, and RVALID rises at the next ``ctl_clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +315,8 @@ and respond OKAY. One read is served at a time: no AR handshake is taken while a
    * - 0x000
      - CTRL
      - W
-     - [0] START, written with ``csr_wstrb[0]``. Reads 0.
+     - [0] START, written with ``csr_wstrb[0]``. A write that does not write 1 to START has no
+       effect and is answered OKAY. Reads 0.
    * - 0x004
      - STATUS
      - R
@@ -339,7 +344,8 @@ and respond OKAY. One read is served at a time: no AR handshake is taken while a
    * - 0x01C
      - ENTRY_COUNT
      - R
-     - Entries appended in this frame, view entries and ESCAPEs, each counted when its bank takes it
+     - Entries appended in this frame, view entries and ESCAPEs. An entry is counted two ``clk``
+       edges after its bank takes it, one edge after its memory write when it is not set aside.
    * - 0x020
      - IRQ_ENABLE
      - RW
@@ -359,17 +365,21 @@ and respond OKAY. One read is served at a time: no AR handshake is taken while a
    * - 0x800 to 0xBFC
      - TAIL[g]
      - R
-     - Index of the block that bin g would write next
+     - Index of bin g's final block plus 1
 
 All registers reset to 0. STATUS.armed is set from START until the last descriptor has been
 accepted. STATUS.busy is set from START until the frame is done. STATUS.done is set when a frame
-is done and cleared by the next START. STATUS.l2_error is cleared by START. PRIM_COUNT,
-ENTRY_COUNT, CHUNKS_USED and STALL_CYCLES are cleared by START. Releases before 1.3 read 0 at
-0x028.
+is done and cleared by the next START. STATUS.l2_error is cleared by START. START clears
+PRIM_COUNT, ENTRY_COUNT and STALL_CYCLES together, and CHUNKS_USED two ``clk`` edges later, so a
+CHUNKS_USED read whose AR handshake is at the edge at which START's BVALID rises returns the
+previous frame's value, and one from the next ``ctl_clk`` edge on returns 0 until the first chunk
+is allocated. Releases before 1.3 read 0 at 0x028.
 
 ``csr_irq`` is high while any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit. An event
-sets its IRQ_STATUS bit. Writing 1 to a bit clears it, and an event in the same cycle as that
-write leaves the bit set.
+sets its IRQ_STATUS bit at the first ``ctl_clk`` edge after the ``clk`` edge at which it sets its
+STATUS bit. A core reset that clears the core's logic before that ``ctl_clk`` edge drops the
+event. Writing 1 to a bit clears it, and an event in the same cycle as that write leaves the bit
+set.
 
 HEAD[g] and TAIL[g] read 0xFFFF_FFFF for a bin that had no entries in the last frame, or since
 the core reset.
@@ -386,7 +396,8 @@ Requests that meet
    * - Two entries of one primitive for one bin in one cycle
      - Placed in the list in the entry order above
    * - START while the core is in reset, armed or busy
-     - SLVERR, no effect
+     - SLVERR, no effect. A START is refused when the core reset has taken effect before the
+       ``ctl_clk`` edge at which its BVALID rises and ends at that edge or later.
    * - START in the cycles before the core has reported busy for an earlier START
      - SLVERR, no effect
    * - START while a HEAD or TAIL read waits for its data
@@ -394,7 +405,7 @@ Requests that meet
    * - START write and a HEAD or TAIL read address taken at the same ``ctl_clk`` edge
      - The read goes first: it returns the pointer, and the START is answered SLVERR with no
        effect
-   * - START taken at the edge at which a HEAD or TAIL read's data arrives
+   * - START taken at or after the ``ctl_clk`` edge at which a HEAD or TAIL read's RVALID rises
      - The START is taken, and the read returns the pointer from before the START
    * - HEAD or TAIL read whose address is taken after a START that is not yet taken by the core
      - SLVERR, data 0
@@ -436,10 +447,11 @@ Resets
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are asynchronous at the pins
 and pass through a synchronizer of two flip-flops each, so a reset takes effect, and ends, two
-cycles of its own clock after the pin changes, and the registered port outputs follow at the
-next edge of that clock. While a domain is in reset its port accepts
-nothing. In the core, ``desc_ready``, ``l2_awvalid``, ``l2_wvalid`` and ``l2_bready`` are low. In
-the control domain every AXI4-Lite ready and valid output is low.
+cycles of its own clock after the pin changes. While a domain is in reset its port accepts
+nothing. In the core, ``desc_ready``, ``l2_awvalid``, ``l2_wvalid`` and ``l2_bready`` are low from
+the ``clk`` edge at which the reset takes effect to the edge at which it ends. The control
+domain's outputs follow at the next ``ctl_clk`` edge, with every AXI4-Lite ready and valid output
+low in between.
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +466,12 @@ the control domain every AXI4-Lite ready and valid output is low.
        together with ``rst_n``, since outstanding writes are abandoned.
    * - ``ctl_rst_n`` alone
      - Clears LIST_BASE, LIST_LIMIT, IRQ_ENABLE and IRQ_STATUS. A running frame goes on with the
-       LIST_BASE and LIST_LIMIT that the core copied. Events that happen while the control
-       domain is in reset set no IRQ_STATUS bit. STATUS, the counters and the pointer windows
-       are core state and can be read afterwards. An AXI4-Lite transfer in flight is dropped, so
-       the master must be reset together with ``ctl_rst_n``.
+       LIST_BASE and LIST_LIMIT that the core copied. An event recorded at a ``ctl_clk`` edge
+       from the one at which the control reset takes effect to the one at which it ends sets no
+       bit. STATUS, the counters and the pointer windows are core state and can be read
+       afterwards. An AXI4-Lite transfer in flight is dropped, so the master must be reset
+       together with ``ctl_rst_n``. A write whose BVALID has risen has taken effect, and the
+       reset drops only its response.
    * - Both
      - Everything is cleared
 
@@ -485,14 +499,12 @@ that ends at the last descriptor's handshake edge. Stall cycles while the frame 
 counted before START is taken or after the last descriptor, whatever ``desc_valid`` does.
 
 The core takes an accepted START at the ``clk`` edge after the ``ctl_clk`` edge at which the
-START write's BVALID rises. START and a core reset each clear the count at the ``clk`` edge after
-the one at which they are taken or take effect. A control reset does not change it. The count
-stops at 0xFFFF_FFFF, which is 4.29 s of stalls at 1.0 GHz.
+START write's BVALID rises. START clears the count at the ``clk`` edge at which the core takes
+it, and a core reset at the ``clk`` edge after the one at which it takes effect. A control reset
+does not change it. The count stops at 0xFFFF_FFFF, which is 4.29 s of stalls at 1.0 GHz.
 
-A read returns the count as it stands after the ``clk`` edge that follows its AR handshake edge,
-and RVALID rises at the next ``ctl_clk`` edge with that value. The read thus takes in every stall
-cycle up to the one that ends at the AR handshake edge, together with a clear by START or a core
-reset at the following edge. PRIM_COUNT is read the same way.
+A STALL_CYCLES read takes in every stall cycle up to the one that ends at its AR handshake edge,
+together with a clear by START or a core reset at the ``clk`` edge that follows.
 
 Latency and rate
 ----------------
