@@ -5,6 +5,14 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ctl_clk -period 2000 [get_ports ctl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# skew between the clock pins
+# the chip may deliver ctl_clk up to 20 ps before or after clk at the pins, so every path between
+# the two clocks carries 20 ps of uncertainty on top of the clocks' own, in both directions
+set_clock_uncertainty -setup 50 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup 50 -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold 30 -from [get_clocks ctl_clk] -to [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

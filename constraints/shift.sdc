@@ -5,6 +5,14 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ctl_clk -period 10000 [get_ports ctl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# skew between the clock pins
+# the chip may deliver ctl_clk up to 20 ps before or after clk at the pins in shift too, so every
+# path between the two clocks carries 20 ps of uncertainty on top of the clocks' own
+set_clock_uncertainty -setup 50 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup 50 -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold 30 -from [get_clocks ctl_clk] -to [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -22,8 +30,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # hold scan_mode at 1, which opens every clock gate and holds both synchronized resets inactive
 set_case_analysis 1 [get_ports scan_mode]
 
-# hold scan_en at 1, so that every scan flop takes its scan input while the tester shifts
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to the scan enable pins is timed from the input delays below
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
