@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff signoff-release signoff-eco ci ci-function-eco ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
+.PHONY: all bench mutants coverage latency directed rate fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff signoff-release signoff-eco ci ci-function-eco ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
 
 all: bench
 
@@ -118,3 +118,8 @@ ci-place-check:
 
 ci-early:
 	signoff run $(CONFIG) --early build/ci-flow/results/asap7/tile_binner/base/3_3_place_gp.odb --out build/signoff/early
+
+# rate at eight entries a primitive, own frames and the bench's seeds
+# the seeds run even when a frame fails, so that both results are seen
+rate:
+	status=0; sh tests/rate/run.sh || status=1; sh tests/rate/seeds.sh || status=1; exit $$status
