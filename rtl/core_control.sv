@@ -12,6 +12,7 @@ module core_control
   input  logic [7:0] csr_ptr_bin,
   input  logic intake_accept,
   input  logic intake_accept_last,
+  input  logic intake_stall,
   input  logic [BANKS-1:0] bank_append,
   input  logic frame_done,
   input  logic overflow,
@@ -26,6 +27,7 @@ module core_control
   output logic [5:0] status,
   output logic [31:0] prim_count,
   output logic [31:0] entry_count,
+  output logic [31:0] stall_cycles,
   output logic ev_done,
   output logic ev_overflow,
   output logic ev_l2_error
@@ -48,6 +50,7 @@ module core_control
   logic overflow_seen;
   logic [3:0] append_count;
   logic accept_seen;
+  logic stall_seen;
   logic [BANKS-1:0] append_seen;
   logic [2:0] event_in;
   logic [2:0] event_pulse;
@@ -157,6 +160,27 @@ module core_control
     end else begin
       prim_count <= prim_count + 32'(accept_seen);
       entry_count <= entry_count + 32'(append_count);
+    end
+  end
+
+  // stall counter
+  // A waiting descriptor is counted a cycle late, as an accept is, because desc_valid comes
+  // from the port late in the cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_seen <= 1'b0;
+    end else begin
+      stall_seen <= intake_stall & ((state == FRAME_CLEAR) | (state == FRAME_ARMED));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_cycles <= '0;
+    end else if (start) begin
+      stall_cycles <= '0;
+    end else if (stall_seen & ~(&stall_cycles)) begin
+      stall_cycles <= stall_cycles + 32'd1;
     end
   end
 

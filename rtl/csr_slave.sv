@@ -39,6 +39,7 @@ module csr_slave
   input  logic [CHUNK_WIDTH-1:0] chunks_used,
   input  logic [31:0] prim_count,
   input  logic [31:0] entry_count,
+  input  logic [31:0] stall_cycles,
   input  logic ev_done,
   input  logic ev_overflow,
   input  logic ev_l2_error
@@ -58,6 +59,7 @@ module csr_slave
   localparam logic [9:0] WORD_ENTRIES = 10'h007;
   localparam logic [9:0] WORD_IRQ_ENABLE = 10'h008;
   localparam logic [9:0] WORD_IRQ_STATUS = 10'h009;
+  localparam logic [9:0] WORD_STALLS = 10'h00A;
 
   typedef enum logic [2:0] {
     READ_ADDRESS,
@@ -229,6 +231,7 @@ module csr_slave
       WORD_ENTRIES: register_data = entry_count;
       WORD_IRQ_ENABLE: register_data = {29'b0, irq_enable};
       WORD_IRQ_STATUS: register_data = {29'b0, irq_status};
+      WORD_STALLS: register_data = stall_cycles;
       default: register_data = '0;
     endcase
   end

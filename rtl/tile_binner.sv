@@ -134,6 +134,11 @@ module tile_binner
     .coder_ready  (coder_ready)
   );
 
+  // a descriptor waiting at the port
+  logic intake_stall;
+
+  assign intake_stall = desc_valid & ~desc_ready;
+
   // coder to walker
   logic coded_valid;
   coded_t coded;
@@ -351,6 +356,7 @@ module tile_binner
   logic [5:0] status;
   logic [31:0] prim_count;
   logic [31:0] entry_count;
+  logic [31:0] stall_cycles;
   logic ev_done;
   logic ev_overflow;
   logic ev_l2_error;
@@ -367,6 +373,7 @@ module tile_binner
     .csr_ptr_bin      (csr_ptr_bin),
     .intake_accept    (intake_accept),
     .intake_accept_last(intake_accept_last),
+    .intake_stall     (intake_stall),
     .bank_append      (bank_append),
     .frame_done       (frame_done),
     .overflow         (overflow),
@@ -381,6 +388,7 @@ module tile_binner
     .status           (status),
     .prim_count       (prim_count),
     .entry_count      (entry_count),
+    .stall_cycles     (stall_cycles),
     .ev_done          (ev_done),
     .ev_overflow      (ev_overflow),
     .ev_l2_error      (ev_l2_error)
@@ -421,6 +429,7 @@ module tile_binner
     .chunks_used      (chunks_used),
     .prim_count       (prim_count),
     .entry_count      (entry_count),
+    .stall_cycles     (stall_cycles),
     .ev_done          (ev_done),
     .ev_overflow      (ev_overflow),
     .ev_l2_error      (ev_l2_error)
