@@ -86,6 +86,8 @@ module list_bank
   logic [1:0] fetch_keep;
   logic [1:0] fetch_pad;
   logic [WORD_WIDTH-1:0] fetch_data;
+  logic [1:0] fetch_spilled;
+  logic [1:0][ENTRY_WIDTH-1:0] fetch_spill_entry;
 
   // write stage
   logic write_valid;
@@ -101,6 +103,7 @@ module list_bank
   logic [SPILLS-1:0][1:0] spill_word;
   logic [SPILLS-1:0] spill_high;
   logic [SPILLS-1:0][ENTRY_WIDTH-1:0] spill_entry;
+  logic [SPILLS-1:0] spill_drained;
   logic [SPILL_PAIRS-1:0] spill_age;
   logic [SPILLS-1:0][SPILLS-1:0] spill_older;
 
@@ -164,20 +167,24 @@ module list_bank
   logic drain_start;
   logic state_write;
 
-  // A bin with a spilled entry has no pending drain other than the one whose unread word caused
-  // the spill, because a completing append needs no pending drain of its bin and no drain starts
-  // for a bin with spilled entries. The entry may therefore be written from the cycle after that
-  // drain reads its word, which is the first cycle in which the read stage holds its bin and word.
+  // A bin has at most one pending drain, because a completing append needs word 3 to be read. A
+  // spilled entry may therefore be written from the cycle after that drain reads its word, which is
+  // the first cycle in which the read stage holds its bin and word. An entry of a block that has
+  // completed is never written: the block's drain takes it from the store at the read of its word.
   logic [SPILLS-1:0] spill_ready;
   logic [SPILLS-1:0] spill_merge;
   logic [SPILLS-1:0] spill_reading;
   logic [SPILLS-1:0] spill_read;
+  logic [SPILLS-1:0] spill_write;
+  logic [SPILLS-1:0] spill_fetch;
 
   always_comb begin
     for (int s = 0; s < SPILLS; s++) begin
       spill_reading[s] = read_valid && read_bin == spill_bin[s] && read_word == spill_word[s];
       spill_ready[s] = spill_valid[s] && (spill_read[s] || spill_reading[s]);
-      spill_merge[s] = spill_valid[s] && spill_bin[s] == in_data.bin && spill_word[s] == select_word;
+      spill_write[s] = spill_ready[s] && !spill_drained[s];
+      spill_fetch[s] = spill_valid[s] && spill_reading[s] && spill_drained[s];
+      spill_merge[s] = spill_valid[s] && !spill_drained[s] && spill_bin[s] == in_data.bin && spill_word[s] == select_word;
     end
   end
 
@@ -208,15 +215,15 @@ module list_bank
     end
   end
 
-  // A block completes only with none of its entries left in the spill store, so a drain never
-  // waits on the store, and every spilled entry of a bin is younger than its pending drains.
+  // A block completes whatever the store holds of its bin. Those entries are marked as drained at
+  // the completing append, so the bank loses no cycle to write them while it appends every cycle.
   logic take_write;
   logic take_spill;
 
   assign in_ready = in_valid && bank_on && !flush_scan && !flush_wait && !rst;
   assign is_end = in_data.entry[31:28] == 4'b0000;
   assign take_end = in_ready && is_end;
-  assign take_write = in_ready && !is_end && !conflict && (!complete || (can_start && !bin_spilled));
+  assign take_write = in_ready && !is_end && !conflict && (!complete || can_start);
   assign take_spill = in_ready && !is_end && conflict && !complete && spill_room;
   assign take_entry = take_write || take_spill;
   assign in_pop = take_end || take_entry;
@@ -290,21 +297,21 @@ module list_bank
 
   always_comb begin
     for (int i = 0; i < SPILLS; i++) begin
-      spill_pick[i] = spill_ready[i];
+      spill_pick[i] = spill_write[i];
       for (int j = 0; j < SPILLS; j++) begin
-        if (j != i && spill_ready[j] && spill_older[j][i]) begin
+        if (j != i && spill_write[j] && spill_older[j][i]) begin
           spill_pick[i] = 1'b0;
         end
       end
     end
   end
 
-  assign spill_done = take_write ? spill_merge : spill_pick;
+  assign spill_done = (take_write ? spill_merge : spill_pick) | spill_fetch;
 
   // The write port takes the head, together with a spilled entry of the other half of its word,
   // or else the oldest spilled entry that may be written. A spilled entry can therefore wait for
-  // a free cycle while the bank appends, which costs no rate, and its bin's next completing
-  // append waits for it.
+  // a free cycle while the bank appends, which costs no rate, and goes to its block's drain if the
+  // block completes first.
   logic [BIN_WIDTH-1:0] spill_pick_bin;
   logic [1:0] spill_pick_word;
   logic spill_pick_high;
@@ -330,7 +337,7 @@ module list_bank
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= take_write || (|spill_ready);
+      write_valid <= take_write || (|spill_write);
     end
   end
 
@@ -372,6 +379,16 @@ module list_bank
         end else if (take_spill && spill_free[j]) begin
           spill_age[pair(SPILLS, i, j)] <= 1'b1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SPILLS; s++) begin
+      if (take_spill && spill_free[s]) begin
+        spill_drained[s] <= 1'b0;
+      end else if (take_write && complete && spill_match[s] && !spill_merge[s]) begin
+        spill_drained[s] <= 1'b1;
       end
     end
   end
@@ -578,6 +595,19 @@ module list_bank
     .write_mask  (write_mask)
   );
 
+  // entries of the store that the read takes, by half
+  logic [1:0] spill_fetch_half;
+  logic [1:0][ENTRY_WIDTH-1:0] spill_fetch_entry;
+
+  always_comb begin
+    spill_fetch_half = '0;
+    spill_fetch_entry = '0;
+    for (int s = 0; s < SPILLS; s++) begin
+      spill_fetch_half[spill_high[s]] = spill_fetch_half[spill_high[s]] | spill_fetch[s];
+      spill_fetch_entry[spill_high[s]] = spill_fetch_entry[spill_high[s]] | (spill_entry[s] & {ENTRY_WIDTH{spill_fetch[s]}});
+    end
+  end
+
   // slot replacement codes, one cycle ahead of the read data
   logic [1:0] slot_pad;
   logic [1:0] slot_end;
@@ -610,6 +640,8 @@ module list_bank
     fetch_link <= !read_final && read_fill == 3'd6;
     fetch_pad <= slot_pad;
     fetch_keep <= ~slot_pad & ~slot_end;
+    fetch_spilled <= spill_fetch_half;
+    fetch_spill_entry <= spill_fetch_entry;
   end
 
   // drain output
@@ -617,7 +649,7 @@ module list_bank
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      slot_data[32*h+:32] = (fetch_data[32*h+:32] & {32{fetch_keep[h]}}) | (ENTRY_PAD & {32{fetch_pad[h]}});
+      slot_data[32*h+:32] = fetch_spilled[h] ? fetch_spill_entry[h] : (fetch_data[32*h+:32] & {32{fetch_keep[h]}}) | (ENTRY_PAD & {32{fetch_pad[h]}});
     end
   end
 
