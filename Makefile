@@ -1,32 +1,47 @@
 SHELL := /bin/bash
 CONFIG := signoff/tile_binner.toml
 
-.PHONY: all bench mutants coverage latency directed rate fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff signoff-release signoff-eco ci ci-function-eco ci-function ci-flow ci-directed ci-eco ci-place-check ci-early
+.PHONY: all bench-src bench mutants coverage latency directed stall-counter rate fourstate scan idle-power clock-skew cell-report grid-share gds-layers budget unit-cells views views-read signoff signoff-release ci ci-function-stall ci-function ci-flow ci-directed ci-stall-counter ci-place-check ci-early
 
 all: bench
 
 include model/model.mk
 include flow/flow.mk
-include eco/eco.mk
-include eco/bench.mk
+
+# the bench with the STALL_CYCLES model, in a copy under build/, because tb/ is held as delivered
+BENCH_SRC := build/bench
+$(eval $(call flow_stamp,bench_src,$(wildcard tb/*.sv) tests/bench/stall_cycles.patch))
+
+bench-src: $(BENCH_SRC)/patched
+
+$(BENCH_SRC)/patched: $(FLOW_STAMPS)/bench_src.sum
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	patch -s -p1 -d $(BENCH_SRC) < tests/bench/stall_cycles.patch
+	touch $@
 
 # function checks from the sources
-bench:
+bench: bench-src
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: bench-src
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-coverage:
+coverage: bench-src
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 # entry latency
-latency:
+latency: bench-src
 	sh tests/latency/run.sh
 
 # directed stages of the spill store and the drain protocol
-directed:
+directed: bench-src
 	sh tests/directed/run.sh
+
+# directed stages of STALL_CYCLES
+stall-counter: bench-src
+	sh tests/stall_counter/run.sh
 
 # four-state reset check
 fourstate:
@@ -70,17 +85,11 @@ views-read:
 
 # full build to GDS and sign-off
 # misses listed in signoff/pending leave the target open rather than failed
-# release 1.2's sign-off starts once its GDS is built and runs beside the change order's stages;
-# -k lets either side finish when the other fails, and make fails if either does
-signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-eco
+signoff: signoff-release
 
-signoff-release: $(FLOW_RESULTS)/6_final.gds
+signoff-release: bench-src $(FLOW_RESULTS)/6_final.gds
 	mkdir -p build/signoff
 	sh scripts/signoff.sh > build/signoff/release.out 2>&1; status=$$?; cat build/signoff/release.out; exit $$status
-
-signoff-eco: $(ECO_RESULTS)/6_final.gds
-	sh scripts/signoff.sh eco
 
 # landing checks, the function checks beside the flow through global placement
 # place CI's database in its own build folder with timing- and routability-driven placement off,
@@ -91,13 +100,13 @@ CI_FLOW = FLOW_WORK=build/ci-flow FLOW_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILIT
 # each branch prints its own time, so that the longest one is known from the log
 CI_TIMED = start=$$(date +%s); trap 'echo "ci branch $@: $$(($$(date +%s) - start)) s"' EXIT;
 
-# the change order's branch follows the function branch, so that three branches share the cores
-# beside the flow branch, which is the longest
-ci:
-	$(MAKE) -j3 ci-function-eco ci-flow ci-directed
+# the STALL_CYCLES stages follow the function branch, and the rate checks the directed bench, so
+# that three branches share the cores beside the flow branch, which is the longest
+ci: bench-src
+	$(MAKE) -j3 ci-function-stall ci-flow ci-directed
 
-ci-function-eco:
-	$(MAKE) ci-function && $(MAKE) ci-eco
+ci-function-stall:
+	$(MAKE) ci-function && $(MAKE) ci-stall-counter
 
 ci-function:
 	@$(CI_TIMED) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
@@ -107,11 +116,10 @@ ci-flow:
 	@$(CI_TIMED) $(MAKE) global-place $(CI_FLOW) && $(MAKE) -j2 ci-place-check ci-early
 
 ci-directed:
-	@$(CI_TIMED) sh tests/directed/run.sh
+	@$(CI_TIMED) sh tests/directed/run.sh && $(MAKE) rate
 
-# the change order's bench and directed stages on the patched copy
-ci-eco:
-	@$(CI_TIMED) $(MAKE) eco-src && signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco && sh eco/directed/run.sh
+ci-stall-counter:
+	@$(CI_TIMED) sh tests/stall_counter/run.sh
 
 ci-place-check:
 	$(MAKE) global-place-check $(CI_FLOW)

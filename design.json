@@ -52,11 +52,11 @@
   "bench": {
     "top": "tile_binner_tb",
     "files": [
-      "tb/binner_model.sv",
-      "tb/binner_stimulus.sv",
-      "tb/axi_monitor.sv",
-      "tb/axi_lite_monitor.sv",
-      "tb/tile_binner_tb.sv"
+      "build/bench/tb/binner_model.sv",
+      "build/bench/tb/binner_stimulus.sv",
+      "build/bench/tb/axi_monitor.sv",
+      "build/bench/tb/axi_lite_monitor.sv",
+      "build/bench/tb/tile_binner_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,29 +1,11 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-# "eco" signs off the change order's layout with its own configuration and patched copies
-level=${1:-release}
-case "$level" in
-  release)
-    config=signoff/tile_binner.toml
-    results=build/flow/results/asap7/tile_binner/base
-    out=build/signoff/own
-    full=build/signoff/full
-    ;;
-  eco)
-    config=signoff/tile_binner_eco.toml
-    results=build/eco/layout/results/asap7/tile_binner/base
-    out=build/signoff/eco-own
-    full=build/signoff/eco-full
-    export RTL_DIR=build/eco/src/rtl TB_DIR=build/eco/src/tb
-    export FOURSTATE_BUILD=build/eco/fourstate LATENCY_BUILD=build/eco/latency
-    export POWER_BUILD=build/eco/idle_power SCAN_BUILD=build/eco/scan
-    ;;
-  *)
-    echo "usage: $0 [release | eco]"
-    exit 2
-    ;;
-esac
+config=signoff/tile_binner.toml
+results=build/flow/results/asap7/tile_binner/base
+out=build/signoff/own
+full=build/signoff/full
+export TB_DIR=build/bench/tb
 mkdir -p "$out"
 summary="$out/summary.txt"
 : > "$summary"
@@ -69,19 +51,16 @@ check scan_flush sh tests/scan/run.sh $results/6_final.odb
 check idle_power sh scripts/idle_power/run.sh $results/6_final.odb
 check four_state sh tests/fourstate/run.sh
 check entry_latency sh tests/latency/run.sh
-if [ "$level" = eco ]; then
-  check eco_cells python3 eco/flow/eco_cells.py build/eco/layout
-  check eco_directed sh eco/directed/run.sh
-fi
+check stall_counter sh tests/stall_counter/run.sh
+check rate_frames sh tests/rate/run.sh
+check rate_seeds sh tests/rate/seeds.sh
 
 wait $signoff_pid
 status=$?
 tail -1 $full.log
 
 # the paths between the two clocks on sign-off's own parasitics
-if [ "$level" = eco ]; then
-  check crossing_paths sh scripts/crossing_paths.sh $results/6_final.odb $full/parasitics "$out/crossing"
-fi
+check crossing_paths sh scripts/crossing_paths.sh $results/6_final.odb $full/parasitics "$out/crossing"
 
 # misses listed in signoff/pending stay open
 failed=0

@@ -67,10 +67,18 @@ sdc = ["constraints/shift.sdc"]
 # directed stages for the list bank's spill store, at the ports only
 [[extra_bench]]
 top = "directed_tb"
-files = ["tb/binner_model.sv", "tb/axi_monitor.sv", "tb/axi_lite_monitor.sv", "tests/directed/directed_stimulus.sv", "tests/directed/directed_tb.sv"]
+files = ["build/bench/tb/binner_model.sv", "build/bench/tb/axi_monitor.sv", "build/bench/tb/axi_lite_monitor.sv", "tests/directed/directed_stimulus.sv", "tests/directed/directed_tb.sv"]
 plusargs = ["+stage=starve", "+stage=merge", "+stage=store_full", "+stage=complete_wait", "+stage=flush_spill", "+stage=drain_wrap", "+stage=core_reset", "+stage=ctl_reset", "+stage=gate", "+stage=two_frames"]
 
+# directed stages for STALL_CYCLES, at the ports only
+# The saturation stage sets the counter inside the design, so it runs in tests/stall_counter/run.sh alone.
+[[extra_bench]]
+top = "stall_counter_tb"
+files = ["build/bench/tb/binner_model.sv", "build/bench/tb/axi_monitor.sv", "build/bench/tb/axi_lite_monitor.sv", "tests/directed/directed_stimulus.sv", "tests/stall_counter/stall_counter_tb.sv"]
+plusargs = ["+stage=start_edge", "+stage=last_descriptor", "+stage=core_reset", "+stage=ctl_reset", "+stage=setup_overflow", "+stage=idle_drain", "+stage=read_wait", "+stage=read_only_write"]
+
 # stress rates at eight entries a primitive, held to the workload's bar
+# test=full runs at seed 1 here, and tests/rate/seeds.sh holds the worst of seeds 1 to 32 in make signoff
 [[goal]]
 figure = "bench_full_primitives_per_kcycle"
 min = 990
@@ -151,6 +159,18 @@ name = "latency_write_stage"
 patch = "tests/faults/latency_write_stage.patch"
 command = "sh tests/latency/run.sh"
 says = "LATENCY FAIL"
+
+[[fault]]
+name = "rate_frames_small_store"
+patch = "tests/faults/rate_small_store.patch"
+command = "sh tests/rate/run.sh"
+says = "RATE FAIL"
+
+[[fault]]
+name = "rate_seeds_small_store"
+patch = "tests/faults/rate_small_store.patch"
+command = "sh tests/rate/seeds.sh"
+says = "RATE SEEDS FAIL"
 
 # the placement check of make place-check, run directly so that make does not rebuild the stages before it
 [[fault]]

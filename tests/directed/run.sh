@@ -26,6 +26,7 @@ if [ "${1:-}" = "--fault" ]; then
     merge_half) stages=merge ;;
     store_overfill) stages=store_full ;;
     complete_ignores_store) stages=complete_wait ;;
+    drain_ignores_store) stages=complete_wait ;;
     flush_store_current) stages=flush_spill ;;
     buffer_reuse) stages=drain_wrap ;;
     store_keeps_reset) stages=core_reset ;;

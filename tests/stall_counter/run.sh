@@ -1,8 +1,8 @@
 #!/bin/sh
-# usage: eco/directed/run.sh [--fault NAME | --faults] [stage ...]
+# usage: tests/stall_counter/run.sh [--fault NAME | --faults] [stage ...]
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="${ECO_DIRECTED_BUILD:-$root/build/eco/directed}"
+build="${STALL_COUNTER_BUILD:-$root/build/stall_counter}"
 cd "$root"
 
 stages="start_edge last_descriptor core_reset ctl_reset setup_overflow idle_drain saturation read_wait read_only_write"
@@ -10,8 +10,8 @@ stages="start_edge last_descriptor core_reset ctl_reset setup_overflow idle_drai
 # every fault in turn, each of which must be caught
 if [ "${1:-}" = "--faults" ]; then
   missed=0
-  for patch in eco/faults/*.patch; do
-    sh eco/directed/run.sh --fault "$(basename "$patch" .patch)" | grep '^FAULT' || missed=1
+  for patch in tests/stall_counter/faults/*.patch; do
+    sh tests/stall_counter/run.sh --fault "$(basename "$patch" .patch)" | grep '^FAULT' || missed=1
   done
   [ $missed = 0 ] || { echo "FAULTS MISSED"; exit 1; }
   echo "FAULTS CAUGHT"
@@ -47,25 +47,25 @@ if [ $# -gt 0 ]; then
   stages="$*"
 fi
 
-# the change order's copy of release 1.2, or a fault planted in a copy of its RTL
-patched=build/eco/src
-if [ ! -f "$patched/patched" ]; then
-  echo "no patched copy in $patched: run make eco-src"
+# the bench with the STALL_CYCLES model, and the RTL or a fault planted in a copy of it
+bench=build/bench
+if [ ! -f "$bench/patched" ]; then
+  echo "no bench copy in $bench: run make bench-src"
   exit 1
 fi
-source="$patched"
+source="$root"
 obj="$build/obj"
 if [ -n "$fault" ]; then
   source="$build/faulty/$fault"
   obj="$source/obj"
   rm -rf "$source"
   mkdir -p "$source"
-  cp -r "$patched/rtl" "$source/rtl"
-  patch -s -p1 -d "$source" < "eco/faults/$fault.patch"
+  cp -r rtl "$source/rtl"
+  patch -s -p1 -d "$source" < "tests/stall_counter/faults/$fault.patch"
 fi
 mkdir -p "$obj"
 
-rtl=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/rtl/' + f.rsplit('/', 1)[1] for f in json.load(open('eco/design.json'))['files']))" "$source")
+rtl=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/rtl/' + f.rsplit('/', 1)[1] for f in json.load(open('design.json'))['files']))" "$source")
 
 # latch model of the clock gate, because the kit ships no simulation model of it
 cat > "$obj/icg_model.v" <<'MODEL'
@@ -78,9 +78,9 @@ MODEL
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
   --top-module stall_counter_tb --Mdir "$obj" -o stall_counter -j 2 -CFLAGS -O1 -I"$source/rtl" \
-  "$obj/icg_model.v" "$source/rtl/sim/fakeregfile_128x64.sv" $rtl "$patched/tb/binner_model.sv" \
-  "$patched/tb/axi_monitor.sv" "$patched/tb/axi_lite_monitor.sv" tests/directed/directed_stimulus.sv \
-  eco/directed/stall_counter_tb.sv eco/directed/stall_preset.sv > "$obj/build.log" 2>&1 || { grep -m5 '%Error' "$obj/build.log"; echo "DIRECTED FAIL build"; exit 1; }
+  "$obj/icg_model.v" "$source/rtl/sim/fakeregfile_128x64.sv" $rtl "$bench/tb/binner_model.sv" \
+  "$bench/tb/axi_monitor.sv" "$bench/tb/axi_lite_monitor.sv" tests/directed/directed_stimulus.sv \
+  tests/stall_counter/stall_counter_tb.sv tests/stall_counter/stall_preset.sv > "$obj/build.log" 2>&1 || { grep -m5 '%Error' "$obj/build.log"; echo "DIRECTED FAIL build"; exit 1; }
 
 # a stage without its verdict line failed, whatever the exit status
 failed=0

@@ -1121,7 +1121,7 @@ module stall_counter_tb;
     step(4);
     preset_request = 0;
     if (!preset_done) begin
-      fail("the counter cannot be set: this stage needs eco/directed/stall_preset.sv bound into the bench");
+      fail("the counter cannot be set: this stage needs tests/stall_counter/stall_preset.sv bound into the bench");
       return;
     end
     stalls.preset(edge_count, value);
