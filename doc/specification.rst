@@ -132,9 +132,9 @@ Landing buffer
 List bank
    Per bin it keeps the next slot (0 to 7), the block in chunk (0 to 31), whether the bin has
    entries in the frame, and whether its partial block is the first block. Bin b's partial block
-   is words 4b to 4b + 3 of the macro, entry n in half n mod 2 of word n / 2. The bank has six
-   drain slots and a spill store of six entries, each entry held with its bin, word and half and a
-   flag that is set once its word has been read. The age orders of the drain slots and of the
+   is words 4b to 4b + 3 of the macro, entry n in half n mod 2 of word n / 2. The bank has eight
+   drain slots and a spill store of eight entries, each entry held with its bin, word and half, a
+   flag that is set once its word has been read, and a flag that gives it to its block's drain. The age orders of the drain slots and of the
    store keep one bit for each pair of entries. The append and drain protocol is given below
    (Append and drain).
 
@@ -194,8 +194,7 @@ of three ways:
      - Condition
    * - Write
      - Word s / 2 of bin b is not unread. If the entry completes a block (slot 7, or slot 6 of the
-       chunk's last block, whose slot 7 is the LINK), a drain slot must also be free and the
-       spill store must hold no entry of bin b.
+       chunk's last block, whose slot 7 is the LINK), a drain slot must also be free.
    * - Spill
      - Word s / 2 of bin b is unread, the entry does not complete a block, and a spill entry is
        free. The entry goes into the spill store, and the bin's next slot advances as for a write.
@@ -208,31 +207,32 @@ entry of the other half of the same word, both are written in that one cycle. In
 the head is not written, the oldest spilled entry that may be written is written instead. An END,
 an empty landing buffer, a stalled or a spilled head therefore leaves the write port to the store.
 The head keeps the port otherwise, so a spilled entry that may be written can wait for a free
-cycle while the bank appends into other bins. The wait ends at the latest when its bin completes
-its block, since that append stalls until the entry is written, or at the END flush. Giving the
-store the port ahead of the head bounds the wait but costs the bank a cycle for each spilled entry
-at a time when it appends nearly every cycle: ``test=full`` falls from 993.4 to 971.9 primitives
-per 1,000 cycles, and to 983.0 when the store takes the port only after an entry has waited 7
-cycles (run records, Stall budget).
+cycle while the bank appends into other bins. Giving the store the port ahead of the head would
+cost the bank a cycle for each spilled entry at a time when it appends nearly every cycle (run
+records, Stall budget).
 
-The completion and flush tests read the store as it stands at the start of the cycle, so an entry
-that is written in that cycle still counts. Because a block completes only when none of its bin's
-entries is left in the store, every spilled entry of a block is in the macro before its drain
-starts, a drain never waits on the store, and every spilled entry of a bin belongs to the bin's
-partial block, which is younger than each of its pending drains. The completing entry itself is
-written one cycle after its drain starts and is read as word 3, at least three cycles later. A
-spilled entry is written after the drain of the previous block has read its word, so nothing unread
-is overwritten, and a read and a write of one word never share a cycle. The entry of the other
-half of a written word can only be the partial block's, so the merged write needs no check of its
-own. A completing head whose other half is still in the store stalls like any completing head of
-a bin with spilled entries.
+A block completes whatever the store holds of its bin. The completing append needs word 3 to be
+read, so the bin has no pending drain then and the word of each of its spilled entries has been
+read. The append marks every entry of its bin in the store for the new drain, except the entry of
+the other half of its own word, which is written with it. A marked entry is never written. When the
+drain's read of the entry's word is in the read stage, the entry moves into the fetch stage beside
+the read, replaces its half of the macro's data on the drain path, and leaves the store. A drain
+therefore never waits on the store, and a stale half under a marked entry is never drained. Without
+this, every spilled entry of a completing block would first need a write cycle of its own, and at
+eight entries a primitive, where each bank receives one entry in every cycle, the most that it can
+append, each such cycle is lost to the intake for good.
 
-A bin with a spilled entry has no pending drain other than the one whose unread word caused the
-spill, because an append that completes a block needs word 3 to be read, so no drain of its bin may
-be pending, and no drain starts for a bin with spilled entries. That drain reads the word exactly
-once, so the entry may be written from the cycle after the read is selected. This is the first
-cycle in which the read address register holds the entry's bin and word, and the bank compares
-each entry with that register and keeps the result in the entry's flag until the entry is written.
+A bin has at most one pending drain, since no drain of its bin may be pending at a completing
+append. That drain reads each word exactly once, so an unmarked entry may be written from the cycle
+after the read of its word is selected, and a marked entry is taken at that read. This is the first
+cycle in which the read address register holds the entry's bin and word, and the bank compares each
+entry with that register and keeps the result in the entry's flag until the entry is written or
+taken. Unmarked spilled entries of a bin belong to its partial block. The completing entry itself
+is written one cycle after its drain starts and is read as word 3, at least three cycles later. An
+unmarked spilled entry is written after the drain of the previous block has read its word, so
+nothing unread is overwritten, and a read and a write of one word never share a cycle. The entry
+of the other half of a written word can only be the partial block's, so the merged write needs no
+check of its own.
 
 Drains. The append that completes a block, and each final drain of the END flush, takes a free
 drain slot in the same cycle. Drain n of a bank goes into assembly buffer n mod 3, and a drain may
@@ -252,7 +252,9 @@ slot, and its spilled entries carry their slot like any other.
 
 Frame end. After the END has left the landing buffer, the flush scans the bins and starts the
 final drain of each bin with entries once a drain slot is free and the store holds no entry of
-that bin. During the scan the landing buffer is not read, so the write port serves the store in
+that bin. The store is read as it stands at the start of the cycle, so an entry that is written
+in that cycle still counts, and every entry of a final block is in the macro before its drain
+starts. During the scan the landing buffer is not read, so the write port serves the store in
 every cycle. The bank reports itself flushed once its drains and its store are empty, so the head
 table, and with it DONE, follows the last entry of the frame.
 
@@ -528,11 +530,17 @@ Sizes and margins
        remove the first two causes, since a bin that is appended again soon after it completes a
        block waits for that block's read whatever the storage. The spill store takes such entries
        out of the bank's way. The drains that then pile up in the macro need drain slots of about
-       20 bits each rather than buffers of 256. With the store writing its oldest ready entry, six
-       spill entries and six drain slots a bank give 993.4, 993.4 and 992.1 at seeds 1, 2 and 3,
-       four entries and six slots 985.5 to 993.4, and four entries and four slots 963 to 979 (run
-       records, Stall budget). Each bank grows from about 2,100 to 3,900 cells, mostly for the
-       store's entries and their selection.
+       20 bits each rather than buffers of 256. In this workload each bank receives one entry in
+       every cycle, the most that it can append, so a cycle in which a bank does not append is
+       never made up, and the intake loses about one cycle for each stall cycle of its worst bank.
+       With six spill entries, six drain slots and a completing append that waited until its bin's
+       spilled entries were written, ``test=full`` gave 983.0 to 998.2 over seeds 1 to 32, and 11 of
+       52 frames of 3,000 descriptors (``tests/rate``) fell below 990. Most refusals came from such
+       completing appends, the rest from a completing append that found no free drain slot and from
+       a full store. Giving a completing block's spilled entries to its drain (Append and drain),
+       with eight spill entries and eight drain slots a bank, lifts the worst seed to 994.7 and the
+       worst frame to 994.4. With that rule, six drain slots give 986.0 and 989.4, six spill entries
+       989.4 and 986.8, and seven of each 993.8 and 992.1 (run records, Rate over many draws).
        Blocks that wait in the macro behind the drain slots do not make the third buffer
        unnecessary. A block holds its buffer in the writer about 15 cycles on average in
        ``test=full``, seed 1 (3.8 filling, 3.9 waiting for the pointer arbiter, 2.6 in the pointer
@@ -775,6 +783,10 @@ spill store's review that the testbench does not reach are stages of an own dire
      - Lists against the model, rate of 990 primitives per 1,000 cycles, activity for power
    * - Eight entries a primitive at random positions, and grid sweeps in row and column order
      - Rate of 990 each
+   * - Eight entries a primitive at random positions, ``test=full`` at seeds 1 to 32, and 52
+       frames of 3,000 and four of 30,000 descriptors with L2 responses 1 to 48 cycles after the
+       data (``tests/rate``, ``make rate``)
+     - Rate of 990 in every run and frame, lists against the model
    * - Burst into one bin, two bins of one bank completing together
      - One entry a cycle, no stall
    * - Scattered masks across a LINK
@@ -786,9 +798,10 @@ spill store's review that the testbench does not reach are stages of an own dire
    * - Three blocks of one bin in the three buffers of its bank while L2 stalls, further drains
        waiting in the macro and the bin's next entries spilled until the store is full
      - Blocks of one bin leave in order, the bank stalls only on a full store or a completing
-       append, and appends resume once L2 does
+       append without a free drain slot, and appends resume once L2 does
    * - The spill store: a spilled entry waiting for the write port, a merged write, a full store, a
-       completion and the END flush waiting for spilled entries, six drains in one bank, each
+       completion whose spilled entries go to its drain, the END flush waiting for spilled
+       entries, six drains in one bank, each
        reset alone with the store full, the gate held open by waiting drains, two frames
      - Lists, ENTRY_COUNT and DONE, the order of writes at the bank memory (own directed bench,
        ``make directed``)
