@@ -214,7 +214,9 @@ records, Stall budget).
 A block completes whatever the store holds of its bin. The completing append needs word 3 to be
 read, so the bin has no pending drain then and the word of each of its spilled entries has been
 read. The append marks every entry of its bin in the store for the new drain, except the entry of
-the other half of its own word, which is written with it. A marked entry is never written. When the
+the other half of its own word, which is written with it. The marks are set at the end of the
+completing append's first stage, the edge at which the new drain's read of word 0 can be selected
+at the earliest, so that read already finds them. A marked entry is never written. When the
 drain's read of the entry's word is in the read stage, the entry moves into the fetch stage beside
 the read, replaces its half of the macro's data on the drain path, and leaves the store. A drain
 therefore never waits on the store, and a stale half under a marked entry is never drained. Without
@@ -222,17 +224,20 @@ this, every spilled entry of a completing block would first need a write cycle o
 eight entries a primitive, where each bank receives one entry in every cycle, the most that it can
 append, each such cycle is lost to the intake for good.
 
-A bin has at most one pending drain, since no drain of its bin may be pending at a completing
-append. That drain reads each word exactly once, so an unmarked entry may be written from the cycle
+While the bank appends, a bin has at most one pending drain, since no drain of its bin may be
+pending at a completing append. That drain reads each word exactly once, so an unmarked entry may be written from the cycle
 after the read of its word is selected, and a marked entry is taken at that read. This is the first
 cycle in which the read address register holds the entry's bin and word, and the bank compares each
 entry with that register and keeps the result in the entry's flag until the entry is written or
 taken. Unmarked spilled entries of a bin belong to its partial block. The completing entry itself
 is written one cycle after its drain starts and is read as word 3, at least three cycles later. An
 unmarked spilled entry is written after the drain of the previous block has read its word, so
-nothing unread is overwritten, and a read and a write of one word never share a cycle. The entry
-of the other half of a written word can only be the partial block's, so the merged write needs no
-check of its own.
+nothing unread is overwritten, and a read and a write of one word never share a cycle. Only
+unmarked entries are merged with the head. The unmarked entry of the other half of a written word
+can only be the partial block's, so the merged write needs no check of its own. In the cycle in
+which the new drain's read of a word is in the read stage, the word is no longer unread, so the
+head may be written there while a marked entry of the previous block for the same half is still in
+the store, on its way to the fetch stage.
 
 Drains. The append that completes a block, and each final drain of the END flush, takes a free
 drain slot in the same cycle. Drain n of a bank goes into assembly buffer n mod 3, and a drain may
@@ -246,8 +251,8 @@ unused slots of a final block by END, because the macro holds stale words.
 LINK and chunk start. The chunk's last block completes at slot 6 and takes the LINK in slot 7 in
 the block writer. Its drain writes only the low half of word 3 into the buffer, which is clear
 from its release, and the LINK is ORed into slot 7 at the pointer grant, before or after that
-word arrives. That append follows the rule of every completing append, so the LINK block is
-read only after all its entries are in the macro. The first block of a bin starts at its start
+word arrives. No entry of the LINK half is ever in the store, since the block completes at slot
+6. The first block of a bin starts at its start
 slot, and its spilled entries carry their slot like any other.
 
 Frame end. After the END has left the landing buffer, the flush scans the bins and starts the
@@ -263,8 +268,9 @@ its second stage, a drain slot is occupied or a drain word is on its way to the 
 holds an entry, the flush runs, or a buffer that it has taken has not yet been seen low. Its clock
 gate stays open while it is busy.
 
-Block writer. The spill store changes only the order in which a bank writes its own macro. The
-blocks, their drains and the order in which they reach the writer are as before, so the tail
+Block writer. The spill store changes only the order in which a bank writes its own macro and,
+for a marked entry, the source of a half of a drain word. The blocks, their drains and the order
+in which they reach the writer are as before, so the tail
 read-modify-write, the chunk allocation and the head table are unchanged, and a pointer-window
 read of the head or tail macro sees the same words.
 
@@ -277,7 +283,7 @@ Latency. An entry that is written goes into the macro 6 cycles after its descrip
 and each later window of the same primitive adds one cycle. An entry is spilled only while a drain
 of its bin has not read its word, which happens when that drain waits for its buffer or shares the
 read port with other drains of the bank. A spilled entry then waits for that read and for a free
-write cycle. Both are contention, like a full queue or an append stall, and the bound of 9 cycles
+write cycle, or until its block's drain takes it from the store. Both are contention, like a full queue or an append stall, and the bound of 9 cycles
 for a primitive of up to four windows holds without them. Two entries of one primitive for the
 same bank in one window (an ESCAPE with its entry, or two views) share the bank's write port, so
 the second is written a cycle later.
@@ -541,6 +547,9 @@ Sizes and margins
        with eight spill entries and eight drain slots a bank, lifts the worst seed to 994.7 and the
        worst frame to 994.4. With that rule, six drain slots give 986.0 and 989.4, six spill entries
        989.4 and 986.8, and seven of each 993.8 and 992.1 (run records, Rate over many draws).
+       Eight of each is taken for the margin over 990 on the worst frame, 4.4 against 2.1 with
+       seven. With the drain path's selection of marked entries, the change takes a list bank from
+       about 4,900 to 6,600 cells (Cell budget).
        Blocks that wait in the macro behind the drain slots do not make the third buffer
        unnecessary. A block holds its buffer in the writer about 15 cycles on average in
        ``test=full``, seed 1 (3.8 filling, 3.9 waiting for the pointer arbiter, 2.6 in the pointer
@@ -562,7 +571,7 @@ Sizes and margins
 
 .. list-table:: Cell budget
    :header-rows: 1
-   :widths: 30 10 10 12 13 12 13
+   :widths: 24 9 9 9 10 9 10 9 11
 
    * - Unit
      - Flip-flops, estimate
@@ -571,9 +580,13 @@ Sizes and margins
      - Cells, release 1.1
      - Flip-flops, release 1.2
      - Cells, release 1.2
+     - Flip-flops, release 1.4
+     - Cells, release 1.4
    * - intake
      - 260
      - 700
+     - 261
+     - 1,302
      - 261
      - 1,302
      - 261
@@ -585,11 +598,15 @@ Sizes and margins
      - 632
      - 84
      - 632
+     - 84
+     - 632
    * - bin walker
      - 900
      - 5,000
      - 252
      - 2,083
+     - 204
+     - 1,465
      - 204
      - 1,465
    * - crossbar with skid
@@ -599,6 +616,8 @@ Sizes and margins
      - 11,858
      - 161
      - 1,579
+     - 161
+     - 1,579
    * - bank queues (depth 8 estimated, 4 built)
      - 2,400
      - 9,000
@@ -606,9 +625,13 @@ Sizes and margins
      - 6,928
      - 1,256
      - 6,929
+     - 1,256
+     - 6,929
    * - landing buffers
      - 
      - 
+     - 616
+     - 2,488
      - 616
      - 2,488
      - 616
@@ -620,6 +643,8 @@ Sizes and margins
      - 43,357
      - 6,864
      - 39,468
+     - 8,576
+     - 53,036
    * - block writer with its buffers
      - 5,000
      - 12,000
@@ -627,6 +652,8 @@ Sizes and margins
      - 34,577
      - 7,657
      - 34,578
+     - 7,657
+     - 34,500
    * - table and pipeline (estimated in the block writer)
      - 
      - 
@@ -634,6 +661,8 @@ Sizes and margins
      - 4,579
      - 576
      - 4,604
+     - 576
+     - 4,606
    * - control
      - 500
      - 2,000
@@ -641,9 +670,13 @@ Sizes and margins
      - 2,167
      - 334
      - 2,133
+     - 367
+     - 2,329
    * - clock gates and resets
      - 
      - 
+     - 14
+     - 54
      - 14
      - 54
      - 14
@@ -655,6 +688,8 @@ Sizes and margins
      - 110,047
      - 18,027
      - 95,254
+     - 19,772
+     - 108,944
    * - synthesized, flat (the flow's)
      - 
      - 
@@ -662,6 +697,8 @@ Sizes and margins
      - 97,893
      - 18,001
      - 84,186
+     - 19,746
+     - 96,472
 
 The release columns are measured with ``make unit-cells`` (``scripts/budget``), which runs the
 flow's synthesis with every module kept, so that each unit's cells stay in its own module. That
@@ -693,6 +730,13 @@ cells, and utilization at the floorplan from 61.0% to 55.1% (runs P17 and P22). 
 assembly buffer stays (Block storage above), so the block stays above the 46% that the outline
 was sized for.
 
+Release 1.4 gives a completing block's spilled entries to its drain and has eight drain slots and
+eight spill entries a bank (Append and drain, Block storage above). The list banks grow from 39,468
+to 53,036 cells and from 6,864 to 8,576 flip-flops, mostly for the two further entries and slots
+and for the selection of a marked entry into each half of the drain path. The flow's flat
+synthesis rises from 84,186 to 96,472 cells, and utilization at the floorplan from 55.1% to 61.0%,
+that of release 1.1 (run P29).
+
 Timing is closed at SS (0.63 V, 100 C), TT and FF for both setup and hold. LVT is used first, which
 gives the flip-flops and the clock tree, SLVT on at most 35% of the cells, and RVT where slack
 allows.
@@ -700,8 +744,10 @@ allows.
 Release 1.3 change order
 ------------------------
 
-Release 1.3 adds STALL_CYCLES (Tile binner interface, Stall counter) as an engineering change
-order on release 1.2's routed database. Release 1.2's RTL, constraints and flow are kept as they
+Release 1.3 added STALL_CYCLES (Tile binner interface, Stall counter) as an engineering change
+order on release 1.2's routed database. Release 1.4 carries the change in its RTL and lays the
+block out again, so the change order's scripts in ``eco/`` are kept as release 1.3's record and
+run at commit 9550196. This section describes release 1.3. Release 1.2's RTL, constraints and flow are kept as they
 are, so that the build still makes release 1.2's layout, and the change is a patch
 (``eco/rtl.patch``) that the build applies to a copy of the RTL.
 
@@ -797,8 +843,8 @@ spill store's review that the testbench does not reach are stages of an own dire
      - Protocol monitor, nothing lost, order kept
    * - Three blocks of one bin in the three buffers of its bank while L2 stalls, further drains
        waiting in the macro and the bin's next entries spilled until the store is full
-     - Blocks of one bin leave in order, the bank stalls only on a full store or a completing
-       append without a free drain slot, and appends resume once L2 does
+     - Blocks of one bin leave in order, the bank stalls only on a full store or on a completing
+       append that finds no free drain slot or its word 3 unread, and appends resume once L2 does
    * - The spill store: a spilled entry waiting for the write port, a merged write, a full store, a
        completion whose spilled entries go to its drain, the END flush waiting for spilled
        entries, six drains in one bank, each
