@@ -44,6 +44,31 @@ branch and its sign-off. Releases 1.0 and 1.1 are rebuilt from commits 3f7cac2 a
 Release 1.0 and Release 1.1). The figures in the table below are those of run P27's release 1.3
 (commit 0b91ec0) unless a row names another run or commit.
 
+## Changes in release 1.4 against release 1.3
+
+- A block completes whatever the spill store holds of its bin. The completing append marks those
+  entries, and the block's drain takes each from the store at the read of its word instead of the
+  bank writing it first (Tile binner specification, Append and drain). Each list bank has eight
+  drain slots and eight spill entries in place of six. At eight entries a primitive every bank
+  receives one entry in every cycle, so each cycle that a completing append waited for its bin's
+  spilled entries to be written was lost to the intake for good, and release 1.3 fell to 983.0 at
+  some seeds of `test=full` and to 984.2 on some frames of its own kind (runs/README.rst, Rate over
+  many draws).
+- `make signoff` holds the rate at eight entries a primitive to 990 on every one of `test=full`
+  at seeds 1 to 32 (`tests/rate/seeds.sh`) and on 52 frames of 3,000 and 30,000 descriptors with
+  L2 responses 1 to 48 cycles after the data, each checked against the model
+  (`tests/rate/run.sh`). The sign-off goal still reads `test=full` at seed 1.
+- Shift mode leaves `scan_en` free, so that its input delays apply and the tree from `scan_en` to
+  the scan enable pins of every flip-flop gets setup and hold checks at sign-off. Functional mode
+  holds it at 0, as before.
+- STALL_CYCLES and the read fixes of release 1.3 are in rtl/, and the block is laid out again
+  from them (run P29). Both modes carry release 1.3's 20 ps of skew between the clock pins as
+  uncertainty between the two clocks. The bench with the STALL_CYCLES model is patched into
+  build/bench (`make bench-src`, tests/bench/stall_cycles.patch), since tb/ is kept as delivered.
+- The change order's scripts, patches and configuration (eco/, eco/tile_binner_eco.toml) are kept
+  as release 1.3's record, outside the build and CI, and run at commit 9550196. Its STALL_CYCLES
+  stages and faults are now tests/stall_counter.
+
 ## Changes in release 1.3 against release 1.2
 
 - The read-only register STALL_CYCLES at 0x028 counts the `clk` cycles of the current frame, from
@@ -54,7 +79,8 @@ Release 1.0 and Release 1.1). The figures in the table below are those of run P2
 - The change is made as an engineering change order on release 1.2's routed database by the
   scripts in eco/flow, with the RTL and bench as patches in eco/ applied to copies, so rtl/ and tb/
   stay as locked and release 1.2 still builds as before. It has its own sign-off configuration,
-  signoff/tile_binner_eco.toml, with a [frozen] table.
+  eco/tile_binner_eco.toml (signoff/tile_binner_eco.toml at commit 9550196), with a [frozen]
+  table.
 - The chip is given 20 ps of skew between the `clk` and `ctl_clk` pins each way, in place of
   release 1.2's 5 ps, because only the paths between the two clocks move with that skew. The change
   order's constraints carry the 20 ps as uncertainty between the two clocks.
@@ -302,8 +328,11 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | What CI runs on every landing: `make ci` |
-| `make ci` | Three branches side by side, each printing its own time: `signoff run --only lock,design,bench,mutants,coverage` followed by the change order's bench and directed stages on the patched copy (`ci-eco`), the directed bench, and the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
+| `make ci` | The bench copy, then three branches side by side, each printing its own time: `signoff run --only lock,design,bench,mutants,coverage` followed by the STALL_CYCLES stages, the directed bench followed by both rate checks, and the flow through a quick global placement (its own build folder, timing- and routability-driven modes off) with the floorplan and scan check and, beside that check, `signoff run --early` on that database |
+| `make bench-src` | The bench with the STALL_CYCLES model, patched into build/bench from tb/ and tests/bench/stall_cycles.patch |
 | `make bench`, `make mutants`, `make coverage` | The testbench, its mutants and its coverage through `signoff run --only` |
+| `make rate` | The rate at eight entries a primitive: 52 frames of the own rate bench (`tests/rate/run.sh`) and `test=full` at seeds 1 to 32 (`tests/rate/seeds.sh`), each failing below 990 |
+| `make stall-counter` | The directed stages of STALL_CYCLES, saturation among them (`tests/stall_counter/run.sh --faults` runs every fault patch) |
 | `make latency` | The project's own entry-latency bench |
 | `make directed` | The own directed bench of the spill store and drain protocol, with its memory-port probe (`tests/directed/run.sh --fault NAME` runs one fault patch) |
 | `make unit-cells` | Synthesized cells, area and flip-flops by unit from a synthesis that keeps the hierarchy |
@@ -315,9 +344,7 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | The flow stages, in build/flow; a stage is redone when the content of its inputs changes |
 | `make place-check` | Holds the placed design to the floorplan and scan targets |
 | `make scan`, `idle-power`, `clock-skew`, `cell-report`, `grid-share`, `gds-layers` | The project's own checks of the final layout |
-| `make signoff` | Release 1.2's level from this checkout to GDS and the change order on its final database, then `signoff run` with every check in both modes and the own checks on both layouts, release 1.2's beside the change order's stages; misses listed in signoff/pending leave it open |
-| `make eco-src`, `eco-bench`, `eco-directed`, `eco-trace` | The change order's patched copy of RTL and bench, its bench through `signoff run --only`, its directed stages (`eco/directed/run.sh --faults` runs every fault patch), and the port trace against release 1.2 |
-| `make eco-synth`, `eco-patch`, `eco-insert`, `eco-route`, `eco-repair`, `eco-layout`, `eco-views` | The change order's stages on release 1.2's final layout, in build/eco, and its views |
+| `make signoff` | The block from this checkout to GDS, then `signoff run` with every check in both modes beside the own checks; misses listed in signoff/pending leave it open |
 | `make views` | Hand-off views in build/views (GDS, LEF, Liberty with early and late arcs and SPEF at SS, TT and FF one session a corner, netlist, SDC of both modes, trimmed technology LEF), then reads each back and compares the Liberty models with the netlist and SPEF at SS and FF |
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
 | `python3 scripts/integration_tables.py RUN RECORD` | Prints the integration notes' tables of pins, model against netlist and port timing from the output of `make views` kept in runs/RUN |
@@ -418,8 +445,8 @@ database, as a late change is made to a block after hand-off (Tile binner specif
   within 0.05 ps in all 16 port groups at SS and FF, and the LEF is byte for byte release 1.2's
   (runs/P27/views_read.txt).
 
-Release 1.3 is rebuilt from a clean clone of commit 0b91ec0, or of a later commit, with an empty
-build folder: `make signoff` rebuilds release 1.2's layout, the change order and both sign-off
-runs (run P27), `make eco-views` writes release 1.3's views, and `signoff run
-signoff/tile_binner_eco.toml --release` repeats the release check. Release 1.2's layout alone is
-built by `make layout` from this checkout, as from 2163d8e (runs P25 and P27).
+Release 1.3 is rebuilt from a clean clone of commit 9550196 with an empty build folder: `make
+signoff` rebuilds release 1.2's layout, the change order and both sign-off runs (run P27), `make
+eco-views` writes release 1.3's views, and `signoff run signoff/tile_binner_eco.toml --release`
+repeats the release check. Release 1.2's layout alone is built by `make layout` at that commit, as
+from 2163d8e (runs P25 and P27).
