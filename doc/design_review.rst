@@ -10,7 +10,7 @@ findings are U1 to U11. The walker's lanes in bank order with two-lane concentra
 gate for each assembly buffer, were reviewed the same way after they were built and traced against
 the previous RTL; those findings are V1 to V11. The buffer gates were taken out again after run
 P21, so V1 to V6 and V11 concern a design that is not in this release. The stall counter of release 1.3 was reviewed
-the same way, from the requirements, the specification and the interface document alone; those findings are W1 to W10. Each finding below gives the failing case, its
+the same way, from the requirements, the specification and the interface document alone; those findings are W1 to W10. The completion rule of release 1.4, which gives a completing block's spilled entries to its drain, and the eight drain slots and spill entries were reviewed the same way after they were built; those findings are X1 to X7. Each finding below gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and the Murphi models are described in Tile binner protocol
 models.
@@ -449,4 +449,39 @@ models.
      - Rules were stated more than once, and the control reset was said to clear the control registers, whose section holds STALL_CYCLES.
      - wording
      - Each rule is given once, the stall counter section gives the definition and read timing, the outcomes stand only in Requests that meet, and the control reset names the registers it clears.
+     - Document text
+   * - X1
+     - The head of the next block is written into word w in the cycle in which the new drain's read of w is in the read stage, while a marked entry of the previous block for the other half of w is still in the store. A merge that matched by bin and word alone would write the marked entry into the macro, or drop it from the drain.
+     - moderate
+     - Only unmarked entries are merged with the head, as the RTL does. The text says so and gives the cycle in which both entries are in the store.
+     - Directed stage complete_wait, faults complete_ignores_store and drain_ignores_store; lists of every frame of ``tests/rate``
+   * - X2
+     - The text did not say in which cycle the marks take effect. Marks set one stage later than the completing append would miss a word-0 read selected in the same cycle, leave a stale slot 0 and hold the flush forever.
+     - minor
+     - The marks are set at the end of the completing append's first stage, the edge at which the new drain's read of word 0 can be selected at the earliest.
+     - Directed stage complete_wait; DONE and lists of every frame of ``tests/rate``
+   * - X3
+     - The sizes, the cell budget and the utilization still described six drain slots and six spill entries, and seven of each also meets 990, so the eighth was not justified.
+     - moderate
+     - Release 1.4 column of the cell budget from ``make unit-cells``, utilization at the floorplan, and the margin on the worst frame (4.4 against 2.1 with seven) as the reason for eight.
+     - ``make unit-cells``, run P29, run records (Rate over many draws)
+   * - X4
+     - The change had no release, while the release 1.3 section said that nothing else changes and the interface's rate figures hold only with the new rule.
+     - moderate
+     - Release 1.4 carries the stall counter in its RTL and lays the block out again; the release 1.3 section is kept as that release's record.
+     - ``make signoff`` (run P29)
+   * - X5
+     - The test-plan row with three blocks of one bin in flight said that the bank stalls only on a full store or a completing append, while a completing append also stalls on its word 3 unread.
+     - minor
+     - Wording. The row names a completing append that finds no free drain slot or its word 3 unread.
+     - Directed stage drain_wrap
+   * - X6
+     - The spill-store row of the test plan did not cover the new rule, and its check of the order of writes at the bank memory must expect that a marked entry is never written.
+     - minor
+     - The directed bench's probe checks that no marked entry reaches the write port and that each is taken by its drain at the read of its word.
+     - Directed bench with its probe (``make directed``)
+   * - X7
+     - Several sentences still stated the old rule: the LINK block read only after all its entries are in the macro, the spill store changing only the order of writes, a spilled entry waiting for a free write cycle, and a bin with at most one pending drain, which a final drain beside a non-final one breaks during the END flush.
+     - wording
+     - Each sentence is corrected, and the single pending drain is stated for the time while the bank appends. The flush starts a final drain only when the store holds no entry of its bin, so the second drain finds no marked entry.
      - Document text
