@@ -5,8 +5,12 @@ package directed_stimulus;
   localparam int BANKS = 8;
   localparam int BANK_BINS = 32;
 
+  // The macro probe calls these helpers at many places, and Verilator's inlining of each call
+  // made its build about twice as long, so they are kept as functions.
+
   // global bin of bin b of bank k
   function automatic int bank_bin(int bank, int bin);
+    /*verilator no_inline_task*/
     return bin_of(4 * (bin % 4) + bank % 4, 2 * (bin / 4) + bank / 4);
   endfunction
 
@@ -45,14 +49,17 @@ package directed_stimulus;
 
   // list layout, where block j of a bin holds entries from its first slot to before its end slot
   function automatic int first_slot(int bin, int block);
+    /*verilator no_inline_task*/
     return block == 0 ? start_slot(bin) : 0;
   endfunction
 
   function automatic int end_slot(int block);
+    /*verilator no_inline_task*/
     return block % BLOCKS_PER_CHUNK == BLOCKS_PER_CHUNK - 1 ? SLOTS - 1 : SLOTS;
   endfunction
 
   function automatic int block_base(int bin, int block);
+    /*verilator no_inline_task*/
     int base;
     base = 0;
     for (int j = 0; j < block; j++) begin
@@ -63,6 +70,7 @@ package directed_stimulus;
 
   // list position of a slot, -1 for a PAD, LINK or unused slot
   function automatic int position_of(int bin, int block, int slot);
+    /*verilator no_inline_task*/
     if (slot < first_slot(bin, block) || slot >= end_slot(block)) begin
       return -1;
     end
@@ -70,6 +78,7 @@ package directed_stimulus;
   endfunction
 
   function automatic void place(int bin, int position, output int block, output int slot);
+    /*verilator no_inline_task*/
     int left;
     left = position;
     block = 0;
@@ -81,6 +90,7 @@ package directed_stimulus;
   endfunction
 
   function automatic bit completes_block(int bin, int position);
+    /*verilator no_inline_task*/
     int block;
     int slot;
     place(bin, position, block, slot);

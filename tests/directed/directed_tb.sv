@@ -294,9 +294,12 @@ module directed_tb;
   int p [$];
   int stream [$];
   int x [$];
+  int y [$];
   int w [$];
+  int v [$];
   int burst [$];
   int link_bin;
+  int wait_bin;
   longint unsigned release_edge;
 
   // Named points of a stage, at which the macro probe of the directed build runs its checks.
@@ -750,27 +753,44 @@ module directed_tb;
   endtask
 
   task automatic store_full_bank();
+    int order [$];
     int taken;
     x.delete();
+    y.delete();
     burst.delete();
     l2_hold = 1;
     open_frame(40'h01_0000_0000);
     for (int n = 0; n < 60; n++) begin
+      if (n == 40) begin
+        for (int e = 0; e < 6; e++) begin
+          y.push_back(send_single(y_bin));
+          order.push_back(y[e]);
+        end
+      end
+      if (n == 46) begin
+        for (int e = 6; e < 8; e++) begin
+          y.push_back(send_single(y_bin));
+          order.push_back(y[e]);
+        end
+      end
       x.push_back(send_single(x_bin));
+      order.push_back(x[n]);
     end
     step(300);
     mark("held");
 
-    // Blocks 0 to 3 are held by L2 and block 4's drain waits for a buffer, so slots 0 to 5 of
-    // block 5 are spilled and slot 6 waits at the landing buffer head with slot 7 behind it. The
-    // intake therefore takes at least that many and a full queue, one a cycle from the first.
+    // Blocks 0 to 3 of X are held by L2, and the drains of its block 4 and of Y's block 0 wait
+    // for buffers. Slots 0 to 5 of X's block 5 and slots 0 and 1 of Y's block 1 fill the store,
+    // so slot 6 of X waits at the landing buffer head with slot 7 behind it. The intake therefore
+    // takes at least that many and a full queue, one a cycle from the first.
     taken = 0;
-    while (taken < 60 && prim_accepted.exists(x[taken]) && prim_accepted[x[taken]] == prim_accepted[x[0]] + taken) begin
+    while (taken < order.size() && prim_accepted.exists(order[taken])
+           && prim_accepted[order[taken]] == prim_accepted[order[0]] + taken) begin
       taken++;
     end
-    if (taken < 48 + QUEUE_DEPTH) begin
-      fail($sformatf("the intake took %0d descriptors for X one a cycle while L2 stalls, fewer than the %0d that the bank, its store, its landing buffer and its queue hold",
-                     taken, 48 + QUEUE_DEPTH));
+    if (taken < 56 + QUEUE_DEPTH) begin
+      fail($sformatf("the intake took %0d descriptors one a cycle while L2 stalls, fewer than the %0d that the bank, its store, its landing buffer and its queue hold",
+                     taken, 56 + QUEUE_DEPTH));
     end
     note($sformatf("the intake took %0d descriptors one a cycle while L2 stalls", taken));
     for (int n = 40; n < 47; n++) begin
@@ -778,7 +798,7 @@ module directed_tb;
         fail($sformatf("scenario not reached: entry %0d of X should be taken while L2 stalls", n));
       end
     end
-    if (accepted_count >= 60) begin
+    if (accepted_count >= order.size()) begin
       fail("scenario not reached: every descriptor was taken while the store was full");
     end
 
@@ -838,7 +858,38 @@ module directed_tb;
     release_edge = edge_count;
     l2_hold = 0;
     for (int n = 0; n < 5; n++) begin
-      w.push_back(send_single(link_bin, n == 4));
+      w.push_back(send_single(link_bin));
+    end
+    wait_sent();
+    step(40);
+    mark("link_done");
+
+    // Blocks 1 to 4 of Y are held by L2 and block 5's drain waits for a buffer, so slots 0 to 6
+    // of block 6 are spilled and slot 7 waits. L2 then takes one block, so that block 5 drains
+    // and slot 7 completes block 6 while L2 stalls again. Block 6's drain waits for a buffer with
+    // its last entries marked in the store, through free cycles and the spills of block 7.
+    wait_bin = y_bin;
+    v.delete();
+    l2_hold = 1;
+    for (int n = 0; n < 48; n++) begin
+      v.push_back(send_single(wait_bin));
+    end
+    wait_sent();
+    step(100);
+    l2_hold = 0;
+    step();
+    l2_hold = 1;
+    step(60);
+    for (int n = 48; n < 53; n++) begin
+      v.push_back(send_single(wait_bin));
+    end
+    wait_sent();
+    step(100);
+    mark("wait_held");
+    release_edge = edge_count;
+    l2_hold = 0;
+    for (int n = 53; n < 56; n++) begin
+      v.push_back(send_single(wait_bin, n == 55));
     end
     wait_sent();
     close_frame();
@@ -896,8 +947,8 @@ module directed_tb;
     wait_sent();
     step(20);
 
-    // drains 4 to 9 wait, n and n + 3 for buffer n mod 3
-    for (int n = 0; n < 2; n++) begin
+    // drains 4 to 11 wait in every drain slot, n and n + 3 for buffer n mod 3
+    for (int n = 0; n < 4; n++) begin
       for (int e = 0; e < 8; e++) begin
         void'(send_single(first[n]));
       end
@@ -914,7 +965,7 @@ module directed_tb;
     close_frame();
   endtask
 
-  // bank 0 with the store full and three drains waiting, L2 stalled
+  // bank 0 with slots 0 to 6 of X's block 5 in the store and three drains waiting, L2 stalled
   task automatic stall_bank0(bit with_end);
     x.delete();
     for (int n = 0; n < 32; n++) begin
@@ -961,6 +1012,10 @@ module directed_tb;
                      first_allowed));
     end
     l2_hold = 0;
+
+    // The second frame runs in bank 1, so that an entry left in bank 0's store by the reset never
+    // leaves it and holds up DONE.
+    focus(1);
     preload();
     complete_and_follow(8);
     wait_sent();
@@ -968,6 +1023,7 @@ module directed_tb;
     send_end();
     wait_sent();
     close_frame();
+    focus(0);
     note($sformatf("rst_n rose after cycle %0d and the START was executed at cycle %0d", rise_edge, first_allowed));
   endtask
 

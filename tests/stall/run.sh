@@ -50,9 +50,14 @@ for seed in ${*:-1}; do
     /^STALL charged/ { charged = $3 }
     /^STALL PASS/ { pass = 1 }
     /^STALL spilled entries do not match/ { unbalanced = 1 }
+    /^STALL completing, own bin spilled/ { own_bin = $(NF - 2) }
     END {
       if (unbalanced) {
-        print "spilled entries do not match those written and held"
+        print "spilled entries do not match those written, given and held"
+        exit 1
+      }
+      if (own_bin != 0) {
+        printf "%d refusals of a completing append for its own spilled entries\n", own_bin
         exit 1
       }
       if (!pass || rows != refused || charged != refused || accepted + refused + idle != steady) {
@@ -60,7 +65,7 @@ for seed in ${*:-1}; do
         exit 1
       }
     }' "$log"; then
-    echo "seed $seed: probe counts do not add up"
+    echo "seed $seed: probe check failed"
     status=1
   fi
 done

@@ -67,6 +67,7 @@ package stall_probe_pkg;
     logic [SPILL_LIMIT-1:0] spill_held;
     logic [SPILL_LIMIT-1:0] spill_writable;
     logic [SPILL_LIMIT-1:0] spill_written;
+    logic [SPILL_LIMIT-1:0] spill_given;
   } bank_report_t;
 
   function automatic bit spill_only(int cause);
@@ -138,6 +139,7 @@ module stall_bank_tap
   input  logic [SPILLS-1:0] spill_ready,
   input  logic [SPILLS-1:0] spill_merge,
   input  logic [SPILLS-1:0] spill_pick,
+  input  logic [SPILLS-1:0] spill_fetch,
   input  logic bin_spilled,
   input  logic spill_room,
 `endif
@@ -168,6 +170,7 @@ module stall_bank_tap
   logic [SPILL_LIMIT-1:0] held;
   logic [SPILL_LIMIT-1:0] writable;
   logic [SPILL_LIMIT-1:0] written;
+  logic [SPILL_LIMIT-1:0] given;
   logic [1:0] merged;
   logic free_write;
   logic spilled;
@@ -186,10 +189,13 @@ module stall_bank_tap
     held = SPILL_LIMIT'(spill_valid);
     writable = SPILL_LIMIT'(spill_ready);
     written = '0;
+    given = '0;
     merged = '0;
     free_write = 1'b0;
     spilled = take_spill;
     if (bank_on && !rst) begin
+      // an entry marked at its block's completion goes to the drain at the read of its word
+      given = SPILL_LIMIT'(spill_fetch);
       if (take_write) begin
         written = SPILL_LIMIT'(spill_merge);
         merged = 2'($countones(spill_merge));
@@ -205,6 +211,7 @@ module stall_bank_tap
   assign held = '0;
   assign writable = '0;
   assign written = '0;
+  assign given = '0;
   assign merged = '0;
   assign free_write = 1'b0;
   assign spilled = 1'b0;
@@ -250,8 +257,6 @@ module stall_bank_tap
         end else begin
           report.cause = 4'(APPEND_READ_PORT);
         end
-      end else if (complete && own_spilled) begin
-        report.cause = 4'(APPEND_BIN_SPILLED);
       end else if (complete && !can_start) begin
         report.buffer = pending_buffer[oldest];
         if (pending_word[oldest] == 2'd0 && !buffer_ready[pending_buffer[oldest]]) begin
@@ -259,6 +264,9 @@ module stall_bank_tap
         end else begin
           report.cause = 4'(APPEND_SLOT_READING);
         end
+      end else if (complete && own_spilled) begin
+        // a completing append no longer waits for the store, so run.sh holds this row at 0
+        report.cause = 4'(APPEND_BIN_SPILLED);
       end else begin
         report.cause = 4'(APPEND_UNKNOWN);
       end
@@ -284,6 +292,7 @@ module stall_bank_tap
     report.spill_held = held;
     report.spill_writable = writable;
     report.spill_written = written;
+    report.spill_given = given;
   end
 
 endmodule
@@ -459,6 +468,7 @@ module stall_probe
   int spill_entries[BANKS];
   int spill_merged[BANKS];
   int spill_free_writes[BANKS];
+  int spill_given[BANKS];
   int spill_longest[BANKS];
   int spill_longest_writable[BANKS];
   int spill_since[BANKS][SPILL_LIMIT];
@@ -478,6 +488,7 @@ module stall_probe
       spill_entries[k] = 0;
       spill_merged[k] = 0;
       spill_free_writes[k] = 0;
+      spill_given[k] = 0;
       spill_longest[k] = 0;
       spill_longest_writable[k] = 0;
       spill_held_before[k] = '0;
@@ -605,14 +616,16 @@ module stall_probe
           appended_bin[k].push_back(int'(bank_report[k].bin));
         end
 
-        // spill store: an entry counts its wait from the first cycle it is held, and again from
-        // the first cycle its word has been read, after which only appends hold it back
+        // spill store: an entry counts its wait from the first cycle it is held, and a written
+        // entry again from the first cycle its word has been read, after which only appends hold
+        // it back; an entry given to its drain waits for that drain instead
         drain_size = int'(bank_report[k].drain_size);
         spill_size = int'(bank_report[k].spill_size);
         now.spill_count[k] = 4'($countones(bank_report[k].spill_held));
         spill_entries[k] += int'(bank_report[k].spilled);
         spill_merged[k] += int'(bank_report[k].merged);
         spill_free_writes[k] += int'(bank_report[k].free_write);
+        spill_given[k] += $countones(bank_report[k].spill_given);
         for (int s = 0; s < SPILL_LIMIT; s++) begin
           if (bank_report[k].spill_held[s] && !spill_held_before[k][s]) begin
             spill_since[k][s] = cycle;
@@ -620,13 +633,15 @@ module stall_probe
           if (bank_report[k].spill_writable[s] && !spill_writable_before[k][s]) begin
             spill_writable_since[k][s] = cycle;
           end
-          if (bank_report[k].spill_written[s]) begin
+          if (bank_report[k].spill_written[s] || bank_report[k].spill_given[s]) begin
             spill_longest[k] = max(spill_longest[k], cycle - spill_since[k][s] + 1);
+          end
+          if (bank_report[k].spill_written[s]) begin
             spill_longest_writable[k] = max(spill_longest_writable[k], cycle - spill_writable_since[k][s] + 1);
           end
         end
-        spill_held_before[k] = bank_report[k].spill_held & ~bank_report[k].spill_written;
-        spill_writable_before[k] = bank_report[k].spill_writable & ~bank_report[k].spill_written;
+        spill_held_before[k] = bank_report[k].spill_held & ~bank_report[k].spill_written & ~bank_report[k].spill_given;
+        spill_writable_before[k] = bank_report[k].spill_writable & ~bank_report[k].spill_written & ~bank_report[k].spill_given;
       end
     end
     record.push_back(now);
@@ -994,15 +1009,20 @@ module stall_probe
       $display("STALL %-30s%s", "  written in a free cycle", line);
       line = "";
       for (int k = 0; k < BANKS; k++) begin
+        line = {line, $sformatf(" %6d", spill_given[k])};
+      end
+      $display("STALL %-30s%s", "  given to the drain", line);
+      line = "";
+      for (int k = 0; k < BANKS; k++) begin
         held_at_end = $countones(spill_held_before[k]);
-        if (spill_entries[k] != spill_merged[k] + spill_free_writes[k] + held_at_end) begin
+        if (spill_entries[k] != spill_merged[k] + spill_free_writes[k] + spill_given[k] + held_at_end) begin
           spill_balanced = 0;
         end
         line = {line, $sformatf(" %6d", held_at_end)};
       end
       $display("STALL %-30s%s", "  held at the end", line);
       if (!spill_balanced) begin
-        $display("STALL spilled entries do not match those written and held");
+        $display("STALL spilled entries do not match those written, given and held");
       end
       line = "";
       for (int k = 0; k < BANKS; k++) begin
