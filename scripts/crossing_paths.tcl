@@ -38,6 +38,13 @@ if {$mode eq "func"} {
 }
 read_sdc [file join $project constraints $mode.sdc]
 
+# Both modes carry the pin skew as uncertainty between the two clocks. The tolerance is the slack
+# beyond the clocks' own uncertainty, so that term is set back to the clocks' own values here.
+foreach {launch capture} {clk ctl_clk ctl_clk clk} {
+  set_clock_uncertainty -setup 30 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold 10 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # worst path to every endpoint of one crossing, as {slack endpoint startpoint start_is_port
 # end_is_port} sorted by slack
 proc crossing_ends {from to side} {
