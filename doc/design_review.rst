@@ -463,7 +463,7 @@ models.
    * - X3
      - The sizes, the cell budget and the utilization still described six drain slots and six spill entries, and seven of each also meets 990, so the eighth was not justified.
      - moderate
-     - Release 1.4 column of the cell budget from ``make unit-cells``, utilization at the floorplan, and the margin on the worst frame (4.4 against 2.1 with seven) as the reason for eight.
+     - Release 1.4 column of the cell budget from ``make unit-cells``, utilization at the floorplan, and the margin on the worst of the rate checks' 52 frames (4.4 against 2.1 with seven) as the reason for eight.
      - ``make unit-cells``, run P29, run records (Rate over many draws)
    * - X4
      - The change had no release, while the release 1.3 section said that nothing else changes and the interface's rate figures hold only with the new rule.

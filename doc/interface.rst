@@ -525,10 +525,10 @@ within 48 cycles, and the L2 port has spare cycles. A burst into one bin is appe
 each cycle. At exactly eight entries a primitive the port must carry 1.004 blocks a cycle, since
 a chunk's LINK takes one slot in 256, so the rate is bounded at about 996 primitives per 1,000
 cycles. At eight entries in windows at random positions, with L2 responses 1 to 48 cycles after
-the data, frames of 3,000 descriptors reach 994.4 to 1,000 and frames of 30,000 reach 996.2 to
-996.9, since the block's buffers carry the start of a frame above the bound. The testbench's
-``test=full`` reaches 994.7 to 1,000 over seeds 1 to 32 (Tile binner specification, Sizes and
-margins, Block storage).
+the data, every frame reaches at least 990. The rate checks' 48 frames of 3,000 descriptors reach
+994.4 to 1,000 and their four frames of 30,000 reach 996.2 to 996.9, since the block's buffers
+carry the start of a frame above the bound. The testbench's ``test=full`` reaches 994.7 to 1,000
+over seeds 1 to 32 (Tile binner specification, Sizes and margins, Block storage).
 
 Scan
 ----

@@ -541,13 +541,14 @@ Sizes and margins
        never made up, and the intake loses about one cycle for each stall cycle of its worst bank.
        With six spill entries, six drain slots and a completing append that waited until its bin's
        spilled entries were written, ``test=full`` gave 983.0 to 998.2 over seeds 1 to 32, and 11 of
-       52 frames of 3,000 descriptors (``tests/rate``) fell below 990. Most refusals came from such
-       completing appends, the rest from a completing append that found no free drain slot and from
-       a full store. Giving a completing block's spilled entries to its drain (Append and drain),
-       with eight spill entries and eight drain slots a bank, lifts the worst seed to 994.7 and the
-       worst frame to 994.4. With that rule, six drain slots give 986.0 and 989.4, six spill entries
-       989.4 and 986.8, and seven of each 993.8 and 992.1 (run records, Rate over many draws).
-       Eight of each is taken for the margin over 990 on the worst frame, 4.4 against 2.1 with
+       the rate checks' 52 frames (48 of 3,000 descriptors and four of 30,000, ``tests/rate``)
+       fell below 990. Most refusals came from such completing appends, the rest from a completing
+       append that found no free drain slot and from a full store. Giving a completing block's
+       spilled entries to its drain (Append and drain), with eight spill entries and eight drain
+       slots a bank, lifts the worst of those seeds to 994.7 and the worst of those frames to
+       994.4. With that rule, six drain slots give 986.0 and 989.4, six spill entries 989.4 and
+       986.8, and seven of each 993.8 and 992.1 (run records, Rate over many draws). Eight of each
+       is taken for the margin over 990 on the worst of those frames, 4.4 against 2.1 with
        seven. With the drain path's selection of marked entries, the change takes a list bank from
        about 4,900 to 6,600 cells (Cell budget).
        Blocks that wait in the macro behind the drain slots do not make the third buffer
@@ -829,7 +830,7 @@ spill store's review that the testbench does not reach are stages of an own dire
      - Lists against the model, rate of 990 primitives per 1,000 cycles, activity for power
    * - Eight entries a primitive at random positions, and grid sweeps in row and column order
      - Rate of 990 each
-   * - Eight entries a primitive at random positions, ``test=full`` at seeds 1 to 32, and 52
+   * - Eight entries a primitive at random positions, ``test=full`` at seeds 1 to 32, and 48
        frames of 3,000 and four of 30,000 descriptors with L2 responses 1 to 48 cycles after the
        data (``tests/rate``, ``make rate``)
      - Rate of 990 in every run and frame, lists against the model
