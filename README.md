@@ -7,42 +7,37 @@ through an AXI4 write master with 256-bit data. Software controls it through an 
 at half the core clock. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz,
 with ten `fakeregfile_128x64` macros.
 
-<img src="runs/routed.png" alt="routed tile_binner, release 1.3, run P27" width="560">
+<img src="runs/routed.png" alt="routed tile_binner, release 1.4, run P29" width="560">
 
-**The block is signed off at release 1.3.** Release 1.3 is run P27 (runs/README.rst): one `make
-signoff` from a clean clone beside the locked files, on an empty build folder, which rebuilt
-release 1.2's layout, made the change order that adds the STALL_CYCLES register on its final
-database, and signed off both. The clone was started at commit fd0fc51 and moved on to 0b91ec0
-during release 1.2's global route, before any stage that reads the files those commits change, so
-the run is that of commit 0b91ec0. Its verdicts are
+**Release 1.4 is signed off.** Release 1.4 is run P29 (runs/README.rst): one `make signoff` from a
+clean clone of commit 22a68a6 with an empty build folder, which built the block to GDS in 2 h 41 min
+and signed it off. The clone was moved on to later commits before its sign-off; they change no
+file that a flow stage reads, only tests, docs and two own scripts, which are those of the run.
+The first sign-off gave
 
-    SIGNOFF PASS tile_binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS tile_binner_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF FAIL tile_binner (not signed off): 27 passed; failed: faults; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-with all eight own checks passing on release 1.2's layout and all eleven on the change order's.
-`record` is not applicable because the run wrote the renewed runs/signoff.csv
-(`SIGNOFF_RECORD=1`). `signoff run --release` on the change order's configuration then gives
+because the rate checks' fault patch did not call itself a deliberate test bug, and the own check
+of the crossing paths failed because it counted the pin skew twice. Both were mended (commits
+627bc5c and 7064783). On the same build, with the lock beside the clone, the second `make signoff`
+gave
 
-    SIGNOFF PASS tile_binner_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS tile_binner: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-with all nine faults planted and caught, and the record check passing 27 of 27 figures against
-the renewed file (runs/P27/release.txt).
+with all twelve own checks passing, and `signoff run signoff/tile_binner.toml --release` gave the
+same verdict with 11 of 11 faults caught and the record check passing 27 of 27 figures against the
+renewed runs/signoff.csv (runs/P29/signoff.txt and release.txt).
 
-Release 1.3 keeps every port behaviour, rate and latency of release 1.2 except the read data of
-0x028, and changes no pin, strap or cell of release 1.2's layout besides the 265 gates that the
-change leaves without a load: 369 cells were added, none resized or moved, and 1,328 nets rerouted
-(`frozen`). Its worst setup slack at SS is +0.4 ps, on the new read data path between the two
-clocks, which carries the 20 ps of pin skew that the chip is now given each way (Integration notes,
-Clocks). Two targets stay missed, as in release 1.2: release 1.0's routed size of 82,299 cells
-and release 1.0's power of 106.2 mW (Open items).
+Every flow stage, and therefore the layout, is that of commit 22a68a6. Release 1.4 has release
+1.3's ports, registers and list format, and differs in rate: at eight entries a primitive the
+worst of the rate checks' 52 frames rises from 984.2 to 994.4 primitives per 1,000 cycles, and
+the worst of `test=full` at seeds 1 to 32 from 983.0 to 994.7. The list banks grow by 13,568
+cells, so release 1.0's routed size and power stay missed by more than before (Open items). The
+figures in the table below are run P29's unless a row names another run or commit.
 
-Release 1.2 (run P24, commit 2163d8e) stays signed off. Run P27 rebuilt it with the same final
-database, netlist and DEF, byte for byte, as run P28 from a clean clone of 2163d8e beside it. The files that build release 1.2's layout are those of commit
-2163d8e: `git diff 2163d8e` is empty on rtl/, constraints/, flow/, design.json and
-signoff/tile_binner.toml, and on the Makefile it adds only the change order's includes, its CI
-branch and its sign-off. Releases 1.0 and 1.1 are rebuilt from commits 3f7cac2 and 47cec23 (see
-Release 1.0 and Release 1.1). The figures in the table below are those of run P27's release 1.3
-(commit 0b91ec0) unless a row names another run or commit.
+Release 1.3 (run P27, commit 0b91ec0) and release 1.2 (run P24, commit 2163d8e) stay signed off.
+Release 1.3 is rebuildable from commit 9550196 and release 1.2 from commit 2163d8e (see Release
+1.3 and Release 1.2).
 
 ## Changes in release 1.4 against release 1.3
 
@@ -55,7 +50,7 @@ Release 1.0 and Release 1.1). The figures in the table below are those of run P2
   some seeds of `test=full` and to 984.2 on some frames of its own kind (runs/README.rst, Rate over
   many draws).
 - `make signoff` holds the rate at eight entries a primitive to 990 on every one of `test=full`
-  at seeds 1 to 32 (`tests/rate/seeds.sh`) and on 52 frames of 3,000 and 30,000 descriptors with
+  at seeds 1 to 32 (`tests/rate/seeds.sh`) and on 48 frames of 3,000 descriptors and four of 30,000 with
   L2 responses 1 to 48 cycles after the data, each checked against the model
   (`tests/rate/run.sh`). The sign-off goal still reads `test=full` at seed 1.
 - Shift mode leaves `scan_en` free, so that its input delays apply and the tree from `scan_en` to
@@ -68,6 +63,24 @@ Release 1.0 and Release 1.1). The figures in the table below are those of run P2
 - The change order's scripts, patches and configuration (eco/, eco/tile_binner_eco.toml) are kept
   as release 1.3's record, outside the build and CI, and run at commit 9550196. Its STALL_CYCLES
   stages and faults are now tests/stall_counter.
+
+| Figure | Release 1.3 (run P27) | Release 1.4 (run P29) |
+|---|---|---|
+| Rate at eight entries a primitive, worst of 52 frames, of 32 seeds | 984.2, 983.0 (commit 7c34201 on release 1.3's RTL) | 994.4, 994.7 |
+| Synthesized cells, flip-flops | 84,161, 18,034 | 96,462, 19,746 |
+| Routed cells (taps, fill and decap left out), utilization | 85,484, 63.3% | 96,978, 69.6% |
+| Cell area, wire | 14,185.4 um2, 654,280 um | 15,917.7 um2, 709,485 um |
+| Setup at SS, hold at FF | +0.4 ps, +1.6 ps | +24.5 ps, +5.5 ps |
+| Hold of the scan enable tree in shift mode, SS and FF | not timed | +27 ps, +18 ps |
+| Skew tolerance between the clock pins, late / early | 21.6 ps (FF) / 20.4 ps (SS) | 27.5 ps (FF) / 50.3 ps (FF) |
+| Core skew at SS, `clk` port skew at SS | 73.5 ps, 21.0 ps | 66.4 ps, 20.2 ps |
+| Power at TT in the workload, of it clock network | 107.1 mW, not measured | 110.7 mW, 20.8 mW |
+| Idle standard-cell power | 2.04 mW, 3.87% | 2.08 mW, 3.64% |
+
+Cells, area, wire, slack, skew between ports and power come from `signoff run`, the routed cells
+from `make cell-report`, core skew from `make clock-skew`, the tolerance from
+scripts/crossing_paths.sh, the scan enable tree from report_checks on the sign-off's own shift-mode
+timing session (runs/P29/scan_enable.txt) and idle power from `make idle-power`.
 
 ## Changes in release 1.3 against release 1.2
 
@@ -169,117 +182,94 @@ tree cells from `make budget`, and power from `signoff run` (power) and `make id
 
 ## Targets and results
 
-| Target | Requirement | Measured (run P27, release 1.3) | Source |
+| Target | Requirement | Measured (run P29, release 1.4) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS +0.4 ps; TT +152.5 ps, FF +187.7 ps (release 1.2: +21.8, +151.1, +187.9) | `signoff run`, slack |
-| Hold, every corner | not negative | +8.7 ps at SS, +10.8 at TT, +1.6 at FF, both modes (release 1.2: +9.5, +9.6, +5.5) | `signoff run`, slack |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS +24.5 ps; TT +129.6 ps, FF +184.4 ps (release 1.3: +0.4, +152.5, +187.7) | `signoff run`, slack |
+| Hold, every corner | not negative | +6.2 ps at SS, +12.9 at TT, +5.5 at FF, both modes (release 1.3: +8.7, +10.8, +1.6) | `signoff run`, slack |
 | Control clock | 500 MHz | met, within the figures above | `signoff run`, slack |
-| Scan shift | 100 MHz | setup +6,426.7 ps at SS; hold as in functional mode | `signoff run`, slack |
-| Skew between the `clk` and `ctl_clk` pins | 20 ps each way, carried as uncertainty | `ctl_clk` may arrive 21.6 ps late (FF) or 20.4 ps early (SS) | scripts/crossing_paths.sh in `make signoff` |
-| Frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.2 | unchanged except the 265 swept gates and the 33 new clock sinks; 369 cells added, 265 removed, 0 resized, 0 moved, 1,328 nets rerouted | `signoff run`, frozen |
-| Cells of the change order | within twice the patch's synthesized difference | 369 added and 265 removed against a bound of 564 (282 logic cells and flip-flops) | eco/flow/eco_cells.py in `make signoff` |
-| Slew and load | within Liberty's limits | 0 pins over; worst slew 310.8 ps SS (`eco_stall_16/A`), 280.1 TT, 292.6 FF (limit 320) | `signoff run`, electrical |
-| Core skew | within 80 ps | 73.5 ps at SS, 71.0 at TT, 69.3 at FF, both modes, with no ECO leaf swap | `make clock-skew` |
-| Port skew | within 50 ps | `clk` 21.0 ps at SS | `signoff run`, clocks |
-| SLVT share | at most 35% of cells | 11.9% of 85,484 placed cells | `make cell-report` |
-| Idle standard-cell power | at most 15% of full load | 2.04 mW against 52.60 mW, 3.87% at TT, no clock gate toggling while idle | `make idle-power` |
-| Power at TT, workload | reported | 107.1 mW over the 5,025 ns workload (estimate: the macro's only view is typical) | `signoff run`, power |
-| Power at TT against release 1.0 | release 1.0's 106.2 mW | 107.1 mW, missed by 0.9 mW (release 1.2: 107.0) | `signoff run`, power |
-| Static IR drop | within 3% | VDD 1.37%, VSS 1.78% | `signoff run`, ir |
-| Shapes above M7 | none | none among 1,091,785 shapes | `make gds-layers` |
+| Scan shift | 100 MHz | setup +6,338.6 ps at SS; hold as in functional mode; `scan_en` timed, its tree to the scan enable pins +27 ps of hold at SS and +18 ps at FF | `signoff run`, slack; runs/P29/scan_enable.txt |
+| Skew between the `clk` and `ctl_clk` pins | 20 ps each way, carried as uncertainty | `ctl_clk` may arrive 27.5 ps late (FF) or 50.3 ps early (FF) | scripts/crossing_paths.sh in `make signoff` |
+| Slew and load | within Liberty's limits | 0 pins over; worst slew 298.7 ps SS (`u_csr.csr_rdata[25]/SI`), 282.6 TT, 295.8 FF (limit 320) | `signoff run`, electrical |
+| Core skew | within 80 ps | 66.4 ps at SS, 66.4 at TT, 66.9 at FF, both modes, with no ECO leaf swap | `make clock-skew` |
+| Port skew | within 50 ps | `clk` 20.2 ps at SS | `signoff run`, clocks |
+| SLVT share | at most 35% of cells | 11.4% of 96,978 placed cells | `make cell-report` |
+| Idle standard-cell power | at most 15% of full load | 2.08 mW against 57.08 mW, 3.64% at TT, no clock gate toggling while idle | `make idle-power` |
+| Power at TT, workload | reported | 110.7 mW over the 5,025 ns workload, 20.8 mW of it in the clock network (estimate: the macro's only view is typical) | `signoff run`, power |
+| Power at TT against release 1.0 | release 1.0's 106.2 mW | 110.7 mW, missed by 4.5 mW (release 1.3: 107.1) | `signoff run`, power |
+| Static IR drop | within 3% | VDD 1.38%, VSS 1.53% | `signoff run`, ir |
+| Shapes above M7 | none | none among 1,239,235 shapes | `make gds-layers` |
 | Grid share of M6 and M7 tracks | at most 20% | M6 7.7%, M7 12.5% | `make grid-share` |
-| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 55.1% at the floorplan, 60.0% placed, 63.3% routed | `signoff run`, placement and goals; `make place-check` |
-| Placed cells | about 100,000 planned | 85,484 routed (taps, fill and decap left out), 84,161 synthesized | `signoff run`, placement and size; `make cell-report` |
-| Routed cells against release 1.0 | release 1.0's 82,299 | 85,484, missed by 3,185 (3.9%) (release 1.2: 85,380) | `make cell-report` |
-| DRC, LVS, routing | clean | 0 DRC violations (27,402 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
-| RTL against the final netlist | proved | 342 of 342 outputs and 18,100 of 18,101 registers proved against the patched RTL, the other one (`u_walker.stream_q[43]`) in 64 random runs of 20,000 cycles with no difference | `signoff run`, rtl |
-| Scan | 16 chains, flushed | 15 chains on `clk`, of 1,188 or 1,189 flops and chain 5 of 1,222 with the new flops, one of 170 on `ctl_clk`, all pass | `make scan` |
+| Outline | fixed at RTL freeze | die 213.354 x 133.920 um (28,572.4 um2), core 209.034 x 129.600 um (27,090.8 um2, 1.61); 61.0% at the floorplan, 69.6% routed | `signoff run`, placement and goals; `make place-check` |
+| Placed cells | about 100,000 planned | 96,978 routed (taps, fill and decap left out), 96,462 synthesized | `signoff run`, placement and size; `make cell-report` |
+| Routed cells against release 1.0 | release 1.0's 82,299 | 96,978, missed by 14,679 (17.8%) (release 1.3: 85,484) | `make cell-report` |
+| DRC, LVS, routing | clean | 0 DRC violations (29,147 markers of rules that stock blocks break too, not judged), LVS clean, 0 router violations, no antenna rule in the kit | `signoff run` |
+| RTL against the final netlist | proved | 342 of 342 outputs and 19,812 of 19,813 registers proved, the other one (`u_walker.stream_q[43]`) in 64 random runs of 20,000 cycles with no difference | `signoff run`, rtl |
+| Scan | 16 chains, flushed | 15 chains on `clk` of 1,305 or 1,306 flops, one of 170 on `ctl_clk`, all pass | `make scan` |
 | Four-state reset | no control output unknown | none in 280 and 279 cycles (on a run-time copy of the RTL, see Open items) | `make fourstate` |
 | Sustained rate, workload | 990 primitives per 1,000 cycles | 1,000 | `signoff run`, bench |
-| Rate at eight entries a primitive at random positions | 990 | 993.4; 993.4 and 992.1 at seeds 2 and 3 (patched bench, commit 17efd7d) | `signoff run`, goals; `tests/stall/run.sh` for the seeds |
-| Rate with all banks completing pairs, aligned pairs | 990 | 1,000 and 997.3 | `signoff run`, goals |
+| Rate at eight entries a primitive at random positions | 990 on every frame | `test=full` 999.1 at seed 1, worst 994.7 (seed 26) over seeds 1 to 32, mean 999.4, spread 5.3; own frames worst 994.4 over 52, mean 998.8, spread 5.6 | `signoff run`, goals; `tests/rate/seeds.sh` and `tests/rate/run.sh` in `make signoff` |
+| Rate with all banks completing pairs, aligned pairs | 990 | 1,000 and 1,000 | `signoff run`, goals |
 | Rate in grid sweeps, row and column order | 990 | 1,000 and 1,000 | `signoff run`, bench |
 | Entry latency without contention | at most 9 cycles | at most 9 cycles over 15,736 entries | `make latency` |
 | Coverage | 90% of lines and branches | 99.8% and 99.5% | `signoff run`, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the directed benches as extra benches; 86.7% over all and 85.0% in control by the locked bench alone, which binds at a release | `signoff run`, mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% with the directed benches as extra benches; 90.0% over all and 85.0% in control by the locked bench alone, which binds at a release | `signoff run`, mutants |
 
 ## Open items
 
-- Routed size against release 1.0's 82,299 cells: release 1.3 routes 85,484 cells besides taps, fill
-  and decap (63.3% of the core), 3,185 or 3.9% above the target, and release 1.2 routes 85,380,
-  against 101,935 in release 1.1. The largest item left is the third assembly buffer of each bank,
-  which the bank-pair rates need (runs/README.rst, Two buffers a bank). Of three attempts at the
-  cell target, the lanes in bank order with the smaller list bank and the hold cells is the one that
-  passes the bench; two buffers a bank with an early claim, and with eight drain slots and eight
-  spill entries, miss the bank-pair rates.
-- Power at TT in the workload against release 1.0's 106.2 mW: release 1.3 takes 107.1 mW and release
-  1.2 107.0 mW, with 19.1 mW in the clock network in release 1.2 (release 1.1: 112.8 and 22.0);
-  release 1.3's split by class was not measured. A clock gate for each assembly buffer, which would
-  stop 7,056 flip-flops while their blocks wait, was built and taken out again because the tree
-  stage's hold repair stopped converging with it (runs P20, P21); its cause was not found.
-- Release 1.3 meets setup at SS with +0.4 ps, on the read data path from the core reset's
-  synchronizer to `u_csr.csr_rdata[7]`, which crosses from `clk` to `ctl_clk` and carries the 20 ps
-  of pin skew. The change order's repair stops at the first threshold swap pass that meets timing
-  (two cells in run P27), so it leaves no margin, and the skew that the chip may take early at SS
-  is 20.4 ps. Its worst hold is +1.6 ps at FF, from `scan_in[15]` into the control chain, which also
-  carries the 20 ps. Inside `clk` alone, the worst hold at FF is release 1.2's +5.5 ps in a list
-  bank (`g_bank[4].u_bank.fetch_bin[3]` to `drain_bin[3]`); detailed route took hold from +15.0 ps
-  at global route (estimate, worst corner) to that figure.
-- The ECO stage's window-edge step misses one scan-enable pin of this layout
-  (`g_bank[6].u_bank.spill_entry[89]`), so the first attempt of its route stops with DRT-1231 after
-  about 33 minutes (12 minutes on run P27's machine) and the second routes clean (runs P24, P27
-  and P28).
+- Routed size against release 1.0's 82,299 cells: release 1.4 routes 96,978 cells besides taps,
+  fill and decap (69.6% of the core), 14,679 or 17.8% above the target, against 85,484 in release
+  1.3. The list banks take 13,568 more cells than in release 1.3 for the eighth drain slot and
+  spill entry and the drain path's selection of marked entries, which the rate at eight entries a
+  primitive needs (Tile binner specification, Block storage). Seven of each would meet 990 with 2.1
+  to spare on the worst of the rate checks' 52 frames, against 4.4 with eight. The third assembly buffer of each bank stays
+  for the bank-pair rates (runs/README.rst, Two buffers a bank).
+- Power at TT in the workload against release 1.0's 106.2 mW: release 1.4 takes 110.7 mW, 20.8 mW
+  of it in the clock network, against 107.1 mW in release 1.3. A clock gate for each assembly
+  buffer, which would stop 7,056 flip-flops while their blocks wait, was built and taken out again
+  because the tree stage's hold repair stopped converging with it (runs P20, P21); its cause was
+  not found.
+- The worst hold at FF is +5.5 ps, inside `clk` in list bank 1 (`fetch_spill_entry[62]` to
+  `drain_data[62]`), and at SS +6.2 ps from `scan_in[14]`. The skew that the chip may take late is
+  27.5 ps at FF, on the event pulses into IRQ_STATUS, against the 20 ps given.
 - Detailed route lost hold on scan-enable pins in release 1.1 (-11.5 ps at SS against +15.0 ps at
-  global route). The cause is known: the input delay of `scan_en` is taken from the mean `clk`
-  arrival, which the extraction put 37.7 ps earlier than the global route's estimate, while
-  `ctl_clk`'s balance chain of ten buffers at its pin hardly moved (runs/README.rst, Budget of
-  release 1.1). Laying that chain along its wire left `ctl_clk` 43.0 ps behind the `clk` mean at
-  placement instead of 29.5 ps and was taken out again. No fix before routing is in the head. In
-  run P24 detailed route took hold from +15.0 ps (global route's estimate, worst corner) to +5.5
-  ps at FF and +11.3 ps at SS, with no endpoint missing, and setup at SS from +30.2 to +22.5 ps.
+  global route), because the input delay of `scan_en` is taken from the mean `clk` arrival, which
+  the extraction moved (runs/README.rst, Budget of release 1.1). The flow times `scan_en` free at
+  1 GHz and repairs it, and sign-off now times its tree in shift mode, where release 1.4 keeps 27
+  ps of hold at SS and 18 ps at FF. Functional mode still holds `scan_en` at 0 by case analysis, as
+  the mode defines it.
+- The sign-off goal for the rate at eight entries a primitive reads `test=full` at seed 1 alone,
+  since the locked bench has twelve runs, the most that `signoff run` allows. The worst over seeds
+  1 to 32 is held by `tests/rate/seeds.sh` in `make signoff` and in CI.
 - The counts that the flow's repair logs give for hold buffers are those of the repair's last
   pass. Run P12 logged 2,168 and inserted 4,499, run P17's ECO logged 58 and inserted 425. The
-  run records now count them in the databases.
-- Mutants by the locked bench alone are 86.7% over all, as in release 1.1, and 85.0% in control
-  (90.0% in release 1.1): the control draw now takes a list bank's flush start with its spill term
-  stuck at 1, which only the directed bench's stage `flush_spill` catches. The earlier survivors
-  stand: the pointer-window select inverted in its hold path and the pointer data reloaded every
-  cycle, which change no port in a cycle that reads them, and two clock-gate enable terms, the
-  front gate held open and the head-table wait in the writer's busy term, which change only power.
-  Over all, two list-bank mutants of the draw are caught only by the directed bench (run P24's
-  release check): `is_end` inverted in the spill take and one bit of `select_bin` stuck in the
-  spill match.
+  run records count them in the databases.
+- Mutants by the locked bench alone are 90.0% over all and 85.0% in control. The survivors are the
+  pointer-window select inverted in its hold path and the pointer data reloaded every cycle, which
+  change no port in a cycle that reads them, and two clock-gate enable terms, the front gate held
+  open and the head-table wait in the writer's busy term, which change only power.
 - A spilled entry whose word has been read waits for a free write cycle while its bank appends
-  into other bins, up to 295 cycles in `test=full` (design review finding U1). The wait ends at its
-  bin's next completion or the END flush. Giving the store the write port first costs rate
-  (971.9 to 983.0 in `test=full`), so it is not done. This is contention, outside the 9-cycle
-  latency bound.
+  into other bins (design review finding U1), or until its block completes and the drain takes it
+  from the store. Giving the store the write port first would cost rate, so it is not done. This
+  is contention, outside the 9-cycle latency bound.
 - The bank model's run with three buffers covers one spill entry only, and the run with the
   partner bin one model bin only, to stay within five minutes (Tile binner protocol models, Left
-  out).
+  out). The Murphi models do not include the marks of release 1.4's completion rule, which the
+  directed bench's probe checks at the bank memory (design review finding X1).
+- The directed bench's probe matches store and macro entries to list positions by value, which
+  holds because every directed entry is unique, and a missing mark is caught at the ports only
+  while the drain reads before a free write cycle would have written the entry.
 - The four-state check simulates a run-time copy of the RTL with the two age matrices of the list
   bank declared unpacked, because Icarus 13 cannot index the outer dimension of a packed
   two-dimensional array with a loop variable.
-- CI took 689 s for commit c62dec1 (`.ci/run` from a clean clone with an empty HOME and the
-  environment cleared, exit 0) on run P27's otherwise idle machine, against an aim of about 20
-  minutes. By branch: the function checks 228 s followed by the change order's bench and nine
-  directed stages 82 s, the directed bench 253 s, and the flow 689 s, which sets the time. For
-  commit fd0fc51, beside run P27's synthesis and placement, it took 528 s (180 s and 56 s, 187 s,
-  528 s). On the earlier machine CI took 1,274 s for commit 82a93b2 (function 293 s,
-  directed 336 s, flow 1,273 s) and 1,556 s for commit ef938b0 with four branches.
-
-- The change order's directed stage for saturation loads the counter through a bound module, so
-  it runs in `make eco-directed`, in CI and in the own check of `make signoff`, but not in the
-  sign-off's mutant builds, whose extra bench runs the other eight stages.
-- The change order's route reroutes every net that gains or loses a pin (956 changed, 585 of them
-  unwired, in run P27), and the window-edge step unwires 83 scan enable nets; it took 22 minutes
-  at eight threads in run P27 and ran clean without a DRT-1231 stop in runs E1, E2, P26 and P27.
-- Idle standard-cell power is 3.87% in release 1.3 against 3.76% in release 1.2, because the stall
-  counter's 33 flip-flops sit on the core control's ungated clock leaves.
+- The STALL_CYCLES stage for saturation loads the counter through a bound module, so it runs in
+  `make stall-counter`, in CI and in the own check of `make signoff`, but not in the sign-off's
+  mutant builds, whose extra bench runs the other eight stages.
+- The change order's constraints in eco/constraints still hold `scan_en` at 1 in shift mode; they
+  are release 1.3's record and are not used by release 1.4.
 
 ## Closed
 
-The specification, interface document and review tables (findings R, S, T and U); both Murphi
+The specification, interface document and review tables (findings R to X); both Murphi
 models and the bank model with the spill store; the RTL at full size with all twelve bench runs,
 coverage and mutants in CI; every rate goal, the one at eight entries a primitive included; the
 own directed bench of the spill store; the check rtl against the final netlist; scan in 16 chains
@@ -291,8 +281,10 @@ the hand-off views with early and late arcs and their read-back. For release 1.3
 counter's specification, review findings W1 to W10 and their tests, the patched model and bench,
 the change order on release 1.2's routed database with `frozen` passing, the pin skew of 20 ps
 each way with the crossing paths measured, and the change order's views with the LEF equal to
-release 1.2's. All of it was last shown together by run P27 (release 1.3, with release 1.2 rebuilt
-and signed off in the same run).
+release 1.2's. For release 1.4: the rate at eight entries a primitive at 990 on every one of 32
+seeds and 52 frames, the completion rule's review findings X1 to X7 and the directed bench's
+probe of it, the `scan_en` tree timed in shift mode, and the layout rebuilt with the stall counter
+in its RTL. All of it was last shown together by run P29 (release 1.4).
 
 ## Size
 
@@ -306,14 +298,20 @@ from 2,068 to 4,165 cells and the block to 97,893 synthesized cells, so the plan
 release 1.1 is about 100,000 placed cells. Run P17 routes 101,935. In release 1.2 the crossbar's
 lanes in bank order and the smaller list bank take the flat synthesis to 84,176 cells and
 utilization at the floorplan to 55.1%, with the third assembly buffer of each bank kept, and run
-P24 routes 85,380 cells at 63.2%. The outline still holds more than the 46% it was sized for. The outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
+P24 routes 85,380 cells at 63.2%. In release 1.4 the eighth drain slot and spill entry of each
+bank and the drain path's selection of marked entries take the list banks from 39,468 to 53,036
+cells in a synthesis with the hierarchy kept (`make unit-cells`), the flat synthesis to 96,462
+cells and utilization at the floorplan to 61.0%, and run P29 routes 96,978 cells at 69.65%. The
+outline was fixed at RTL freeze (die 213.354 x 133.920 um, core 209.034 x
 129.600 um, given to the flow as `CORE_AREA` and `DIE_AREA`), so utilization follows the cells.
 
 The RTL was frozen at commit 5004731. Commit 25379f4 changed it for review findings S8 and S10
 and for the rtl check of run P7, and commit ea339d5 for the rtl check of run P8, with no change
 of function. Commit 9e290a2 adds the spill store and two drain slots to each list bank for the
 rate at eight entries a primitive. Commits 0844d2b and f1a5f06 change the walker, crossbar and list bank
-with the same behaviour at every port in every cycle.
+with the same behaviour at every port in every cycle. Commit d2d9f0a brings release 1.3's
+STALL_CYCLES into rtl/, and commit 74b4f77 the completion rule of release 1.4 with eight drain
+slots and eight spill entries a bank.
 
 ## Tools
 
@@ -349,12 +347,14 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
 | `python3 scripts/integration_tables.py RUN RECORD` | Prints the integration notes' tables of pins, model against netlist and port timing from the output of `make views` kept in runs/RUN |
 
-`build/` is scratch and is not committed. A full `make signoff` took 3 h 17 min at eight threads
-in run P27: release 1.2 to GDS in 1 h 59 min (39 min in detailed route, 40 in the ECO stage), then
-release 1.2's sign-off beside the change order's stages (40 min to its GDS), then the change
-order's sign-off and own checks in 38 min. The same stages took 4 h 24 min to release 1.2's GDS
-alone on the machine of run P24. `signoff run --release` on the change order's configuration
-took 51 minutes more, and `make eco-views` 22 minutes beside the change order's sign-off.
+`build/` is scratch and is not committed. A full `make signoff` took 3 h 43 min at eight threads
+in run P29: GDS in 2 h 41 min (68 min in detailed route, 13 in the ECO stage), then the sign-off
+beside the own checks in about an hour. A second `make signoff` on the built layout took 54
+minutes, and `signoff run --release` 84 minutes beside it. CI passed in 610 s on the landing of
+commit 7064783, against an aim of about 20 minutes. A local `.ci/run` of commit 644e41d from a
+clean clone with an empty HOME, at the lowest priority beside run P29, took 965 s: the function
+checks 258 s followed by the STALL_CYCLES stages 100 s, the directed bench and both rate checks
+344 s, and the flow 965 s, which sets the time.
 
 ## Release 1.0
 
@@ -445,8 +445,18 @@ database, as a late change is made to a block after hand-off (Tile binner specif
   within 0.05 ps in all 16 port groups at SS and FF, and the LEF is byte for byte release 1.2's
   (runs/P27/views_read.txt).
 
-Release 1.3 is rebuilt from a clean clone of commit 9550196 with an empty build folder: `make
-signoff` rebuilds release 1.2's layout, the change order and both sign-off runs (run P27), `make
+The paths above are those of commit 9550196. Release 1.3 is rebuilt from a clean clone of that
+commit with an empty build folder: `make signoff` rebuilds release 1.2's layout, the change order and both sign-off runs (run P27), `make
 eco-views` writes release 1.3's views, and `signoff run signoff/tile_binner_eco.toml --release`
 repeats the release check. Release 1.2's layout alone is built by `make layout` at that commit, as
 from 2163d8e (runs P25 and P27).
+
+## Release 1.4
+
+Release 1.4 is the layout of run P29 (runs/README.rst, P29), described at the top of this file.
+Its views were written by `make views` on P29's final database and read back with no unmatched
+object and no error, and the models agree with the netlist and SPEF within 0.05 ps in all 16
+port groups at SS and FF (runs/P29/views_read.txt). It is rebuilt from a clean clone of this commit, beside the locked
+files, with an empty build folder: `make signoff` builds the layout of commit 22a68a6 and signs it
+off (about 3 h 45 min at eight threads), `make views` writes its views, and `signoff run
+signoff/tile_binner.toml --release` repeats the release check.
