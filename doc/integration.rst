@@ -5,17 +5,17 @@ Integration notes
 primitive descriptors from the geometry engine on ``clk``, writes per-bin lists to L2 through an
 AXI4 write master on ``clk``, and is controlled through an AXI4-Lite slave on ``ctl_clk``. The ports
 and registers are specified in the interface document (Tile binner interface). Every figure below
-names the run that gave it. Run P27 is the run of release 1.3, which also rebuilt release 1.2,
-run P24 that of release 1.2, run P17 that of release 1.1, and run P11 that of release 1.0.
+names the run that gave it. Run P29 is the run of release 1.4, run P27 that of release 1.3, run
+P24 that of release 1.2, run P17 that of release 1.1, and run P11 that of release 1.0.
 
 Hand-off views
 --------------
 
-``make eco-views`` writes release 1.3's views from the change order's final database, and ``make
-views`` release 1.2's from its own. ``flow/views_read.sh`` reads them back as the integrating
-level does and fails on any problem. The tables of pins, of the model against the netlist and of
-port timing below are printed by ``scripts/integration_tables.py`` from that output as kept in the
-run record (runs/P27/views_read.txt).
+``make views`` writes the views from the final database of the layout, which for release 1.4 is
+that of run P29 (commit 22a68a6). ``flow/views_read.sh`` reads them back as the integrating level
+does and fails on any problem. The tables of pins, of the model against the netlist and of port
+timing below are printed by ``scripts/integration_tables.py`` from that output as kept in the run
+record (runs/P29/views_read.txt).
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Outline and pins
 The die is 213.354 um x 133.920 um, and the LEF macro has exactly this size. Data flows from west
 to east. The signal pins sit on three edges, and the north edge has none.
 
-.. list-table:: Signal pins (run P27, LEF)
+.. list-table:: Signal pins (run P29, LEF)
    :header-rows: 1
    :widths: 14 12 10 24 40
 
@@ -67,9 +67,11 @@ to east. The signal pins sit on three edges, and the north edge has none.
      - x = 3.180 to 107.628 um
      - ``csr_*``, ``scan_*``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
 
-The pin placer may use M4 and M6 on the west and east edges, and run P27 has every one of those
-pins on M4. The pins and the supply straps are those of releases 1.0 to 1.2, and release 1.3's
-LEF is release 1.2's byte for byte.
+The pin placer may use M4 and M6 on the west and east edges, and run P29 has every one of those
+pins on M4. The number of pins on each edge, their layer and their range along the edge, and the
+supply straps below are the same as in releases 1.0 to 1.3 (run records of P11, P17, P24 and P27).
+Release 1.4's LEF differs from release 1.3's, and the two were not compared pin by pin, so the
+chip must take every pin position from release 1.4's LEF.
 
 Power
 -----
@@ -77,7 +79,7 @@ Power
 The supply pins are the M7 straps of the block's grid. They are vertical, 0.544 um wide, and run
 from y = 2.151 um to 131.769 um. The grid below them uses M1 and M2 rails and M5 and M6 straps.
 
-.. list-table:: Supply pins (run P27, LEF)
+.. list-table:: Supply pins (run P29, LEF)
    :header-rows: 1
    :widths: 14 12 14 20 40
 
@@ -100,10 +102,11 @@ from y = 2.151 um to 131.769 um. The grid below them uses M1 and M2 rails and M5
 The chip's grid must contact every VDD and VSS strap from above, along its whole length, because
 the block has no other supply connection. The stack ends at M7, so the chip's grid reaches the
 block through the cut above M7 at the chip level, and no chip wiring can pass over the block. The
-LEF obstructs M1 to M7 over the whole outline.
+LEF obstructs M1 to M7 from the south edge to y = 132.431 um. The 1.489 um strip along the north
+edge holds no shape of the block besides its boundary (run P29, GDS).
 
 The static IR drop inside the block, measured from the M7 pins with 1.5 mW for each list-bank
-macro and 1.0 mW for each pointer macro, is 1.37% on VDD and 1.78% on VSS (run P27) against a
+macro and 1.0 mW for each pointer macro, is 1.38% on VDD and 1.53% on VSS (run P29) against a
 limit of 3% per rail. The chip's own drop down to the M7 pins adds to these figures, so the chip
 must keep its share within the rest of its budget.
 
@@ -121,7 +124,7 @@ must therefore deliver both clocks to the block's pins with their edges aligned.
 delay is the mean clock arrival at the block's registers, measured on the final layout with the
 extracted parasitics of each corner.
 
-.. list-table:: Insertion delay (run P27, sign-off report)
+.. list-table:: Insertion delay (run P29, sign-off report)
    :header-rows: 1
    :widths: 20 20 20 20
 
@@ -130,26 +133,34 @@ extracted parasitics of each corner.
      - TT
      - FF
    * - ``clk``
-     - 330 ps
-     - 251 ps
-     - 206 ps
+     - 361 ps
+     - 273 ps
+     - 223 ps
    * - ``ctl_clk``
-     - 341 ps
-     - 254 ps
-     - 202 ps
+     - 352 ps
+     - 263 ps
+     - 211 ps
 
 The timing models carry the clock tree path of each clock, which the chip's clock tree uses to
-balance its own registers against the block's. The port registers of ``clk`` spread by 21 ps at
-SS, and the core skew is 73.5 ps at SS, 71.0 ps at TT and 69.3 ps at FF (run P27).
+balance its own registers against the block's. The port registers of ``clk`` spread by 20 ps at
+SS, and the core skew is 66.4 ps at SS, 66.4 ps at TT and 66.9 ps at FF (run P29).
 
 The chip must deliver ``ctl_clk`` within 20 ps of ``clk`` at the pins, early or late. Only the
 paths between the two clocks move with that skew. If ``ctl_clk`` arrives late, the hold slack of
 the paths from ``clk`` to ``ctl_clk`` and the setup slack of those from ``ctl_clk`` to ``clk``
-shrink by the skew, and if it arrives early, the other two. The tolerance each way is the smaller
-of the two slacks, measured with the block's own uncertainty by ``scripts/crossing_paths.sh`` one
-corner a session on the final layout, port paths included.
+shrink by the skew, and if it arrives early, the other two. The constraints of both modes add
+these 20 ps to the uncertainty of every path between the two clocks, on top of the clocks' own
+30 ps for setup and 10 ps for hold, so sign-off holds each such path to the full skew.
 
-.. list-table:: Tolerance of the crossing paths (release 1.2, run P24, sign-off parasitics)
+``scripts/crossing_paths.sh`` measures how far ``ctl_clk`` may move before one of these paths
+fails. It runs one corner and mode a session on the final layout with the extracted parasitics of
+that corner, and sets the uncertainty between the two clocks back to the clocks' own, to avoid
+counting the 20 ps twice. In each direction it takes the worst setup and the worst hold slack over
+the paths that start at the launching clock's registers, those to output ports included, and over
+the paths from input ports timed against the launching clock. The tolerance each way is the
+smaller of its two slacks, and the check fails where one is below 20 ps.
+
+.. list-table:: Tolerance of the crossing paths, ports included (run P29, sign-off parasitics)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -159,61 +170,26 @@ corner a session on the final layout, port paths included.
      - Setup, ``clk`` to ``ctl_clk``
      - Hold, ``ctl_clk`` to ``clk``
    * - SS
-     - 43.3 ps
-     - 415.1 ps
-     - 107.4 ps
-     - 80.8 ps
+     - 65.4 ps
+     - 51.4 ps
+     - 253.5 ps
+     - 133.1 ps
    * - TT
-     - 29.4 ps
-     - 586.5 ps
-     - 369.7 ps
-     - 46.7 ps
+     - 40.8 ps
+     - 335.7 ps
+     - 464.2 ps
+     - 83.9 ps
    * - FF
-     - 22.0 ps
-     - 675.4 ps
-     - 498.9 ps
-     - 22.2 ps
+     - 27.5 ps
+     - 500.1 ps
+     - 540.1 ps
+     - 50.3 ps
 
-In release 1.2 the fast corner binds both ways: ``ctl_clk`` may arrive 22.0 ps late (the
-interrupt status and the scan input of the control chain from ``clk``) or 22.2 ps early (the list
-limit copied into the core). The shift mode gives the same hold figures. The block's worst hold
-slack elsewhere (5.5 ps at FF, inside a list bank) does not move with this skew, so the 5 ps that
-release 1.2's notes asked for was tighter than the block needs.
-
-Release 1.3's constraints carry 20 ps on every path between the two clocks, on top of the
-block's own uncertainty, and sign-off holds each such path to it. The tolerance below is measured
-the same way as release 1.2's, with the block's own uncertainty alone.
-
-.. list-table:: Tolerance of the crossing paths, ports included (release 1.3, run P27, sign-off parasitics)
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - Corner
-     - Hold, ``clk`` to ``ctl_clk``
-     - Setup, ``ctl_clk`` to ``clk``
-     - Setup, ``clk`` to ``ctl_clk``
-     - Hold, ``ctl_clk`` to ``clk``
-   * - SS
-     - 43.3 ps
-     - 342.1 ps
-     - 20.4 ps
-     - 100.5 ps
-   * - TT
-     - 30.8 ps
-     - 477.6 ps
-     - 311.6 ps
-     - 57.7 ps
-   * - FF
-     - 21.6 ps
-     - 533.6 ps
-     - 461.9 ps
-     - 30.5 ps
-
-``ctl_clk`` may arrive 21.6 ps late, bound by ``scan_in[15]`` into the control chain at FF, or
-20.4 ps early, bound by the new read data path from the core reset's synchronizer to
-``u_csr.csr_rdata[7]`` at SS. The chip must therefore deliver ``ctl_clk`` within 20 ps of ``clk``
-at the pins, early or late, with the 1.6 ps at FF and 0.4 ps at SS that sign-off leaves on top
-of it as the only margin.
+The fast corner binds both ways. ``ctl_clk`` may arrive 27.5 ps late, bound by the interrupt
+status path from ``u_core.event_pulse[1]`` to ``u_csr.irq_status[1]``, or 50.3 ps early, bound by
+the list limit copied into the core (``u_csr.list_limit[17]`` to ``u_core.list_limit[17]``). This
+leaves 7.5 ps late and 30.3 ps early beyond the 20 ps that the chip may use. The shift mode has
+the same hold slacks, and its setup slacks exceed 6.3 ns.
 
 Resets
 ------
@@ -267,7 +243,7 @@ worst slack of a port group differs between the two by more than 3 ps, or when a
 path in either. The figures count from clock edges at the block's pins, without the chip's
 insertion delay, so they serve only this comparison.
 
-.. list-table:: Model against netlist with SPEF (run P27)
+.. list-table:: Model against netlist with SPEF (run P29)
    :header-rows: 1
    :widths: 12 24 16 16 16 16
 
@@ -279,106 +255,106 @@ insertion delay, so they serve only this comparison.
      - FF netlist
    * - ``desc_*``
      - Input setup slack
-     - 400.2 ps
-     - 400.2 ps
-     - 483.7 ps
-     - 483.7 ps
+     - 386.6 ps
+     - 386.6 ps
+     - 490.5 ps
+     - 490.5 ps
    * -
      - Input hold slack
-     - -244.8 ps
-     - -244.8 ps
-     - -170.7 ps
-     - -170.7 ps
+     - -220.4 ps
+     - -220.4 ps
+     - -170.9 ps
+     - -170.9 ps
    * -
      - Clock to output, max
-     - 659.0 ps
-     - 659.0 ps
-     - 379.2 ps
-     - 379.2 ps
+     - 622.8 ps
+     - 622.8 ps
+     - 372.6 ps
+     - 372.6 ps
    * -
      - Clock to output, min
-     - 443.7 ps
-     - 443.7 ps
-     - 261.6 ps
-     - 261.6 ps
+     - 486.0 ps
+     - 486.0 ps
+     - 286.8 ps
+     - 286.8 ps
    * - ``l2_*``
      - Input setup slack
-     - 378.7 ps
-     - 378.7 ps
-     - 396.1 ps
-     - 396.1 ps
+     - 379.0 ps
+     - 379.0 ps
+     - 418.1 ps
+     - 418.1 ps
    * -
      - Input hold slack
-     - -218.7 ps
-     - -218.7 ps
-     - -157.1 ps
-     - -157.1 ps
+     - -256.6 ps
+     - -256.6 ps
+     - -176.2 ps
+     - -176.2 ps
    * -
      - Clock to output, max
-     - 617.6 ps
-     - 617.6 ps
-     - 369.4 ps
-     - 369.4 ps
+     - 608.9 ps
+     - 608.9 ps
+     - 365.3 ps
+     - 365.3 ps
    * -
      - Clock to output, min
-     - 356.6 ps
-     - 356.6 ps
-     - 220.5 ps
-     - 220.5 ps
+     - 396.9 ps
+     - 396.9 ps
+     - 242.8 ps
+     - 242.8 ps
    * - ``csr_*``
      - Input setup slack
-     - 1,039.2 ps
-     - 1,039.2 ps
-     - 1,135.3 ps
-     - 1,135.3 ps
+     - 1,086.2 ps
+     - 1,086.2 ps
+     - 1,168.5 ps
+     - 1,168.5 ps
    * -
      - Input hold slack
-     - -279.7 ps
-     - -279.7 ps
-     - -180.0 ps
-     - -180.0 ps
+     - -264.3 ps
+     - -264.3 ps
+     - -176.9 ps
+     - -176.9 ps
    * -
      - Clock to output, max
-     - 599.5 ps
-     - 599.5 ps
-     - 328.9 ps
-     - 328.9 ps
+     - 637.6 ps
+     - 637.6 ps
+     - 355.7 ps
+     - 355.7 ps
    * -
      - Clock to output, min
-     - 422.1 ps
-     - 422.1 ps
-     - 243.7 ps
-     - 243.7 ps
+     - 431.3 ps
+     - 431.3 ps
+     - 250.7 ps
+     - 250.7 ps
    * - ``scan_*``
      - Input setup slack
-     - 369.9 ps
-     - 369.9 ps
-     - 420.6 ps
-     - 420.6 ps
+     - 390.3 ps
+     - 390.3 ps
+     - 423.0 ps
+     - 423.0 ps
    * -
      - Input hold slack
-     - -304.5 ps
-     - -304.5 ps
-     - -190.3 ps
-     - -190.3 ps
+     - -287.0 ps
+     - -287.0 ps
+     - -193.1 ps
+     - -193.1 ps
    * -
      - Clock to output, max
-     - 637.3 ps
-     - 637.3 ps
-     - 355.5 ps
-     - 355.5 ps
+     - 608.0 ps
+     - 608.0 ps
+     - 379.3 ps
+     - 379.3 ps
    * -
      - Clock to output, min
-     - 399.7 ps
-     - 399.7 ps
-     - 248.3 ps
-     - 248.3 ps
+     - 420.0 ps
+     - 420.0 ps
+     - 257.7 ps
+     - 257.7 ps
 
 The model at SS was also read back with ideal clocks and the constraints' derates, so its figures
 count from the clock at the block's registers, and each port group was held to its budget. A
 negative hold means that the input may change that long before the register clock.
 
-.. list-table:: Port timing at SS (run P27, Liberty model)
+.. list-table:: Port timing at SS (run P29, Liberty model)
    :header-rows: 1
    :widths: 12 10 10 18 18 16 16
 
@@ -392,37 +368,39 @@ negative hold means that the input may change that long before the register cloc
    * - ``desc_*``
      - ``clk``
      - 350 ps
-     - 473.8 ps, -101.5 ps
-     - 322.7 ps, 189.6 ps
-     - 496.2 ps
-     - 647.3 ps
+     - 515.8 ps, -148.7 ps
+     - 263.7 ps, 203.7 ps
+     - 454.2 ps
+     - 706.3 ps
    * - ``l2_*``
      - ``clk``
      - 550 ps
-     - 295.4 ps, -127.6 ps
-     - 281.3 ps, 102.5 ps
-     - 674.6 ps
-     - 688.7 ps
+     - 323.3 ps, -112.5 ps
+     - 249.8 ps, 114.5 ps
+     - 646.7 ps
+     - 720.2 ps
    * - ``csr_*``
      - ``ctl_clk``
      - 800 ps
-     - 457.9 ps, -76.1 ps
-     - 253.6 ps, 95.0 ps
-     - 1,512.1 ps
-     - 1,716.4 ps
+     - 420.2 ps, -104.5 ps
+     - 278.8 ps, 94.9 ps
+     - 1,549.8 ps
+     - 1,691.2 ps
    * - ``scan_*``
      - ``clk``
      - 300 ps
-     - 554.1 ps, -76.0 ps
-     - 311.5 ps, 145.6 ps
-     - 415.9 ps
-     - 658.5 ps
+     - 562.0 ps, -82.1 ps
+     - 248.9 ps, 137.6 ps
+     - 408.0 ps
+     - 721.1 ps
 
-``desc_ready`` and ``csr_irq`` leave flip-flops. ``l2_awready`` and ``l2_wready`` reach the
-output registers' load enables in the same cycle. Some outputs are constant and have no arc in
-the model: ``l2_awaddr[4:0]`` (blocks are 32-byte aligned), ``csr_bresp[0]`` and ``csr_rresp[0]``.
-The inputs ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` are unused, since registers are word
-aligned. ``scan_mode`` is held constant by both modes and is not timed.
+``desc_ready`` is the AND of its ready flip-flop and the last stage of the core reset's
+synchronizer, both on ``clk``, so that it falls at the edge at which a core reset takes effect.
+``csr_irq`` leaves a flip-flop on ``ctl_clk``. ``l2_awready`` and ``l2_wready`` reach the output
+registers' load enables in the same cycle. Some outputs are constant and have no arc in the model:
+``l2_awaddr[4:0]`` (blocks are 32-byte aligned), ``csr_bresp[0]`` and ``csr_rresp[0]``. The inputs
+``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` are unused, since registers are word aligned.
+``scan_mode`` is held constant by both modes and is not timed.
 
 Hold across the block's edge can be checked on the model at every corner. The netlist with SPEF
 remains the reference, and the chip's own derates must match the block's for the two to agree.
@@ -430,18 +408,10 @@ remains the reference, and the chip's own derates must match the block's for the
 Stall counter
 -------------
 
-Release 1.3 adds the read-only register STALL_CYCLES at 0x028 (Tile binner interface, Stall
-counter). Software reads it after a frame, or while one runs, to tell a frame that the block
-slowed (a high count) from one that the geometry engine starved. It changes no pin and no other
-register. Its layout is made as a change order on release 1.2's database (``make eco-layout``),
-and its views come from that database (``make eco-views``, run P27).
-
-Two port figures move with the change. ``desc_valid`` now also feeds the stall flag, so the
-``desc_*`` inputs' setup at SS grows from 442.9 ps to 473.8 ps and their hold from -141.9 ps to
--101.5 ps. The new read decode gate ``eco_stall_119`` loads ``u_csr.read_word[7]``, whose output
-also drives ``scan_out[15]``, the last bit of the control chain, and the ``scan_*`` outputs'
-clock to output at SS grows from 248.6 ps to 311.5 ps. Both stay within their budgets (release
-1.2's figures are those of run P24).
+The read-only register STALL_CYCLES at 0x028 is specified in the interface document (Tile binner
+interface, Stall counter). Software reads it after a frame, or while one runs, to tell a frame that
+the block slowed (a high count) from one that the geometry engine starved. It adds no pin and
+changes no other register.
 
 L2 port
 -------
@@ -461,16 +431,16 @@ the frame control and the control domain are clocked. The chip may stop both clo
 block is idle, provided ``ctl_clk`` still rises with every other rising edge of ``clk`` when they
 run again.
 
-.. list-table:: Standard-cell power at TT (run P27)
+.. list-table:: Standard-cell power at TT (run P29)
    :header-rows: 1
    :widths: 40 30
 
    * - State
      - Power
    * - Workload
-     - 52.60 mW
+     - 57.08 mW
    * - Idle, every gate closed
-     - 2.04 mW (3.87%, limit 15%)
+     - 2.08 mW (3.64%, limit 15%)
 
 Scan
 ----
@@ -479,7 +449,12 @@ Scan
 and 0 in functional operation. ``scan_en`` at 1 shifts. The tester drives ``clk`` and ``ctl_clk``
 at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
 
-.. list-table:: Scan chains (run P27)
+The shift mode leaves ``scan_en`` free, so its input delays apply and its tree to the scan enable
+pin of every flip-flop is checked for setup and hold on both clocks. In run P29 that tree has
+27 ps of hold slack at SS and 18 ps at FF, and 6.34 ns of setup slack at SS
+(runs/P29/scan_enable.txt).
+
+.. list-table:: Scan chains (run P29)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -489,9 +464,8 @@ at up to 100 MHz in shift, and the shift mode is constrained by its own SDC.
      - Length
    * - 0 to 14
      - ``clk``
-     - 17,864
-     - 1,188 (chains 0, 3, 7 and 11), 1,222 (chain 5, with the stall counter's 33 flip-flops) or
-       1,189 (the other ten)
+     - 19,576
+     - 1,305 (chains 0 to 13) or 1,306 (chain 14)
    * - 15
      - ``ctl_clk``
      - 170

@@ -34,7 +34,7 @@ full. The block writer assigns each block its place in the bin's list and writes
    * - 0
      - intake
      - Handshake on the port. The descriptor goes into a two-entry skid, so ``desc_ready`` comes
-       from a flip-flop.
+       from a flip-flop, gated only by the synchronized core reset.
    * - 1
      - entry coder
      - Layer mask to range code or escape, pixel boxes to bin ranges, coincidence test
