@@ -68,10 +68,8 @@ to east. The signal pins sit on three edges, and the north edge has none.
      - ``csr_*``, ``scan_*``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
 
 The pin placer may use M4 and M6 on the west and east edges, and run P29 has every one of those
-pins on M4. The number of pins on each edge, their layer and their range along the edge, and the
-supply straps below are the same as in releases 1.0 to 1.3 (run records of P11, P17, P24 and P27).
-Release 1.4's LEF differs from release 1.3's, and the two were not compared pin by pin, so the
-chip must take every pin position from release 1.4's LEF.
+pins on M4. Every signal and supply pin shape of run P29 lies where release 1.2's pin placement
+puts it, which release 1.3 kept (runs/P29/pins.txt), so the pins are those of releases 1.0 to 1.3.
 
 Power
 -----
