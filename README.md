@@ -345,6 +345,7 @@ KLayout's Python module (`$PYTHON_EXE`, for the GDS checks and the layout pictur
 | `make signoff` | The block from this checkout to GDS, then `signoff run` with every check in both modes beside the own checks; misses listed in signoff/pending leave it open |
 | `make views` | Hand-off views in build/views (GDS, LEF, Liberty with early and late arcs and SPEF at SS, TT and FF one session a corner, netlist, SDC of both modes, trimmed technology LEF), then reads each back and compares the Liberty models with the netlist and SPEF at SS and FF |
 | `make views-read` | Reads the views back again: LEF and Liberty with a wrapper, the netlist with the cell views, both SDCs against each, the GDS layers |
+| `ODB=FILE openroad -exit -no_init scripts/pin_positions.tcl` | Lists every pin shape of a database, one sorted line a shape, to compare the pins of two layouts with diff |
 | `python3 scripts/integration_tables.py RUN RECORD` | Prints the integration notes' tables of pins, model against netlist and port timing from the output of `make views` kept in runs/RUN |
 
 `build/` is scratch and is not committed. A full `make signoff` took 3 h 43 min at eight threads
@@ -456,7 +457,8 @@ from 2163d8e (runs P25 and P27).
 Release 1.4 is the layout of run P29 (runs/README.rst, P29), described at the top of this file.
 Its views were written by `make views` on P29's final database and read back with no unmatched
 object and no error, and the models agree with the netlist and SPEF within 0.05 ps in all 16
-port groups at SS and FF (runs/P29/views_read.txt). It is rebuilt from a clean clone of this commit, beside the locked
+port groups at SS and FF (runs/P29/views_read.txt). Its 619 pin shapes are those of releases 1.2
+and 1.3 (runs/P29/pins.txt). It is rebuilt from a clean clone of this commit, beside the locked
 files, with an empty build folder: `make signoff` builds the layout of commit 22a68a6 and signs it
 off (about 3 h 45 min at eight threads), `make views` writes its views, and `signoff run
 signoff/tile_binner.toml --release` repeats the release check.
